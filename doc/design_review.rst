@@ -1,0 +1,253 @@
+=========================
+JAMBU-TXSEG design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the statement of work by working concrete cases
+through it and recomputing its budgets. Findings L1 to O8 come from the review
+of the plan, numbered by kind (L for limits and errors, B for budgets, O for
+ordinary operation), and R2-1 to R2-5 from the second review of the changed
+architecture. Every finding is listed below with its failing case, its
+severity, the fix or the reason for none, and the run that covers it. Bench
+runs are named as in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - A host holds its responses for a few slots, within its latency
+       allowance, and then returns the backlog at one beat a cycle. Fill wins
+       every payload SRAM cycle, the transfer gets no read for about 95
+       cycles, and a complete frame misses a move window of one slot.
+     - high
+     - A move starts as soon as its frame is complete and staging has room,
+       and its deadline is the read-ahead point at the end of slot f-1, a
+       window of three slots. One joint host bound limits latency and burst
+       (the interface specification, section 7), and beyond it the frame is
+       aborted. No credit return for response beats was added, because the
+       response interface has none.
+     - burst (a pause, then the backlog at one beat a cycle, at the bound
+       with no frame lost and beyond it with frames aborted, ABORTED
+       completions and counters)
+   * - L2
+     - tx_rst_n at word 12 of slot c. The core aborts only frames not yet
+       sent, so the messages of frame c are neither acknowledged nor aborted
+       and their completions never come. The slot count that the reset clears
+       can also be sampled while it changes.
+     - high
+     - A frame counts as finished only once its trailer has left. The
+       transmitter keeps a Gray count of finished frames. The raw tx_rst_n
+       reaches the core as a flag that freezes the core's copy before any
+       pointer bit can change, and the core aborts every frame at or after
+       the frozen count.
+     - reset_tx (tx_rst_n at each of the 36 words of a slot, every message
+       ending OK or ABORTED)
+   * - L3
+     - A 256-segment message loses one frame. Its ABORTED completion leaves at
+       once while later reads are outstanding and the cursor goes on cutting,
+       so the block reads a buffer that the host has already taken back.
+     - high
+     - An aborted message is no longer cut, and its completion waits until no
+       read, payload frame or staging frame holds one of its segments.
+     - drops (after a message's completion no read of its buffer is issued
+       and no tag of it is outstanding)
+   * - L4
+     - Before the first slot_sync the core's slot count is 0, frames 0 to 2
+       never pass the rule of three slots ahead, and the first slots after
+       every reset leave empty.
+     - medium
+     - The transmitter counts slots started, and frames move as soon as
+       staging has room. With the build window of R2-2 the empty slots after
+       a reset are defined (slots 0 to 12 after a tx reset, the first 13 after
+       a core reset), and the first slot whose lead allows a frame carries
+       data when its data was ready.
+     - reset_core, reset_tx, reset_host, reset_all
+   * - L5
+     - After rst_core_n the host posts message ID 7 to the same destination
+       again, it lands in the same ring entry, and an acknowledgment from
+       before the reset with a high segment completes it OK before any read.
+     - medium
+     - Each tracker entry keeps the highest segment sent, and an
+       acknowledgment beyond it changes nothing. A message ID is not reused
+       while an acknowledgment for it can arrive, across rst_core_n too.
+     - reset_core (a re-post right after rst_core_n with acknowledgments
+       still in flight)
+   * - B1
+     - 3% of the tx_fclk period is 72.3 ps of setup uncertainty. Timed at
+       multicycle 0 against -30 ps and at -1 against +30 ps, setup needs data
+       42.3 ps before the clock edge and hold allows it no earlier than 22 ps
+       before, which leaves no window.
+     - high
+     - Data and its forwarded clock launch on the same tx_clk edge, so period
+       jitter cancels. The forwarded clocks carry 8 ps on each side, taken
+       from the unchanged ±30 ps window, and the locked limits say so.
+     - sign-off timing of the window at SS and FF, and the project's
+       pin-window spread script per lane
+   * - B2
+     - The transfer's budget ignored fill priority.
+     - high
+     - Merged into L1.
+     - burst
+   * - B3
+     - The ceiling of 100,000 cells lets synthesis produce 150,000.
+     - medium
+     - None. The ceiling stays at twice the estimate, because synthesis
+       settings alone move the count by half. The planned size is held by the
+       project's own cell count against 50,000 instances, with DESTINATIONS
+       set within 40 to 64 to come nearest it.
+     - the cell count record in runs/, at the first synthesis and every one
+       after
+   * - B4
+     - Nothing bounded clock skew or insertion delay, and the slot_sync
+       latency goal read only the workload run.
+     - medium
+     - The latency goal bounds the worst value of every run. Skew (80 ps) and
+       insertion (350 ps) in each domain are measured by the project's own
+       script over every register and macro clock pin, because sign-off's
+       figures cover only one level's registers.
+     - the skew and insertion script at SS and FF on every routed run, shown
+       once to fail on a bad input
+   * - B5
+     - The staging column overlapped the tracker, and an 8 um gap between the
+       payload SRAMs left short rows without taps.
+     - medium
+     - The payload SRAMs are abutted, the staging files form one abutted
+       column, the tracker sits in the north-east corner, and every gap is
+       zero or at least 15 um.
+     - CI's floorplan check (overlap, gaps, orientation, pin sides), and
+       check_placement with the tap rule at every placement
+   * - O1
+     - A destination with 32 consecutive slots and a stream of 1 KB messages
+       fills its four ring entries with messages that wait for
+       acknowledgments. desc_ready falls for every destination, and at best 8
+       of the 32 slots carry data.
+     - high
+     - A ring entry is freed when its message's last segment is cut. Tracker
+       entries come from a free pool of 256, and the header and the
+       acknowledgment carry the 8-bit tracker index. Completions leave in the
+       order messages finish.
+     - calendar (one destination with a long run of slots and one-slot
+       messages, every slot full), backpressure (one ring full while the
+       other destinations keep flowing)
+   * - O2
+     - A move that starts inside its window but ends after the read-ahead is
+       counted as moved by the core while the slot leaves empty, so its
+       messages neither complete nor abort.
+     - high
+     - Each frame is decided once, by the transmitter if it reached staging
+       and by the core if it did not. The transmitter reports sent or not
+       sent with the finished count.
+     - burst, with the check in every run that each message ends in exactly
+       one completion
+   * - O3
+     - Frames built at most 15 ahead and moved only 3 ahead leave three
+       payload frames idle, so a constant host latency of 600 ns aborts every
+       frame.
+     - medium
+     - Frames are built up to 16 slots ahead, from a pool of 16 payload frames
+       freed on the move. The host latency budget is stated with the joint
+       bound.
+     - workload (constant host latency at the bound, every slot full)
+   * - O4
+     - With a fast host, frame 113 is three ahead at slot 100 and overwrites
+       staging entry 1, which still holds slot 101.
+     - medium
+     - Staging is a four-frame FIFO with Gray pointers, and a move waits for
+       room.
+     - random (host latency from a few cycles up to the bound, every slot's
+       payload checked against the model)
+   * - O5
+     - A frame dropped with reads outstanding never returns to the pool, and
+       the timeline stalls after 16 drops.
+     - low
+     - A dropped frame returns to the pool with its last read, and a slot
+       whose frame could not be built in time leaves empty.
+     - drops (more than 16 dropped frames, then full throughput)
+   * - O6
+     - The staging files take one 64-bit word a cycle, so a move is 32 write
+       cycles, not 16 reads. Fill then has 104 of the 146 cycles, not 120, and
+       a frame whose last beat lands 110 cycles into the window is dropped at
+       full load.
+     - high
+     - A move is budgeted at 32 staging writes plus pipeline and crossing,
+       and the host bound is derived from that.
+     - burst, at exactly the bound
+   * - O7
+     - A duplicate acknowledgment reads entry e, intake then initializes e for
+       a new message, and the acknowledgment's write-back restores the old
+       state, so the new message never completes.
+     - medium
+     - Every update of a tracker entry passes one read, update and write-back
+       pipeline with an address-match bypass, in the order given in the
+       interface specification, section 8.
+     - acks (duplicate acknowledgments while the entry is freed and reused,
+       and intake and acknowledgment to one entry in adjacent cycles)
+   * - O8
+     - fakeram7_256x32 has no write mask, so a byte write to one slot entry
+       overwrites the other three entries of its word.
+     - low
+     - Byte and halfword writes are merged in clk_core by a read and a write
+       that no timeline read can split.
+     - calendar (byte, halfword and word writes while the timeline scans)
+   * - R2-1
+     - Message IDs were unique per destination only. Message 7 of destination
+       3 completes, its tracker entry goes to message 7 of destination 5, and
+       a late acknowledgment of the first message advances the second.
+     - high
+     - The ID rule is block-wide. An acknowledgment acts only when both index
+       and ID match a live entry, and the free pool hands out the least
+       recently freed entry first.
+     - acks (equal IDs on two destinations one after the other, within the
+       rule)
+   * - R2-2
+     - Only the upper lead was bounded. After tx_rst_n the slot count
+       restarts at 0 and slots 0 to 15 are built at once, most with a lead of
+       a few slots, and a destination that becomes busy late gets a frame just
+       before its slot. No host within its latency bound can fill such a
+       frame, so messages abort under a host that keeps the contract. Frames
+       built before the reset also carry slot numbers that no longer apply.
+     - high
+     - A frame is built only while its lead is 14 to 16 slot starts. A slot
+       with a shorter lead leaves empty and its messages stay queued. Frames
+       built before a tx reset are aborted.
+     - reset_tx and reset_all (slots 0 to 12 empty, slot 13 the first with
+       data), calendar (a destination that becomes busy late)
+   * - R2-3
+     - Latency and burst were bounded separately. A host that meets each
+       bound alone, returning at its full latency and then in a burst within
+       the burst bound, still leaves a frame built at the lowest lead no time
+       for its move.
+     - high
+     - One joint bound, in which every read returns within T of its request
+       and fill beats are at most B in any W cycles. T, B and W are derived
+       together, with the outcome beyond them, in the interface
+       specification, section 7.
+     - workload at the latency bound, burst at and beyond the bound
+   * - R2-4
+     - A message whose acknowledgments are lost holds its tracker entry for
+       good, and intake stops once all 256 are held. An abort by index alone
+       could also hit an entry that has been freed and reused.
+     - medium
+     - The ABORT register names the tracker index and the message ID, aborts
+       a live, fully cut message with that ID through the normal abort path,
+       and is ignored otherwise.
+     - acks (ABORT of a fully cut message, of a reused entry and of a
+       message still being cut)
+   * - R2-5
+     - A short last segment leaves the rest of its payload slot holding an
+       earlier frame's bytes, and an absent segment's words hold whatever
+       staging held. Stale host data goes out on the wire, and no model can
+       predict the CRC.
+     - medium
+     - Transfer writes zeros beyond each segment's byte count and for absent
+       segments, and each CRC covers all 256 bytes sent.
+     - random and workload (lengths that are not multiples of 64, payload
+       and CRC compared with the model)

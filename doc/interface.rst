@@ -1,0 +1,728 @@
+=====================
+JAMBU-TXSEG interface
+=====================
+
+1 Overview
+==========
+
+JAMBU-TXSEG takes message descriptors from the host, reads the messages from
+host memory in 256-byte segments, and sends them in the fabric slots that its
+calendar assigns, on four 64-bit lanes with forwarded clocks. Acknowledgments
+from the receive path come back to it, and it returns one completion for every
+message. The host loads the calendar and reads status over AHB-Lite.
+
+Ports other than the AHB-Lite slave and the lanes are clocked by clk_core. A
+valid and ready pair transfers one word at every rising clock edge at which
+both are high. A sender that has asserted valid keeps valid and its data
+unchanged until the transfer. The block keeps this rule on rdreq and cpl and
+requires it on desc and ack, and its ready outputs never depend on a valid
+input of the same cycle. The response port has no ready, so a beat is taken in
+every cycle in which rdrsp_valid is high.
+
+2 Ports
+=======
+
+Port budgets are the share of the clock period taken outside the block. The
+lane pins are held to a window around their forwarded clock instead.
+
+2.1 Host read interface
+-----------------------
+
+The host read ports are on the west edge. Their budgets are 65% of the
+clk_core period (577.8 ps), because the host interface sits across the die
+behind its own repeaters.
+
+===========  =========  =====  ========  ================
+Port         Direction  Width  Clock     Budget
+===========  =========  =====  ========  ================
+rdreq_valid  out        1      clk_core  output delay 65%
+rdreq_ready  in         1      clk_core  input delay 65%
+rdreq_data   out        64     clk_core  output delay 65%
+rdrsp_valid  in         1      clk_core  input delay 65%
+rdrsp_data   in         512    clk_core  input delay 65%
+rdrsp_tag    in         6      clk_core  input delay 65%
+rdrsp_last   in         1      clk_core  input delay 65%
+===========  =========  =====  ========  ================
+
+2.2 Descriptors, acknowledgments and completions
+------------------------------------------------
+
+These ports and the core clock and reset are on the north edge. A budget of 45%
+is 400.0 ps, and 40% is 355.6 ps.
+
+==========  =========  =====  ============  =================
+Port        Direction  Width  Clock         Budget
+==========  =========  =====  ============  =================
+clk_core    in         1                    period 888.889 ps
+rst_core_n  in         1      asynchronous  active low
+desc_valid  in         1      clk_core      input delay 45%
+desc_ready  out        1      clk_core      output delay 45%
+desc_data   in         128    clk_core      input delay 45%
+ack_valid   in         1      clk_core      input delay 40%
+ack_ready   out        1      clk_core      output delay 40%
+ack_data    in         32     clk_core      input delay 40%
+cpl_valid   out        1      clk_core      output delay 40%
+cpl_ready   in         1      clk_core      input delay 40%
+cpl_data    out        64     clk_core      output delay 40%
+==========  =========  =====  ============  =================
+
+2.3 AHB-Lite
+------------
+
+The AHB-Lite slave is on the north edge. Its budgets are 50% of the hclk period
+(1250 ps). hresp is one bit (0 OKAY, 1 ERROR).
+
+=========  =========  =====  ============  ========================
+Port       Direction  Width  Clock         Budget
+=========  =========  =====  ============  ========================
+hclk       in         1                    period 2500 ps
+hresetn    in         1      asynchronous  active low
+hsel       in         1      hclk          input delay 50%
+haddr      in         12     hclk          input delay 50%
+htrans     in         2      hclk          input delay 50%
+hwrite     in         1      hclk          input delay 50%
+hsize      in         3      hclk          input delay 50%
+hburst     in         3      hclk          input delay 50%, ignored
+hprot      in         4      hclk          input delay 50%, ignored
+hmastlock  in         1      hclk          input delay 50%, ignored
+hwdata     in         32     hclk          input delay 50%
+hready     in         1      hclk          input delay 50%
+hreadyout  out        1      hclk          output delay 50%
+hresp      out        1      hclk          output delay 50%
+hrdata     out        32     hclk          output delay 50%
+=========  =========  =====  ============  ========================
+
+2.4 Lanes
+---------
+
+The lane ports are on the east edge. The slot_sync budget of 45% is 542.1 ps.
+Lane i carries tx_data<i>, tx_valid[i] and tx_fclk[i]. Each data and valid pin
+switches within ±30 ps of its lane's tx_fclk edge at the pins, on both edges,
+at the slow and fast corners.
+
+===========  =========  =======  ============  =================================
+Port         Direction  Width    Clock         Budget
+===========  =========  =======  ============  =================================
+tx_clk       in         1                      period 1204.703 ps
+tx_rst_n     in         1        asynchronous  active low
+slot_sync    in         1        tx_clk        input delay 45%
+tx_data0..3  out        64 each  tx_fclk<i>    ±30 ps of the lane's tx_fclk edge
+tx_valid     out        4        tx_fclk<i>    ±30 ps of the lane's tx_fclk edge
+tx_fclk      out        4        tx_clk / 2    lane-to-lane skew at most 120 ps
+===========  =========  =======  ============  =================================
+
+2.5 Test
+--------
+
+The test ports are on the south edge. scan_en and test_mode are held low in
+operation, and both are high in the shift mode, in which every clock runs at
+5 ns.
+
+=========  =========  =====  ============  ================================
+Port       Direction  Width  Clock         Budget
+=========  =========  =====  ============  ================================
+scan_en    in         1      static        0 in operation, 1 while shifting
+test_mode  in         1      static        0 in operation, 1 while shifting
+scan_in    in         8      shift clocks  input delay 50% of 5 ns
+scan_out   out        8      shift clocks  output delay 50% of 5 ns
+=========  =========  =====  ============  ================================
+
+3 Formats
+=========
+
+3.1 Descriptor
+--------------
+
+A descriptor on desc_data has the fields below. Fields marked zero must be zero
+and are ignored.
+
+=======  ===========  =====================================================
+Bits     Field        Meaning
+=======  ===========  =====================================================
+15:0     id           message ID
+21:16    destination  0 to DESTINATIONS-1
+31:22                 zero
+47:32    length_m1    length in bytes minus one (1 to 65,536 bytes)
+63:48                 zero
+119:64   address      host byte address, 64-byte aligned (bits 5:0 ignored)
+127:120               zero
+=======  ===========  =====================================================
+
+3.2 Read request
+----------------
+
+A read request on rdreq_data has the fields below. Segment k of a message
+covers message bytes 256k to 256k+255 and is read from the descriptor's address
+plus 256k. The last segment may be short, with bytes = length - 256k and
+beats = ceil(bytes / 64).
+
+=====  ========  =====================================================================
+Bits   Field     Meaning
+=====  ========  =====================================================================
+55:0   address   host byte address of the segment, 64-byte aligned (bits 5:0 zero)
+57:56  beats_m1  beats minus one (1 to 4 beats of 64 bytes)
+63:58  tag       {frame[3:0], segment[1:0]}, the segment's place in the payload buffer
+=====  ========  =====================================================================
+
+3.3 Read response
+-----------------
+
+A response beat uses the ports below. A read of n beats returns exactly n
+beats in order, the last with rdrsp_last high.
+
+===========  =====================================================================
+Port         Meaning
+===========  =====================================================================
+rdrsp_valid  a beat is present in this cycle
+rdrsp_data   64 bytes, byte j in bits 8j+7:8j, beat b carrying bytes 64b to 64b+63
+             of the read
+rdrsp_tag    the tag of the read
+rdrsp_last   the last beat of the read
+===========  =====================================================================
+
+3.4 Acknowledgment
+------------------
+
+An acknowledgment on ack_data has the fields below.
+
+=====  =======  ================================================
+Bits   Field    Meaning
+=====  =======  ================================================
+7:0    segment  highest segment of the message received in order
+15:8   index    tracker index, from the header
+31:16  id       message ID
+=====  =======  ================================================
+
+3.5 Completion
+--------------
+
+A completion on cpl_data has the fields below.
+
+=====  ===========  ==========================
+Bits   Field        Meaning
+=====  ===========  ==========================
+15:0   id           message ID
+21:16  destination  destination of the message
+23:22               zero
+39:24  length_m1    length in bytes minus one
+40     status       0 OK, 1 ABORTED
+47:41               zero
+55:48  index        tracker index
+63:56               zero
+=====  ===========  ==========================
+
+3.6 Calendar entry
+------------------
+
+The calendar holds 1,024 slot entries of 8 bits, with the fields below. Slot s
+uses entry (s mod 1024), which is byte (s mod 4) of word (s mod 1024)/4. An
+entry whose destination is DESTINATIONS or more leaves its slot empty.
+
+====  ===========  ===============================================================
+Bits  Field        Meaning
+====  ===========  ===============================================================
+5:0   destination  destination of the slot
+6                  zero
+7     valid        1 when the slot belongs to the destination, 0 for an empty slot
+====  ===========  ===============================================================
+
+4 Slots
+=======
+
+4.1 Slot layout
+---------------
+
+A slot is 36 words on consecutive tx_clk cycles, laid out as below. A stream
+word is 256 bits, of which lane i carries bits 64i+63:64i on tx_data<i>. The
+four tx_valid bits are always equal.
+
+=======  ========  ====================================
+Word     tx_valid  Content
+=======  ========  ====================================
+0        1         header
+1 to 32  1         segment s, word w in word 1 + 8s + w
+33       1         trailer
+34, 35   0         guard, data zero
+=======  ========  ====================================
+
+Word w of a segment is half w mod 2 of beat w/2 of its read, so beat bits
+255:0 form word 2b and beat bits 511:256 form word 2b+1. Bytes beyond a
+segment's byte count, and every word of an absent segment, are sent as zeros.
+An empty slot has tx_valid low and data zero on all 36 words, and so do the
+words between slots when slot_sync comes later than 36 cycles after the last.
+
+4.2 Header and trailer
+----------------------
+
+In the header word, lane i describes segment i with the fields below. An
+absent segment's header lane is all zero.
+
+=====  ===========  ==============================================
+Bits   Field        Meaning
+=====  ===========  ==============================================
+15:0   id           message ID
+23:16  index        tracker index
+31:24  segment      segment number within the message
+40:32  bytes        bytes of the segment, 1 to 256
+41     last         the last segment of its message
+47:42  destination  destination
+63:48  slot         slot number, the low 16 bits of the slot count
+=====  ===========  ==============================================
+
+In the trailer word, lane i carries the CRC of segment i, as below.
+
+=====  =====  ===================
+Bits   Field  Meaning
+=====  =====  ===================
+31:0   crc    CRC-32 of segment i
+63:32         zero
+=====  =====  ===================
+
+The CRC is CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over the 256 bytes sent for the
+segment, in order, zeros included. Byte j of a stream word is bits 8j+7:8j,
+and word 0 byte 0 comes first. An absent segment's CRC is that of 256 zero
+bytes, 0x0D968558.
+
+4.3 Slot timing
+---------------
+
+slot_sync is high for one tx_clk cycle per slot, and its pulses are at least 36
+tx_clk cycles apart. If slot_sync is high at tx_clk edge n, the header is at
+the pins from edge n + L and the other 35 words follow on the next edges. L is
+at most 4 tx_clk cycles (planned 3).
+
+4.4 Slot numbering and the build window
+---------------------------------------
+
+The transmitter counts slots started. The first slot_sync pulse after the tx
+domain leaves reset starts slot 0, and the header carries the low 16 bits of
+the count. The core keeps a copy of the count, S\ :sub:`started`, and builds
+frame p only while its lead p - S\ :sub:`started` + 1 is at least 14 and at
+most 16. A slot whose calendar entry is not valid, whose destination has no
+message waiting, or that finds no free payload frame within its lead gets no
+frame and leaves empty.
+
+Note that when building starts, the next 13 slots leave empty, because their
+leads are already below 14. After a tx reset these are slots 0 to 12, and the
+first slot that can carry data is slot 13. After a core reset, or when ENABLE
+is set, they are the 13 slots that start first. In the same way, a
+destination whose first descriptor arrives late gets no frame for its slots
+with a lead below 14.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are listed below by byte address on haddr[11:0].
+
+===========  ==================  ====================  =====  ================================================
+Address      Name                Access                Reset  Content
+===========  ==================  ====================  =====  ================================================
+0x000-0x3FC  CALENDAR[0..255]    RW, byte, half, word  kept   four slot entries a word, slot 4n+k in byte k of
+                                                              CALENDAR[n]
+0x400        CONTROL             RW, word              0      [0] ENABLE
+0x404        STATUS              RO, word                     [0] TX_RESET, [24:16] FREE_ENTRIES
+0x408        ABORT               WO, word                     [31:16] ID, [7:0] INDEX, reads as zero
+0x40C        FRAMES_SENT         RO, word              0      frames whose trailer left the pins
+0x410        FRAMES_DROPPED      RO, word              0      frames dropped by the core, never staged
+0x414        FRAMES_DISCARDED    RO, word              0      staged frames that were not sent
+0x418        MESSAGES_ABORTED    RO, word              0      ABORTED completions taken by the host
+0x41C        MESSAGES_COMPLETED  RO, word              0      OK completions taken by the host
+===========  ==================  ====================  =====  ================================================
+
+The fields of CONTROL, STATUS and ABORT are listed below.
+
+========  =====  ============  ======================================================
+Register  Bits   Field         Meaning
+========  =====  ============  ======================================================
+CONTROL   0      ENABLE        1: the timeline builds frames. 0: it builds none
+CONTROL   31:1                 zero
+STATUS    0      TX_RESET      1 while the tx domain is in reset, as seen in clk_core
+STATUS    15:1                 zero
+STATUS    24:16  FREE_ENTRIES  free tracker entries, 0 to 256
+STATUS    31:25                zero
+ABORT     7:0    INDEX         tracker index of the message to abort
+ABORT     15:8                 ignored
+ABORT     31:16  ID            message ID of the message to abort
+========  =====  ============  ======================================================
+
+5.2 Access rules
+----------------
+
+Every access crosses to clk_core, so every transfer to the slave has wait
+states (hreadyout low) until the core answers. The calendar takes byte,
+halfword and word accesses, naturally aligned. The other registers take word
+accesses only. A write to a read-only register is ignored and answered OKAY.
+
+The slave answers ERROR, with the two-cycle AHB error response, to an address
+from 0x420 to 0xFFF, a byte or halfword access to an address from 0x400, a
+misaligned access, and every access while the core domain is in reset. IDLE
+and BUSY transfers get a zero-wait OKAY. hburst, hprot and hmastlock are
+ignored, and each beat of a burst is taken as a single transfer.
+
+The counters are 32 bits wide, clear on rst_core_n and wrap. A frame counts as
+sent when its trailer has left the pins. Once every frame that was built with
+a segment has been decided, FRAMES_SENT + FRAMES_DROPPED + FRAMES_DISCARDED
+equals the number of such frames since rst_core_n.
+
+The calendar is not cleared by any reset and holds no defined content after
+power-up. The host must write every calendar word before it sets ENABLE.
+
+6 Operation
+===========
+
+6.1 Descriptors
+---------------
+
+The block holds one descriptor at a time, and desc_ready is low while it
+holds one. It takes the held descriptor when its destination has fewer than
+four messages that are not yet fully cut and a tracker entry is free. A
+descriptor for a destination with four such messages therefore holds the port
+until that destination's head message has been cut. A descriptor whose
+destination is DESTINATIONS or more takes a tracker entry and completes at once
+as ABORTED, with no read.
+
+A message ID is not reused, for any destination, while an acknowledgment for
+it can still arrive, and this holds across rst_core_n. Two destinations may
+carry the same ID one after the other within that rule.
+
+6.2 Segments and reads
+----------------------
+
+The messages of a destination are cut in the order their descriptors were
+taken. Frame p holds up to four segments of its slot's destination, in cutting
+order, and may hold segments of several messages. Each segment is one read of
+1 to 4 beats, tagged with its place in the payload buffer. Reads leave in the
+order they are cut. Responses may return in any order between tags, and the
+beats of one tag return in order.
+
+With ENABLE low the timeline builds no frame. Frames that are already built go
+on to their outcome.
+
+6.3 Frame outcomes
+------------------
+
+Every frame that holds a segment is decided exactly once, with one of the
+outcomes below.
+
+- Sent. The frame reached staging and its trailer left the pins.
+- Dropped. The core saw the frame's slot start before the frame's move began
+  (for example, a read was still outstanding). The frame never reaches
+  staging.
+- Discarded. The frame reached staging but was not sent. Its move ended after
+  the transmitter's read-ahead point, or a tx reset voided it.
+
+A dropped or discarded frame aborts every message with a segment in it. The
+cursor stops cutting an aborted message and frees its ring entry.
+
+6.4 Acknowledgments
+-------------------
+
+Acknowledgments are cumulative. An acknowledgment acts only when its index
+names a live tracker entry that holds its message ID, and its segment is above
+the highest segment already acknowledged and not above the highest segment
+sent for that message. A stale, lower or equal acknowledgment, one for an
+index or ID that does not match, and one beyond the highest segment sent change
+nothing. ack_ready may be low while the tracker is busy.
+
+The tracker records a sent segment within 32 clk_core cycles of its slot's
+trailer leaving the pins. An acknowledgment presented before that can find its
+segment beyond the highest sent and change nothing, while one presented 32 or
+more cycles after the trailer always counts. The receive path's round trip
+through the fabric is far longer.
+
+6.5 Completions
+---------------
+
+A message completes OK when every segment has been cut and the in-order
+acknowledgment has reached its last segment. An aborted message completes
+ABORTED once no read, payload frame or staging frame still holds one of its
+segments. Each accepted descriptor gets exactly one completion, unless
+rst_core_n intervenes.
+
+Completions leave in the order in which messages finish, and the order between
+messages is free. A message's tracker entry returns to the free pool when the
+message finishes, even if its completion is still waiting for cpl_ready.
+After rst_core_n the free pool hands out entries 0 to 255 in order, and after
+that in the order in which they were freed.
+
+6.6 ABORT register
+------------------
+
+A write to ABORT aborts the message in tracker entry INDEX, through the same
+path as a dropped frame, if the entry is live, holds message ID and the
+message is fully cut. It is ignored otherwise, and in particular for a message
+that is still being cut. The write is answered OKAY in either case. An aborted
+message completes ABORTED as soon as no read, payload frame or staging frame
+holds one of its segments, which for a message whose segments have all been
+sent is at once. A segment that is already in a frame is still sent.
+
+7 Host contract
+===============
+
+7.1 Bound
+---------
+
+The response port has no ready and returns no credit, so the block cannot hold
+fill back. Instead the host keeps to one joint bound, under which no frame is
+late:
+
+- every read returns its last beat within T = 440 ns (495 clk_core cycles) of
+  its request, counted from the first cycle in which rdreq_valid is high with
+  that read, and
+- fill beats (cycles with rdrsp_valid high) number at most B = 50 in any window
+  of W = 146 consecutive clk_core cycles.
+
+The bound assumes that rdreq_ready is high whenever rdreq_valid is. A read
+that waits for rdreq_ready also delays the reads behind it, so a host that
+holds rdreq_ready low must return its reads that much sooner. The host must
+also return every read in full, never return a beat for a tag with no read
+outstanding, and have returned every outstanding read before rst_core_n is
+released.
+
+7.2 Derivation
+--------------
+
+The bound is derived at full load, with slot_sync every 36 tx_clk cycles. A
+slot is then P = 43.37 ns = 48.79 clk_core cycles, and t\ :sub:`f` is the start
+of slot f at the pins. Slots further apart only add time. Two working figures
+stand for the design's own pipelines. The last read of a frame built at a slot
+start is presented within 16 cycles of it (the slot count's two-flop crossing,
+the calendar read and four segments issued every other cycle). The move's
+pipeline and the two-flop crossing of the staging write pointer take 10
+cycles. Cycles below are clk_core cycles.
+
+1. Last read. Frame f is cut while its lead is 14 to 16 slot starts, so its
+   latest build begins as slot f-13 starts, and its last read is presented by
+   t\ :sub:`f-13` + 16.
+2. Move. The transmitter decides slot f at its read-ahead point near the end of
+   slot f-1, so the move's last staging write must come by t\ :sub:`f` - 10. A
+   move is 32 staging writes. Transfer reads both payload SRAMs once every
+   other cycle, and a fill beat in the cycle of a read delays it and the rest
+   of the move by one cycle. A move that starts at s therefore ends by
+   s + 32 + F, where F is the number of fill beats in the meantime.
+3. Room. Staging has room for frame f once frame f-4 has finished, near
+   t\ :sub:`f-3`, so a move's window is 3 × 48.79 - 10 = 136 cycles.
+4. Window. W is three slots, 146 cycles. At full load the host returns
+   3 × 16 = 48 beats in three slots, and B = 50 allows two more for the 48- or
+   49-cycle steps at which clk_core sees slot starts. The long-run rate,
+   50 / 146 = 0.342 beats a cycle, stays below the share of each slot that 32
+   staging writes leave to fill, 16.8 / 48.79 = 0.344, so moves never fall
+   steadily behind.
+5. Latest completion. A move that starts as its frame completes spans at most
+   32 + 50 = 82 cycles, less than W, so it meets at most B fill beats. The frame
+   must complete by t\ :sub:`f` - 10 - 32 - 50 = t\ :sub:`f` - 92. That is
+   after its window opens at t\ :sub:`f` - 146, so completion, not room, sets
+   the start of the move.
+6. Latency limit. T ≤ (t\ :sub:`f` - 92) - (t\ :sub:`f-13` + 16)
+   = 13 × 48.79 - 108 = 526 cycles = 467.8 ns.
+7. Moves back to back. When n frames complete at their latest and their moves
+   run back to back, the time from the first completion to the last deadline is
+   82 + 48.79 (n - 1) cycles, against 32n writes and at most 50 fill beats in
+   every 146 cycles. At the limit of step 6 the slack is zero for n = 1, 3 and
+   6, and never negative.
+8. Margin. T is set at 440 ns, 31 cycles below the limit, so every frame
+   completes by t\ :sub:`f` - 123. The slack of each run of moves is then as
+   below, and its least value, 14.9 cycles, is the allowance for error in the
+   two working figures.
+
+=======  =============  ======  ============  =====
+Moves n  Span (cycles)  Writes  Fill at most  Slack
+=======  =============  ======  ============  =====
+1        113.3          32      50.0          31.3
+2        162.1          64      66.1          32.0
+3        210.9          96      100.0         14.9
+4        259.6          128     100.0         31.6
+5        308.4          160     116.4         32.0
+6        357.2          192     150.0         15.2
+=======  =============  ======  ============  =====
+
+7.3 Beyond the bound
+--------------------
+
+A host outside the bound can make a frame late. A frame whose move has not
+begun when the core sees its slot start is dropped, and a frame whose move
+ends after the read-ahead point is discarded. The slot leaves empty, and each
+such frame adds one to FRAMES_DROPPED or FRAMES_DISCARDED. Every message with
+a segment in it is aborted, no further segment of it is cut, and its ABORTED
+completion leaves once its last read has returned and no payload or staging
+frame holds one of its segments. Each adds one to MESSAGES_ABORTED. A payload
+frame is held until its last read has returned, so a read that never returns
+keeps its frame out of the pool for good. Frames whose reads return within the
+bound are not affected.
+
+8 Where requests meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - payload SRAMs
+     - fill beat and transfer read in one cycle
+     - Fill writes. The transfer read waits for the next cycle without fill,
+       and the move is one cycle later.
+   * - payload segment slot
+     - response beat for a frame that was dropped
+     - The beat is written to the frame, which is not yet back in the pool.
+       The frame returns to the pool with its last read.
+   * - tracker entry
+     - any two of initialization, cut, outcome, acknowledgment and ABORT
+     - Taken one at a time through the single read, update and write-back
+       pipeline, in the order granted. Each sees the result of every earlier
+       one through the bypass, so no update is lost. The order between
+       requests for different entries is free.
+   * - tracker entry
+     - acknowledgment and the outcome that records its segment as sent
+     - If the acknowledgment is taken first it changes nothing (section 6.4).
+   * - tracker entry
+     - ABORT and the acknowledgment that completes the message
+     - Whichever is taken first decides. The message completes OK or ABORTED,
+       exactly once, and the later request changes nothing.
+   * - tracker entry
+     - ABORT of a message still being cut
+     - Ignored.
+   * - tracker entry
+     - two acknowledgments for one message
+     - Taken in the order they were accepted at the port. The higher segment
+       counts, and a lower or equal one changes nothing.
+   * - tracker entry
+     - late acknowledgment after the entry is freed and reused
+     - Changes nothing, because the new message has another ID.
+   * - tracker free pool
+     - a message finishing and a descriptor taken in one cycle
+     - Order free. The freed entry joins the end of the pool.
+   * - calendar word
+     - timeline read and AHB word write or read
+     - Order free. The timeline sees the word before or after the write.
+   * - calendar word
+     - timeline read and AHB byte or halfword write
+     - The write is merged by a read and a write of the word that no timeline
+       read can split. The timeline sees the word before the merge's read or
+       after its write, and the other entries of the word are unchanged.
+   * - descriptor ring
+     - last segment of the head message cut and a descriptor for the same
+       destination
+     - Order free. The descriptor is taken once the ring has room.
+   * - response port
+     - beats of different tags
+     - May interleave in any order. Beats of one tag come in order.
+   * - completion port
+     - completions of different messages
+     - Order free, in the order the messages finish.
+   * - staging entry
+     - a move still under way at the transmitter's read-ahead point
+     - The move finishes. The transmitter does not send the frame, and it is
+       discarded.
+   * - payload frame
+     - core drop and start of the move
+     - Each frame is decided once. The core drops a frame only if its move has
+       not started, and the transmitter decides every frame that reached
+       staging.
+
+9 Resets
+========
+
+9.1 Each reset alone
+--------------------
+
+Each domain has its own reset pin. The table gives the effect of each reset
+asserted alone. While any domain is in reset, no port whose logic lies in that
+domain accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 34 24
+
+   * - Reset
+     - Own domain
+     - Other domains
+     - Ports while in reset
+   * - rst_core_n
+     - Queues, cursors, payload frames, the tracker and the counters are
+       cleared, and CONTROL.ENABLE returns to 0. Messages in flight are lost
+       without a completion. The calendar keeps its contents.
+     - The transmitter discards every staged frame and sends empty slots, with
+       tx_valid low from the cycle after it sees the core in reset, and its
+       slot count runs on. The AHB slave answers ERROR to every access. A
+       calendar write under way is written whole or not at all, even when it
+       is answered ERROR.
+     - desc_ready and ack_ready low. rdreq_valid and cpl_valid low. rdrsp
+       beats are ignored.
+   * - tx_rst_n
+     - The slot count and finished count restart at 0. tx_valid, tx_data and
+       tx_fclk are held low. slot_sync is ignored.
+     - The core freezes its copy of the finished count as it sees the reset,
+       and aborts every frame at or after it, the one on the wire included,
+       and every frame built but not staged. STATUS.TX_RESET is 1 and no
+       frame is built. Messages not yet cut stay queued.
+     - Lane outputs low.
+   * - hresetn
+     - The AHB slave returns to idle.
+     - Core and tx go on. A calendar access under way is completed or dropped
+       whole, and its response is lost. CONTROL keeps its value.
+     - hreadyout high, hresp OKAY, transfers ignored.
+
+Note that a tx reset makes every frame built before it void, because the slot
+numbers that they carry restart. The frames are reported as dropped or
+discarded, and the messages in them end ABORTED.
+
+9.2 Resets together
+-------------------
+
+Resets asserted together, or overlapping, have the effects of each alone. At
+power-up all three must be asserted with every clock running, and the calendar
+must then be written before ENABLE is set. The pins may be released in any
+order.
+
+9.3 Minimum length
+------------------
+
+A reset must last until its own domain is in reset and every peer domain has
+seen its flag. A pin reaches its own domain through the ``reset_sync`` wrapper,
+with a synchronizer of S stages and a pipeline of Q_D stages, and each
+peer through a synchronizer of S stages. One more cycle covers an edge that
+the first stage just misses, and another the cycle in which the reset or flag
+acts. The minimum length of a reset is therefore
+
+   L = max( (S + Q_D + 2) · T_D , (S + 2) · T_P for every peer P )
+
+where T is the period of each clock that the reset reaches. S and Q_D
+are the STAGES and PIPELINE parameters of the domain's ``reset_sync``
+instance, and the plan (section 6) gives the least Q_D that keeps
+every peer ahead of the reset domain. The resulting rules and their values
+with S = 2 and the least pipelines that the ordering rule and the wrapper
+allow are listed below. Each further pipeline stage lengthens a reset by one
+period of its own clock.
+
+==========  ======================  ==================================  ==================================
+Reset       Clocks it reaches       Rule                                With S = 2 and the least Q
+==========  ======================  ==================================  ==================================
+rst_core_n  clk_core, tx_clk, hclk  max((S + Q_core + 2) x 888.889 ps,  Q_core = 7: 10.0 ns, 4 hclk cycles
+                                        (S + 2) x 2500 ps)
+tx_rst_n    tx_clk, clk_core        (S + Q_tx + 2) x 1204.703 ps        Q_tx = 1: 6.0 ns, 5 tx_clk cycles
+hresetn     hclk, clk_core          (S + Q_h + 2) x 2500 ps             Q_h = 1: 12.5 ns, 5 hclk cycles
+all three   all                     the longest of the three            12.5 ns, 5 hclk cycles
+==========  ======================  ==================================  ==================================
+
+Every clock that a reset reaches must run for the whole minimum length.
+
+9.4 After a reset
+-----------------
+
+A domain leaves reset at most S + Q_D + 2 of its own cycles after its
+pin rises, and its ports accept transfers from then on. A transfer offered in the
+first cycle after the pin rises waits for ready like any other, and a
+slot_sync pulse that comes before the tx domain has left reset is ignored.
+After rst_core_n the core has no read outstanding and ENABLE is 0, so no read
+leaves until the host sets ENABLE. The AHB slave answers accesses normally
+from the first access that starts after it has seen the core leave reset.

@@ -1,0 +1,544 @@
+================
+JAMBU-TXSEG plan
+================
+
+1 Design
+========
+
+JAMBU-TXSEG is the scheduled RDMA transmit segmenter of one 200G port of an
+optical-circuit-fabric NIC, which carries four of them. Message descriptors
+from the host enter per-destination queues. A slot calendar names the
+destination of every fabric slot, and the block reads each slot's four 256-byte
+segments from host memory up to 16 slots before the slot starts. The segments
+pass through a payload buffer and a lane staging buffer into the lane clock,
+and leave as one 36-word slot on four 64-bit double-data-rate lanes, each with
+its own forwarded clock. Acknowledgments from the receive path retire the
+segments, and a completion leaves once every segment of a message is
+acknowledged or the message is aborted.
+
+The block is implemented flat in ASAP7 at 1.125 GHz, as one sign-off level
+whose top module is ``txseg``. It holds about 50,000 placed instances and nine
+SRAM macros. A flat tx_clk tree is the
+simplest way to hold 264 output pins to a window of ±30 ps, and a partition
+boundary would add an abstract's latency error of about the size of that
+window.
+
+The parameter ``DESTINATIONS`` sets the number of destinations, from 40 to 64
+(planned 64). It sizes the cursor array and the queue state, which hold most of
+the flops. Throughput does not depend on it.
+
+1.1 Data flow
+-------------
+
+A descriptor is accepted when its destination's four-entry ring has room and a
+tracker entry is free. Intake writes it into the descriptor SRAM and
+initializes the message's tracker entry. The timeline reads the calendar entry
+of slot p while p is 14 to 16 slot starts away, takes a free payload frame and
+has the cursor of p's destination cut up to four segments into it. Each segment
+becomes one host read, tagged with its place in the payload buffer. Response
+beats are written into the two payload SRAMs as they arrive.
+
+Once a frame is complete and the staging FIFO has room, transfer moves it into
+the four lane staging files, writes zeros beyond each segment's byte count,
+computes each segment's CRC-32 and hands the header fields and CRCs to the lane
+clock. On slot_sync the transmitter sends the header word, 32 segment words,
+the trailer word and two guard words, and reports for each frame whether it was
+sent. The tracker records every segment's outcome and every acknowledgment, and
+issues one completion per message.
+
+2 Units and pipeline
+====================
+
+The units are listed below in the order of the data flow. Each is one or more
+modules, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 20 56
+
+   * - Unit
+     - Clock
+     - Memory
+     - Function and pipeline
+   * - intake
+     - clk_core
+     - descriptor SRAM (write)
+     - Holds one descriptor until its ring has room and a tracker entry is
+       free, then writes the ring entry and initializes the tracker entry.
+   * - timeline
+     - clk_core
+     - calendar SRAM (read)
+     - Reads the entry of slot p while p's lead is 14 to 16 slot starts, takes
+       a free payload frame and has the destination's cursor cut up to four
+       segments into it.
+   * - cursors
+     - clk_core
+     - flops
+     - One cursor per destination (host address, remaining bytes, segment
+       number, tracker index). A cursor is read through a 64-to-1 select in one
+       cycle and advanced and written back in the next, so one message issues
+       a segment every other cycle. A ring entry is freed when its message's
+       last segment is cut.
+   * - issue
+     - clk_core
+     - flops
+     - Sends one host read per segment, tagged {frame, segment}.
+   * - fill
+     - clk_core
+     - payload SRAMs (write)
+     - Registers each 512-bit response beat at the port and writes it at
+       {tag, beat} in the next cycle. Fill always wins the payload SRAMs.
+   * - frames
+     - clk_core
+     - flops
+     - Keeps the pool of 16 payload frames with their header fields and read
+       state. A frame returns to the pool once every read of it has returned
+       and it has moved to staging or been dropped.
+   * - transfer
+     - clk_core
+     - payload SRAMs (read), staging files (write)
+     - Moves complete frames into staging in slot order. Payload read, payload
+       face register, mid-die register with zero fill, staging face register,
+       staging write. Computes each segment's CRC-32 from the registered
+       256-bit stream word.
+   * - transmitter
+     - tx_clk
+     - staging files (read)
+     - Sends the slot on slot_sync, counts slots started and frames finished,
+       and drives each lane's launch flops and forwarded clock.
+   * - tracker
+     - clk_core
+     - tracker SRAM
+     - One entry per outstanding message, from a free pool of 256. Every
+       update (initialization, cut, outcome, acknowledgment, abort) passes one
+       three-cycle read, update and write-back pipeline with an address-match
+       bypass. Issues the completions.
+   * - host interface
+     - hclk
+     - none
+     - AHB-Lite slave for the calendar and the registers, crossing to clk_core
+       by request and acknowledge.
+   * - registers
+     - clk_core
+     - calendar SRAM (read and write)
+     - Control, status and counters, the ABORT path and the calendar port with
+       its part-word merge.
+
+2.1 Slot and throughput
+-----------------------
+
+A slot is 36 tx_clk cycles: a header word, four segments of eight 256-bit
+words, a trailer word and two guard words. At 830.08 MHz that is 43.37 ns, or
+48.8 clk_core cycles. A slot carries 1,024 payload bytes, which is 188.9 Gb/s
+over four lanes of 53.125 Gb/s. At full load every slot leaves with four
+segments, one slot every 36 tx_clk cycles, and the workload run of the
+testbench measures that figure. The 16-slot lookahead is 64 segments and
+693.9 ns.
+
+The table gives the load that one full slot puts on each shared resource, in
+clk_core cycles unless stated.
+
+=========================  =============  =========  ==========================================
+Resource                   Busy per slot  Available  Basis
+=========================  =============  =========  ==========================================
+Payload SRAMs              32             48.8       16 fill writes and 16 transfer reads, each
+                                                     taking both SRAMs for one beat
+Staging files, write side  32, up to 48   48.8       one 64-bit word a file a cycle, and each
+                                                     fill beat can delay a move by one cycle
+Staging files, read side   32 tx_clk      36 tx_clk  one word a lane a cycle
+Response port              16             48.8       16 beats of 64 bytes
+Read request port          4              48.8       one read per segment
+Cursor of one destination  8              48.8       four segments, one every other cycle
+Tracker pipeline           about 16       48.8       cuts, outcomes, acknowledgments and
+                                                     initializations, one a cycle
+=========================  =============  =========  ==========================================
+
+Note that the staging write side is the tightest. When every fill beat lands
+on a transfer read, a full slot needs 32 + 16 = 48 of its 48.8 cycles, so a
+long run of full slots leaves 0.8 cycles a slot. This is why the host may
+bunch its responses within a few slots but never return them faster than the
+full-load rate over a long time (the interface specification, section 7).
+
+A frame moves as soon as it is complete and the staging FIFO has room, which
+at full load is from the end of slot f-4. The transmitter decides at its
+read-ahead point near the end of slot f-1, so a move has a window of three
+slots, 146 cycles. It takes 32 staging writes and about 10 cycles of pipeline
+and write-pointer crossing, 42 cycles in all, which leaves 104 cycles of the
+window to fill.
+
+3 Memories
+==========
+
+The nine macros are the kit's fakeram views. The table gives each with its word
+map and its size from the LEF.
+
+=================  ==================  =====  ========================================  =============  ===========
+Function           Macro               Count  Word map                                  Size (um)      Area (um2)
+=================  ==================  =====  ========================================  =============  ===========
+Descriptor queues  fakeram_256x128     1      {destination[5:0], ring entry[1:0]}       16.72 x 84.00  1,404.5
+Slot calendar      fakeram7_256x32     1      slot s in byte (s mod 4) of word s/4      8.36 x 42.00   351.1
+Payload buffer     fakeram7_256x256    2      {frame[3:0], segment[1:0], beat[1:0]}     33.25 x 84.00  2 x 2,793.0
+Lane staging       fakeregfile_128x64  4      {entry[1:0], word[4:0]}, one file a lane  8.36 x 33.60   4 x 280.9
+Tracker            fakeram_256x64      1      tracker index                             16.72 x 42.00  702.2
+Total                                  9                                                               9,167.4
+=================  ==================  =====  ========================================  =============  ===========
+
+All are single-ported on clk_core, except the staging files, which are written
+on clk_core and read on tx_clk. The SRAMs have a typical timing view only, with
+an access time of 218 ps, so they are timed with a 10% derate, and any figure
+that rests on them is an estimate.
+
+Payload SRAM A holds lanes 0 and 1 of both stream words of a beat (response
+bits 127:0 and 383:256), and SRAM B holds lanes 2 and 3 (bits 255:128 and
+511:384). A feeds only lanes 0 and 1, so the staging path runs straight east.
+
+The read tag is the payload segment slot {frame[3:0], segment[1:0]}. A frame
+returns to the pool only when every read of it has returned and it has moved
+to staging or been dropped, so a late response never lands in a reused slot.
+
+Staging is a four-frame FIFO. Its write pointer is kept in clk_core and its
+finished pointer in tx_clk, both Gray-coded, with a sent bit for each entry.
+
+4 Clocks
+========
+
+The three clocks are asynchronous to each other. The table gives the clocks of
+the functional mode. Setup uncertainty is 3% of the period and hold uncertainty
+8 ps, except on the forwarded clocks.
+
+===========  =======================================  ===========  ======================  =====================
+Clock        Source                                   Period (ps)  Setup uncertainty (ps)  Hold uncertainty (ps)
+===========  =======================================  ===========  ======================  =====================
+clk_core     port clk_core, core PLL                  888.889      26.667                  8
+hclk         port hclk, fabric clock                  2500.000     75.000                  8
+tx_clk       port tx_clk, from the PHY                1204.703     36.141                  8
+tx_fclk0..3  ports tx_fclk[3:0], tx_clk divided by 2  2409.406     8.000                   8
+===========  =======================================  ===========  ======================  =====================
+
+4.1 Forwarded clocks
+--------------------
+
+Each lane's tx_fclk is made by a toggle flop of the same cell as the lane's
+data launch flops, placed among them and followed by the same output buffer.
+Data changes on every tx_clk rising edge, so on both tx_fclk edges, which is
+the edge-aligned double data rate that the PHY's receiver expects. This is the
+method of the reference document on source-synchronous outputs (its sections on
+the basic use and on further considerations), in which the clock leaves through
+the same kind of register as its data and the pins stay close together with
+the same drive.
+
+The pin window is timed against the forwarded clock at its port, as setup with
+a multicycle of 0 and hold with a multicycle of -1, with an output delay of
+-30 ps maximum and +30 ps minimum, on both edges. Data and its forwarded clock
+leave on the same tx_clk edge, so period jitter is common to both and cancels.
+A setup uncertainty of 3% of the tx_fclk period (72.3 ps) would require data
+by 42.3 ps before the clock edge while hold requires it no earlier than 22 ps
+before, which is no window at all. The forwarded clocks therefore carry 8 ps
+on each side, taken out of the ±30 ps window. In sign-off timing each data and
+valid pin must therefore switch between 22 ps before and 22 ps after its
+lane's tx_fclk edge at the pin, and the 44 ps between those limits is the
+allowance for the differences among a lane's 66 flop-to-pin paths.
+
+4.2 Crossings
+-------------
+
+Every crossing is a two-flop synchronizer (``cdc_sync``), a Gray-coded pointer
+or a request and acknowledge pair, and each is bounded by set_max_delay of one
+destination period with its hold check cut. The crossings are listed below.
+
+==============================  =======================  ==========================================
+Signals                         Direction                Scheme
+==============================  =======================  ==========================================
+staging write pointer           clk_core to tx_clk       Gray pointer, registered before it crosses
+finished count, slot count      tx_clk to clk_core       Gray counts, registered before they cross
+header fields, CRCs, sent bits  either way               held data, qualified by the pointers
+register request and response   hclk and clk_core        request and acknowledge
+peer-in-reset flags             each reset to its peers  two-flop synchronizer
+==============================  =======================  ==========================================
+
+5 Modes
+=======
+
+The block has a functional mode and a scan shift mode, listed below.
+
+=====  ==========  =======  ===========  =======  =========  =====================
+Mode   clk_core    hclk     tx_clk       scan_en  test_mode  Use
+=====  ==========  =======  ===========  =======  =========  =====================
+func   888.889 ps  2500 ps  1204.703 ps  0        0          operation
+shift  5 ns        5 ns     5 ns         1        1          scan shift at 200 MHz
+=====  ==========  =======  ===========  =======  =========  =====================
+
+The design is full scan with eight chains. Each chain stays within one clock
+domain, so no lockup latch is needed, and no chain ends on the first stage of a
+synchronizer. With test_mode high each domain takes its reset straight from its
+pin, bypassing the reset synchronizer. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, with their test enable on scan_en. In shift mode the
+forwarded clocks are tx_clk divided by 2, at 10 ns.
+
+6 Resets
+========
+
+Each domain has its own active-low reset pin (rst_core_n, hresetn, tx_rst_n).
+The ``reset_sync`` wrapper passes the pin through a synchronizer of S stages and
+a pipeline of Q_D stages (Q_core, Q_tx and Q_h for the three domains), and
+its output is the domain's synchronous,
+active-high reset. No flop has an asynchronous reset, since no scan flop in the
+kit has one. Each raw reset is also synchronized (S stages) into every other
+domain that keeps a copy of one of its pointers or handshakes. The result is
+that domain's peer-in-reset flag.
+
+==========  ========  ================
+Pin         Domain    Peers it reaches
+==========  ========  ================
+rst_core_n  clk_core  hclk, tx_clk
+tx_rst_n    tx_clk    clk_core
+hresetn     hclk      clk_core
+==========  ========  ================
+
+A peer must see the raw reset before any register of the reset domain changes,
+so that it freezes its copy of that domain's pointer first. The earliest change
+in domain D comes (S + Q_D) periods T_D after the pin falls,
+and the latest that a peer P sees its flag is (S + 1) periods T_P. Each
+pipeline must therefore satisfy
+
+   (S + Q_D) · T_D ≥ (S + 1) · T_P   for every peer P.
+
+With S = 2 this needs Q_core ≥ 7 (against hclk, and 3 against tx_clk),
+Q_tx ≥ 1 and Q_h ≥ 0. The effect of each reset and each reset's
+minimum length are given in the interface specification, section 9.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is derived from the planned cell area of about 7,100 um2 and the
+macro area of 9,167.4 um2, at 52% utilization and a rectangle 1.6 times as tall
+as it is wide.
+
+   core area = (7,100 + 9,167.4) / 0.52 = 31,284 um2
+
+   width = √(31,284 / 1.6) = 139.8 um, height = 1.6 × 139.8 = 223.7 um
+
+On the kit's site grid (0.054 um) and row grid (0.270 um) the core is 2,589
+sites wide and 829 rows tall, as listed below. A margin of 1.08 um (four rows)
+on every side gives the die.
+
+===============  ============  ============
+Figure           Core          Die
+===============  ============  ============
+Width            139.806 um    141.966 um
+Height           223.830 um    225.990 um
+Height to width  1.601         1.592
+Area             31,292.8 um2  32,082.9 um2
+Utilization      51.98%
+===============  ============  ============
+
+The cells take 32% of the 22,125 um2 that the macros leave free, which leaves
+room for the growth from scan, clock trees and timing repair. The outline is
+fixed from the first synthesis and frozen at RTL freeze.
+
+7.2 Macro placement
+-------------------
+
+The macros are placed along the data flow, west to east. The coordinates below
+are in um from the lower-left corner of the core. Signal pins of every macro
+lie on its west edge in the R0 orientation, so MY turns them to the east.
+
+==========  ==================  ==================  ===========  =========
+Macro       x (um)              y (um)              Orientation  Pins face
+==========  ==================  ==================  ===========  =========
+Payload A   0.000 to 33.250     28.080 to 112.080   MY           east
+Payload B   0.000 to 33.250     112.080 to 196.080  MY           east
+Descriptor  49.950 to 66.670    139.830 to 223.830  MY           east
+Calendar    84.996 to 93.356    181.830 to 223.830  R0           west
+Tracker     123.086 to 139.806  181.830 to 223.830  R0           west
+Staging 0   106.002 to 114.362  19.980 to 53.580    R0           west
+Staging 1   106.002 to 114.362  53.580 to 87.180    R0           west
+Staging 2   106.002 to 114.362  87.180 to 120.780   R0           west
+Staging 3   106.002 to 114.362  120.780 to 154.380  R0           west
+==========  ==================  ==================  ===========  =========
+
+Payload A and B are abutted and flush with the west edge. The descriptor,
+calendar and tracker SRAMs are flush with the north edge, and the tracker sits
+in the north-east corner under the acknowledgment and completion pins. The
+staging files are abutted in one column with lane 0 to the south.
+
+A gap between two macros, or between a macro and an edge, is either zero or at
+least 15 um, so that no short row is left without taps. The narrowest gaps of
+this placement are listed below.
+
+=============================  ========
+Between                        Gap (um)
+=============================  ========
+payload B and descriptor       16.70
+descriptor and calendar        18.33
+staging column and south edge  19.98
+staging column and east edge   25.44
+payload B and north edge       27.75
+payload A and south edge       28.08
+calendar and tracker           29.73
+=============================  ========
+
+7.3 Pins
+--------
+
+Pins are placed by interface, each group facing the logic that it serves, as
+listed below. Pins on the west and east edges use the horizontal layers M4 and
+M6, and pins on the north and south edges use M5.
+
+=====  ==============================  ====  ============================================================
+Edge   Ports                           Pins  Place
+=====  ==============================  ====  ============================================================
+West   rdrsp_*                         520   M6 over the payload SRAMs, in the bit order of the SRAM that
+                                             takes them: bits 127:0 and 383:256 over A, bits 255:128 and
+                                             511:384 over B, valid, tag and last between the two
+West   rdreq_*                         66    y 3 to 27, south of payload A
+North  desc_*                          130   x 35 to 70, around the descriptor SRAM's east face
+North  clk_core, rst_core_n            2     x 70 to 72
+North  h* (AHB-Lite)                   96    x 75 to 105, over the AHB logic and the calendar
+North  ack_*, cpl_*                    100   x 108 to 138, over the tracker
+East   tx_data0..3, tx_valid, tx_fclk  264   M6, lane i within the y range of staging file i, with
+                                             tx_fclk[i] in the middle of its group
+East   tx_clk, tx_rst_n, slot_sync     3     y 87.2, between the groups of lanes 1 and 2
+South  scan_*, test_mode               18    spread along the edge
+=====  ==============================  ====  ============================================================
+
+The response port registers sit at the payload SRAMs' east face and are
+reached from the pins through a buffer only. The cursor array fills the center
+of the core, and the intake and AHB logic sit under the north row.
+
+7.4 Transmit strip
+------------------
+
+The strip east of the staging column (x 114.4 to 139.8, y 20 to 154) holds the
+transmitter and the four lane launch columns. Each lane's 64 data flops, its
+valid flop and its tx_fclk toggle flop (module ``tx_launch``) stand in one
+column beside the lane's pins, at the lane's tx_clk tap, with no logic between
+a flop and its pin. Each flop drives its pin through the same output buffer
+over a wire of nearly the same length, so the lane's 66 pins switch together.
+
+8 Clock trees
+=============
+
+Each domain has its own tree, as listed below. The targets leave margin under
+the specification's limits of 80 ps of skew and 350 ps of insertion delay. Both
+are measured by the project's own script over every register and macro clock
+pin of each domain, at the slow and fast corners.
+
+========  =============================================================  =====  =========
+Clock     Structure                                                      Skew   Insertion
+========  =============================================================  =====  =========
+clk_core  built by CTS with the SRAM clock pins taken off before and     50 ps  300 ps
+          hung on the register tree after, clock nets on M5 and M6 at
+          double width and spacing
+tx_clk    balanced trunk from the pin at y 87.2 to four lane taps, each  50 ps  300 ps
+          driving its lane's launch and toggle flops, with CTS
+          balancing the other sinks (staging read clocks included) to
+          the taps
+hclk      small CTS tree over the AHB logic                              50 ps  300 ps
+========  =============================================================  =====  =========
+
+The four lane taps are balanced to within 20 ps of each other, well inside the
+120 ps of lane-to-lane tx_fclk skew that the PHY can remove.
+
+9 Power plan
+============
+
+9.1 Grid
+--------
+
+The grid is built from the layers listed below. The block's own routing and
+supply stop at M7.
+
+======  ==========  ===============================================  =================
+Layer   Direction   Use                                              Width, pitch
+======  ==========  ===============================================  =================
+M1, M2  horizontal  VDD and VSS rails on every row (M2 follow-pins   0.018 um, 0.54 um
+                    doubling the M1 rails)
+M4      horizontal  supply pins inside the macros                    the macro's own
+M5      vertical    straps, also joining the macros' M4 supply pins  0.12 um, 5.4 um
+M6      horizontal  straps                                           0.288 um, 5.4 um
+M7      vertical    straps that are the block's supply pins          0.544 um, a pair
+                                                                     every 10.8 um
+M8, M9              none, left to the chip's grid
+======  ==========  ===============================================  =================
+
+The M6 to M7 vias are placed at a cut pitch that keeps the deck's via spacing.
+
+9.2 Static IR drop
+------------------
+
+The specification allows a static drop of 3% per rail (18.9 mV at 0.63 V), and
+the block's drop adds to the chip's, so the limit is shared between the levels.
+The block takes 1.0% (6.3 mV) from its M7 pins to its cells and leaves 2.0%
+(12.6 mV) to the chip, from the bumps to the block's M7 pins. The chip's path
+through its bumps and its thin upper layers is the longer one.
+
+The block's analysis feeds each rail at the crossings of its M7 straps with an
+assumed chip M8 grid of one VDD and VSS pair every 20 um, about 13 straps by 11
+crossings, or some 140 feed points per rail. The SRAM power taken for the
+analysis is listed below.
+
+==================  =====  ===============  ==========
+Macro               Count  Power each (mW)  Total (mW)
+==================  =====  ===============  ==========
+fakeram7_256x256    2      4.0              8.0
+fakeram_256x128     1      2.0              2.0
+fakeram_256x64      1      1.5              1.5
+fakeregfile_128x64  4      1.5              6.0
+fakeram7_256x32     1      1.0              1.0
+Total               9                       18.5
+==================  =====  ===============  ==========
+
+LVT is the main threshold flavour. SLVT is used only by timing repair and
+stays under 28% of the cells.
+
+10 Timing plan
+==============
+
+The long paths are known from the data flow. The table gives each with the way
+it is cut into cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Path
+     - Budget
+     - Structure
+   * - response port to payload SRAMs
+     - 35% of the period after the 65% input delay (311 ps)
+     - Port registers at the SRAMs' east face, reached through a buffer only.
+       The SRAM write follows in the next cycle.
+   * - cursor loop
+     - two cycles
+     - A 64-to-1 read cycle, then an advance and broadcast cycle. One message
+       issues a segment every other cycle.
+   * - tracker update
+     - three cycles
+     - Read, update and write-back, with an address-match bypass from the two
+       later stages.
+   * - staging path, x 33 to 106
+     - one cycle a stage
+     - Registers at the payload face, mid-die and the staging face, then the
+       staging write.
+   * - CRC-32
+     - one cycle a word
+     - Computed from a registered 256-bit stream word.
+   * - SRAM read
+     - 240 ps derated (estimate, from the typical view)
+     - Every SRAM output is registered next to its macro.
+   * - slot_sync to the header at the pins
+     - at most 4 tx_clk cycles (planned 3)
+     - slot_sync is registered at the pin, the header comes from tx registers
+       and the first segment word is read from staging before slot_sync.
+   * - forwarded-clock window
+     - ±22 ps after uncertainty
+     - Launch and toggle flops at the lane's tap, same cells and buffers,
+       matched wires to the pins.
+   * - crossings
+     - one destination period
+     - set_max_delay -ignore_clock_latency with the hold check cut, each with
+       a written reason.

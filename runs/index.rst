@@ -1,0 +1,25 @@
+===================
+JAMBU-TXSEG run log
+===================
+
+1 Runs
+======
+
+Each row below is one run of the implementation flow. Slack figures are at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, in ps, for clk_core unless the record says otherwise. Figures that
+rest on the SRAMs' abstract, typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Record
