@@ -1,0 +1,1401 @@
+// =============================================================================
+// txseg_tb.sv : Self-checking top-level testbench of JAMBU-TXSEG
+// =============================================================================
+
+module txseg_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import txseg_pkg::*;
+  import txseg_model::*;
+  import txseg_scoreboard::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+
+  logic clk_core   = 1'b0;
+  logic hclk       = 1'b0;
+  logic tx_clk     = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic hresetn    = 1'b0;
+  logic tx_rst_n   = 1'b0;
+
+  real  period_ns  = 0.888889;
+  bit   clocks_set = 0;
+
+  // Each clock starts at its own offset, so no edges are in a fixed phase.
+  task automatic run_clock(ref logic clock, input real period, input real offset);
+    real next_edge;
+    next_edge = offset;
+    forever begin
+      #(next_edge - $realtime);
+      clock     = ~clock;
+      next_edge = next_edge + period / 2.0;
+    end
+  endtask
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      period_ns = value;
+    end
+    core_period_ns = period_ns;
+    clocks_set     = 1;
+    fork
+      run_clock(clk_core, period_ns, 0.313);
+      run_clock(hclk, HCLK_PERIOD_NS, 1.071);
+      run_clock(tx_clk, TX_PERIOD_NS, 0.587);
+    join_none
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [127:0] desc_data;
+  logic         rdreq_valid;
+  logic         rdreq_ready;
+  logic [63:0]  rdreq_data;
+  logic         rdrsp_valid;
+  logic [511:0] rdrsp_data;
+  logic [5:0]   rdrsp_tag;
+  logic         rdrsp_last;
+  logic         ack_valid;
+  logic         ack_ready;
+  logic [31:0]  ack_data;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [63:0]  cpl_data;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic         hmastlock;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         slot_sync = 1'b0;
+  logic [63:0]  tx_data0;
+  logic [63:0]  tx_data1;
+  logic [63:0]  tx_data2;
+  logic [63:0]  tx_data3;
+  logic [3:0]   tx_valid;
+  logic [3:0]   tx_fclk;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in   = 8'h00;
+  logic [7:0]   scan_out;
+
+  txseg dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .desc_data   (desc_data),
+    .rdreq_valid (rdreq_valid),
+    .rdreq_ready (rdreq_ready),
+    .rdreq_data  (rdreq_data),
+    .rdrsp_valid (rdrsp_valid),
+    .rdrsp_data  (rdrsp_data),
+    .rdrsp_tag   (rdrsp_tag),
+    .rdrsp_last  (rdrsp_last),
+    .ack_valid   (ack_valid),
+    .ack_ready   (ack_ready),
+    .ack_data    (ack_data),
+    .cpl_valid   (cpl_valid),
+    .cpl_ready   (cpl_ready),
+    .cpl_data    (cpl_data),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hburst      (hburst),
+    .hprot       (hprot),
+    .hmastlock   (hmastlock),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .hrdata      (hrdata),
+    .tx_clk      (tx_clk),
+    .tx_rst_n    (tx_rst_n),
+    .slot_sync   (slot_sync),
+    .tx_data0    (tx_data0),
+    .tx_data1    (tx_data1),
+    .tx_data2    (tx_data2),
+    .tx_data3    (tx_data3),
+    .tx_valid    (tx_valid),
+    .tx_fclk     (tx_fclk),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench components
+  // ---------------------------------------------------------------------------
+
+  ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hmastlock (hmastlock),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  descriptor_source descriptors (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data)
+  );
+
+  host_memory host (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .rdreq_valid (rdreq_valid),
+    .rdreq_ready (rdreq_ready),
+    .rdreq_data  (rdreq_data),
+    .rdrsp_valid (rdrsp_valid),
+    .rdrsp_data  (rdrsp_data),
+    .rdrsp_tag   (rdrsp_tag),
+    .rdrsp_last  (rdrsp_last)
+  );
+
+  ack_source acks (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .ack_valid  (ack_valid),
+    .ack_ready  (ack_ready),
+    .ack_data   (ack_data)
+  );
+
+  completion_sink completions (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .cpl_valid  (cpl_valid),
+    .cpl_ready  (cpl_ready),
+    .cpl_data   (cpl_data)
+  );
+
+  lane_receiver receiver (
+    .tx_clk    (tx_clk),
+    .tx_rst_n  (tx_rst_n),
+    .slot_sync (slot_sync),
+    .tx_data0  (tx_data0),
+    .tx_data1  (tx_data1),
+    .tx_data2  (tx_data2),
+    .tx_data3  (tx_data3),
+    .tx_valid  (tx_valid),
+    .tx_fclk   (tx_fclk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // slot_sync
+  // ---------------------------------------------------------------------------
+
+  bit  sync_enable     = 0;
+  int  sync_interval   = SLOT_WORDS;
+  int  sync_extra_max  = 0;
+  int  sync_countdown  = 0;
+  bit  sync_now        = 0;
+
+  always @(posedge tx_clk) begin
+    bit pulse;
+    pulse = 0;
+    if (!tx_rst_n) begin
+      sync_countdown = 0;
+    end else if (sync_now) begin
+      pulse          = 1;
+      sync_now       = 0;
+      sync_countdown = sync_interval - 1 + int'($urandom % (sync_extra_max + 1));
+    end else if (sync_enable) begin
+      if (sync_countdown == 0) begin
+        pulse          = 1;
+        sync_countdown = sync_interval - 1 + int'($urandom % (sync_extra_max + 1));
+      end else begin
+        sync_countdown--;
+      end
+    end
+
+    // 40% into the cycle, inside the 45% input budget
+    #(0.4 * TX_PERIOD_NS);
+    slot_sync = pulse;
+  end
+
+  function automatic int slot_now();
+    return receiver.pulse_count - receiver.offset;
+  endfunction
+
+  task automatic wait_slot(input int slot);
+    while (slot_now() < slot && !stop_now) begin
+      @(posedge tx_clk);
+    end
+  endtask
+
+  task automatic wait_slots(input int count);
+    wait_slot(slot_now() + count);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {
+    LENGTH_KILOBYTES,
+    LENGTH_ONE_SLOT,
+    LENGTH_SHORT,
+    LENGTH_ANY
+  } length_kind_t;
+
+  bit           traffic_on        = 0;
+  bit           traffic_active [DESTINATIONS];
+  int           backlog_depth     = 1;
+  int           backlog_special [DESTINATIONS];
+  length_kind_t length_kind       = LENGTH_KILOBYTES;
+  int           outstanding_limit = 200;
+  int           traffic_start     = 0;
+
+  function automatic int pick_length();
+    int boundary [12] = '{1, 63, 64, 65, 255, 256, 257, 511, 513, 700, 1023, 1025};
+    case (length_kind)
+      LENGTH_ONE_SLOT: return 1024;
+      LENGTH_SHORT:    return chance(50) ? boundary[$urandom % 12] : 1 + int'($urandom % 1100);
+      LENGTH_ANY:      return chance(5) ? 1 + int'($urandom % 16384) : 1 + int'($urandom % 3000);
+      default:         return 1024 * (1 + int'($urandom % 2));
+    endcase
+  endfunction
+
+  function automatic void traffic_all(bit on);
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      traffic_active[destination]  = on;
+      backlog_special[destination] = 0;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    int destination;
+    int depth;
+    if (traffic_on && descriptor_queue.size() < 4 && outstanding < outstanding_limit) begin
+      for (int step = 0; step < DESTINATIONS; step++) begin
+        destination = (traffic_start + step) % DESTINATIONS;
+        depth       = backlog_special[destination] > 0 ? backlog_special[destination] : backlog_depth;
+        if (traffic_active[destination] && pending_cut[destination] < depth) begin
+          post(make_message(destination, pick_length()));
+          traffic_start = destination + 1;
+          break;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Calendar
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {
+    PATTERN_ALL,
+    PATTERN_FEW,
+    PATTERN_RUN,
+    PATTERN_RANDOM,
+    PATTERN_NONE
+  } pattern_t;
+
+  int run_destination = 5;
+  int run_first       = 100;
+  int run_length      = 64;
+  int few_count       = 4;
+  int random_set [$];
+
+  function automatic logic [7:0] pattern_entry(pattern_t pattern, int slot);
+    int spread;
+    spread = (slot * 29 + (slot / DESTINATIONS) * 3) % DESTINATIONS;
+    case (pattern)
+      PATTERN_FEW:    return calendar_entry(1, slot % few_count);
+      PATTERN_RUN:    return calendar_entry(1, slot >= run_first && slot < run_first + run_length ? run_destination : spread);
+      PATTERN_RANDOM: return calendar_entry(chance(85), random_set[$urandom % random_set.size()]);
+      PATTERN_NONE:   return 8'h00;
+      default:        return calendar_entry(1, spread);
+    endcase
+  endfunction
+
+  // Word writes queued back to back
+  task automatic calendar_load(input pattern_t pattern, input int first_word = 0, input int words = 256);
+    int          numbers [$];
+    logic [31:0] value;
+    logic [31:0] data;
+    real         start;
+    ahb_result_t result;
+    start = $realtime;
+    for (int word = first_word; word < first_word + words; word++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        value[8*entry +: 8] = pattern_entry(pattern, 4 * word + entry);
+      end
+      numbers.push_back(ahb.queue_transfer(1'b1, 12'(4 * word), 3'd2, value));
+      calendar_written(12'(4 * word), 3'd2, value, start);
+    end
+    foreach (numbers[position]) begin
+      ahb.wait_response(numbers[position], result, data);
+      if (result != AHB_OKAY) begin
+        error($sformatf("calendar word %0d write answered %s", first_word + position, result.name()));
+      end
+    end
+  endtask
+
+  task automatic calendar_check(input int first_word, input int words);
+    logic [31:0] data;
+    for (int word = first_word; word < first_word + words; word++) begin
+      ahb.read_register(12'(4 * word), data);
+      if (data != calendar_word(word)) begin
+        error($sformatf("calendar word %0d reads 0x%08h, expected 0x%08h", word, data, calendar_word(word)));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  int frames_dropped_seen   = 0;
+  int frames_discarded_seen = 0;
+
+  task automatic enable();
+    ahb.write_register(ADDR_CONTROL, 32'h1);
+    enable_time = $realtime;
+    ahb.expect_register(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL");
+  endtask
+
+  // Counters against the bench after a drain; lost frames only where allowed
+  task automatic counters_check(input bit lost_frames_allowed, input int sent_tolerance = 0);
+    logic [31:0] data;
+    int          sent;
+    ahb.read_register(ADDR_MESSAGES_COMPLETED, data);
+    if (data != 32'(ok_count)) begin
+      error($sformatf("MESSAGES_COMPLETED reads %0d, bench counted %0d OK completions", data, ok_count));
+    end
+    ahb.read_register(ADDR_MESSAGES_ABORTED, data);
+    if (data != 32'(aborted_count)) begin
+      error($sformatf("MESSAGES_ABORTED reads %0d, bench counted %0d ABORTED completions", data, aborted_count));
+    end
+    ahb.read_register(ADDR_FRAMES_SENT, data);
+    sent = int'(data);
+    if (sent > trailers + sent_tolerance || sent < trailers - sent_tolerance) begin
+      error($sformatf("FRAMES_SENT reads %0d, bench saw %0d trailers", sent, trailers));
+    end
+    ahb.read_register(ADDR_FRAMES_DROPPED, data);
+    frames_dropped_seen = int'(data);
+    ahb.read_register(ADDR_FRAMES_DISCARDED, data);
+    frames_discarded_seen = int'(data);
+    if (!lost_frames_allowed && frames_dropped_seen + frames_discarded_seen != 0) begin
+      error($sformatf("%0d frames dropped and %0d discarded with the host inside its contract",
+                      frames_dropped_seen, frames_discarded_seen));
+    end
+    ahb.read_register(ADDR_STATUS, data);
+    if (data[24:16] != 9'd256 && live_count() == 0) begin
+      error($sformatf("STATUS shows %0d free tracker entries with no message outstanding", data[24:16]));
+    end
+    if (data[0] != 1'b0) begin
+      error("STATUS shows the tx domain in reset");
+    end
+    ahb.expect_register(ADDR_ABORT, 32'h0, 32'hFFFFFFFF, "ABORT");
+    note($sformatf("counters: %0d OK, %0d ABORTED, %0d frames sent, %0d dropped, %0d discarded",
+                   ok_count, aborted_count, sent, frames_dropped_seen, frames_discarded_seen));
+  endtask
+
+  task automatic map_check();
+    ahb.expect_register(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL after reset");
+    ahb.expect_register(ADDR_ABORT, 32'h0, 32'hFFFFFFFF, "ABORT");
+    ahb.expect_error(1'b0, 12'h420, "unmapped");
+    ahb.expect_error(1'b1, 12'h7FC, "unmapped");
+    ahb.expect_error(1'b0, 12'hFFC, "unmapped");
+    ahb.expect_error_sized(1'b0, ADDR_STATUS, 3'd0, "byte read of a register");
+    ahb.expect_error_sized(1'b1, ADDR_CONTROL + 12'h2, 3'd1, "halfword write of a register");
+    ahb.expect_error_sized(1'b1, 12'h012, 3'd2, "misaligned word");
+    ahb.expect_error_sized(1'b0, 12'h021, 3'd1, "misaligned halfword");
+    ahb.write_register(ADDR_FRAMES_SENT, 32'hFFFFFFFF);
+    ahb.expect_register(ADDR_FRAMES_SENT, 32'h0, 32'hFFFFFFFF, "FRAMES_SENT after a write");
+    ahb.expect_register(ADDR_STATUS, 32'h0100_0000, 32'hFFFF_FFFF, "STATUS after power-up");
+    ahb.write_register(ADDR_CONTROL, 32'hFFFF_FFFE);
+    ahb.expect_register(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL with ENABLE clear");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    hresetn    = 1'b0;
+    tx_rst_n   = 1'b0;
+    core_in_reset   = 1;
+    core_reset_time = 0.0;
+    tx_in_reset     = 1;
+    tx_reset_time   = 0.0;
+    #(ALL_RESET_NS + 3.7);
+    hresetn = 1'b1;
+    #(1.9);
+    rst_core_n = 1'b1;
+    core_reset_released();
+    #(2.3);
+    tx_rst_n = 1'b1;
+    tx_reset_released();
+    repeat (HOST_SETTLE_CYCLES + 2) @(posedge hclk);
+  endtask
+
+  // Core reset; the host returns every outstanding read before release
+  task automatic core_reset(input real length_ns = CORE_RESET_NS, input bit check_slave = 1);
+    logic [31:0] data;
+    ahb_result_t result;
+    int          probe;
+    #(uniform(0.0, period_ns));
+    rst_core_n = 1'b0;
+    core_reset_asserted();
+    full_slots_clear();
+    fork
+      #(length_ns);
+      if (check_slave) begin
+        repeat (CORE_FLAG_HCLK) @(posedge hclk);
+        ahb.expect_error(1'b0, ADDR_CONTROL, "core in reset");
+      end
+    join
+    while (reads_outstanding > 0) begin
+      @(posedge clk_core);
+    end
+    #(uniform(0.0, period_ns));
+    rst_core_n = 1'b1;
+    core_reset_released();
+
+    // An access in the first hclk cycle after release
+    @(posedge hclk);
+    probe = ahb.queue_transfer(1'b0, ADDR_CONTROL, 3'd2, 32'h0);
+    ahb.wait_response(probe, result, data);
+    if (result == AHB_OKAY && data[0] != 1'b0) begin
+      error($sformatf("CONTROL reads 0x%08h right new_word rst_core_n", data));
+    end
+    if (result == AHB_DROPPED) begin
+      error("AHB read after rst_core_n was dropped");
+    end
+  endtask
+
+  task automatic tx_reset(input real length_ns = TX_RESET_NS, input bit first_cycle_pulse = 0);
+    tx_rst_n = 1'b0;
+    tx_reset_asserted();
+    full_slots_clear();
+    #(length_ns);
+    @(posedge tx_clk);
+    #(uniform(0.05, 0.3) * TX_PERIOD_NS);
+    tx_rst_n = 1'b1;
+    tx_reset_released();
+    if (first_cycle_pulse) begin
+      sync_now = 1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Phases
+  // ---------------------------------------------------------------------------
+
+  function automatic void full_slots_from(int slot);
+    full_first = slot;
+    full_last  = 1 << 30;
+  endfunction
+
+  function automatic void full_slots_clear();
+    full_first = 1 << 30;
+    full_last  = -1;
+  endfunction
+
+  function automatic void must_carry(int slot, string reason);
+    must_carry_slot   = slot;
+    must_carry_reason = reason;
+  endfunction
+
+  // After ENABLE lands at slot count s, frames from slot s + LEAD_MIN on can be built in time
+  task automatic enable_after_reset(input string reason, input bit full);
+    int slot;
+    enable();
+    slot = slot_now() + LEAD_MIN;
+    must_carry(slot, reason);
+    if (full) begin
+      full_slots_from(slot);
+    end
+  endtask
+
+  task automatic drain(input real limit_ns);
+    real deadline;
+    traffic_on = 0;
+    full_slots_clear();
+    deadline   = $realtime + limit_ns;
+    while ((live_count() > 0 || descriptor_queue.size() > 0) && $realtime < deadline && !stop_now) begin
+      @(posedge clk_core);
+    end
+    if (live_count() > 0 || descriptor_queue.size() > 0) begin
+      report_stuck();
+    end
+    full_slots_clear();
+  endtask
+
+  task automatic settings_normal();
+    host_latency_min_ns   = 20.0;
+    host_latency_max_ns   = 120.0;
+    host_window_beats     = FILL_WINDOW_BEATS;
+    host_beat_percent     = 90;
+    host_ready_percent    = 100;
+    host_hold_until_ns    = 0.0;
+    host_within_contract  = 1;
+    ack_delay_min_ns      = 30.0;
+    ack_delay_max_ns      = 100.0;
+    ack_duplicate_percent = 10;
+    ack_drop_percent      = 5;
+    ack_resend_ns         = 200.0;
+    cpl_ready_percent     = 85;
+    frames_lost_allowed   = 0;
+  endtask
+
+  task automatic start_traffic(input pattern_t pattern, input int active = DESTINATIONS);
+    settings_normal();
+    power_up();
+    map_check();
+    calendar_load(pattern);
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      traffic_active[destination]  = destination < active;
+      backlog_special[destination] = 0;
+    end
+    traffic_on = 1;
+    core_cycles(200);
+    enable();
+    must_carry(LEAD_FIRST_SLOT, "power-up");
+    sync_enable = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Sustained load on every destination
+  task automatic run_workload();
+    logic [31:0] data;
+    int          measured;
+    start_traffic(PATTERN_ALL);
+    measured = 200;
+    full_slots_from(16);
+    measure_first = 16;
+    measure_last  = 16 + measured - 1;
+    while (slot_now() <= measure_last + 1 && !stop_now) begin
+      ahb.read_register(ADDR_STATUS, data);
+      ahb.read_register(ADDR_FRAMES_SENT, data);
+      calendar_load(PATTERN_ALL, int'($urandom % 256), 1);
+      core_cycles(100);
+    end
+    drain(10000.0);
+    counters_check(0);
+    if (measure_full > 0) begin
+      $display("FIGURE slot_cycles %0.3f", real'(receiver.measure_cycles) / real'(measure_full));
+    end else begin
+      error("no full slot in the measured window");
+    end
+    note($sformatf("measured %0d slots, %0d full, %0d tx_clk cycles", measure_slots, measure_full,
+                   receiver.measure_cycles));
+  endtask
+
+  // rst_core_n alone, in mid-traffic
+  task automatic run_reset_core();
+    start_traffic(PATTERN_ALL);
+    full_slots_from(16);
+    wait_slot(28);
+    for (int round = 0; round < 3; round++) begin
+      acks_paused = round == 1;
+      core_reset(CORE_RESET_NS + 10.0 * round);
+      acks_paused = 0;
+      enable_after_reset("rst_core_n", 1);
+      wait_slot(must_carry_slot + 8);
+    end
+    drain(10000.0);
+    counters_check(0, 1);
+  endtask
+
+  // tx_rst_n at each word of a slot
+  task automatic run_reset_tx();
+    logic [31:0] data;
+    real         header;
+    start_traffic(PATTERN_ALL);
+    full_slots_from(16);
+    wait_slot(18);
+    for (int word = 0; word < SLOT_WORDS; word++) begin
+      header = receiver.header_time;
+      while (receiver.header_time == header) begin
+        @(posedge tx_clk);
+      end
+      repeat (word) @(posedge tx_clk);
+      #(uniform(0.1, 0.6) * TX_PERIOD_NS);
+      fork
+        tx_reset(word == 3 ? 150.0 : TX_RESET_NS, word % 6 == 5);
+        if (word == 3) begin
+          repeat (CORE_SETTLE_CYCLES) @(posedge hclk);
+          ahb.expect_register(ADDR_STATUS, 32'h1, 32'h1, "STATUS tx domain in reset");
+        end
+      join
+      if (word % 6 == 5) begin
+        must_carry(LEAD_FIRST_SLOT + 1, "tx_rst_n");
+        full_slots_from(LEAD_FIRST_SLOT + 1);
+      end else begin
+        must_carry(LEAD_FIRST_SLOT, "tx_rst_n");
+        full_slots_from(LEAD_FIRST_SLOT);
+      end
+      wait_slot(LEAD_FIRST_SLOT + 2);
+    end
+    drain(10000.0);
+    counters_check(1, SLOT_WORDS);
+  endtask
+
+  // hresetn across a calendar write; core and tx go on
+  task automatic run_reset_host();
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] value;
+    logic [31:0] merged;
+    logic [31:0] merged_seen;
+    logic [2:0]  size;
+    logic [11:0] address;
+    int          number;
+    ahb_result_t result;
+    start_traffic(PATTERN_ALL);
+    full_slots_from(16);
+    wait_slot(20);
+    for (int round = 0; round < 12; round++) begin
+      address = 12'(4 * (16 + round) + (round % 4));
+      size    = round % 3 == 0 ? 3'd2 : 3'(round % 2);
+      if (size == 3'd2) begin
+        address[1:0] = 2'b00;
+      end
+      if (size == 3'd1) begin
+        address[0] = 1'b0;
+      end
+      ahb.read_register({address[11:2], 2'b00}, old_word);
+      for (int entry = 0; entry < 4; entry++) begin
+        value[8*entry +: 8] = calendar_entry(1, int'($urandom % DESTINATIONS));
+      end
+      merged = calendar_merge(old_word, address[1:0], size, ahb.lane_data_value(address, size, value));
+      number = ahb.queue_transfer(1'b1, address, size, value);
+      repeat (round) @(posedge hclk);
+      #(uniform(0.1, 0.9) * HCLK_PERIOD_NS);
+      hresetn = 1'b0;
+      #(HOST_RESET_NS);
+      @(posedge hclk);
+      #(uniform(0.1, 0.3) * HCLK_PERIOD_NS);
+      hresetn = 1'b1;
+
+      // An access in the first cycle after release, then the same read again
+      ahb.wait_response(number, result, new_word);
+      ahb.read_register({address[11:2], 2'b00}, new_word);
+      ahb.read_register({address[11:2], 2'b00}, merged_seen);
+      if (merged_seen != new_word) begin
+        error($sformatf("calendar word 0x%03h reads 0x%08h in the first access after hresetn, then 0x%08h", address,
+                        new_word, merged_seen));
+        new_word = merged_seen;
+      end
+      if (new_word != old_word && new_word != merged) begin
+        error($sformatf("calendar word 0x%03h reads 0x%08h after hresetn, neither 0x%08h nor 0x%08h", address,
+                        new_word, old_word, merged));
+      end
+      calendar_written({address[11:2], 2'b00}, 3'd2, new_word, $realtime - 200.0);
+      ahb.expect_register(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL after hresetn");
+      wait_slots(2);
+    end
+    drain(10000.0);
+    counters_check(0);
+  endtask
+
+  // Resets at their minimum length, alone, together, and across an AHB crossing
+  task automatic run_reset_all();
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] value;
+    int          number;
+    ahb_result_t result;
+    start_traffic(PATTERN_ALL);
+    full_slots_from(16);
+    wait_slot(18);
+
+    // Each alone, then all three together
+    for (int round = 0; round < 4; round++) begin
+      wait_slots(1 + int'($urandom % 3));
+      core_cycles(int'($urandom % 48));
+      case (round)
+        0: begin
+          core_reset();
+          enable_after_reset("rst_core_n", 1);
+        end
+        1: begin
+          tx_reset();
+          must_carry(LEAD_FIRST_SLOT, "tx_rst_n");
+          full_slots_from(LEAD_FIRST_SLOT);
+        end
+        2: begin
+          hresetn = 1'b0;
+          #(HOST_RESET_NS);
+          hresetn = 1'b1;
+          ahb.expect_register(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL after hresetn");
+        end
+        default: begin
+          fork
+            core_reset(CORE_RESET_NS, 0);
+            tx_reset(CORE_RESET_NS);
+            begin
+              hresetn = 1'b0;
+              #(HOST_RESET_NS);
+              hresetn = 1'b1;
+            end
+          join
+          full_slots_clear();
+          enable();
+          must_carry(LEAD_FIRST_SLOT, "all three resets");
+          full_slots_from(LEAD_FIRST_SLOT);
+        end
+      endcase
+      wait_slot(must_carry_slot >= 0 ? must_carry_slot + 2 : slot_now() + 3);
+    end
+
+    // Core or host reset in each hclk cycle of a calendar write crossing
+    for (int which = 0; which < 2; which++) begin
+      for (int delay = 0; delay < 10; delay++) begin
+        ahb.read_register(12'(4 * (40 + delay)), old_word);
+        value  = {calendar_entry(1, int'($urandom % 64)), calendar_entry(1, int'($urandom % 64)),
+                  calendar_entry(1, int'($urandom % 64)), calendar_entry(1, int'($urandom % 64))};
+        number = ahb.queue_transfer(1'b1, 12'(4 * (40 + delay)), 3'd2, value);
+        @(posedge hclk);
+        repeat (delay) @(posedge hclk);
+        #(0.3 * HCLK_PERIOD_NS);
+        if (which == 0) begin
+          fork
+            core_reset(CORE_RESET_NS, 0);
+            ahb.wait_response(number, result, new_word);
+          join
+        end else begin
+          hresetn = 1'b0;
+          #(HOST_RESET_NS);
+          hresetn = 1'b1;
+          ahb.wait_response(number, result, new_word);
+        end
+        ahb.read_register(12'(4 * (40 + delay)), new_word);
+        if (new_word != old_word && new_word != value) begin
+          error($sformatf("calendar word %0d reads 0x%08h after a reset in cycle %0d of its write", 40 + delay,
+                          new_word, delay));
+        end
+        calendar_written(12'(4 * (40 + delay)), 3'd2, new_word, $realtime - 200.0);
+        if (which == 0) begin
+          full_slots_clear();
+          enable_after_reset("rst_core_n", 0);
+        end
+      end
+    end
+    full_slots_from(slot_now() + LEAD_MIN + 1);
+    wait_slots(LEAD_MIN + 6);
+    drain(10000.0);
+    counters_check(0, 1);
+  endtask
+
+  // Host pauses and bursts, at the bound and beyond it
+  task automatic run_burst();
+    int first;
+    start_traffic(PATTERN_ALL);
+    full_slots_from(16);
+    wait_slot(18);
+
+    // Constant latency at the budget, less room for queueing behind the window bound
+    host_latency_min_ns = HOST_LATENCY_NS - 40.0;
+    host_latency_max_ns = HOST_LATENCY_NS - 40.0;
+    host_beat_percent   = 100;
+    wait_slots(30);
+
+    // Pauses of one window, each followed by 50 beats back to back
+    host_latency_min_ns = 10.0;
+    host_latency_max_ns = 40.0;
+    wait_slots(12);
+    for (int round = 0; round < 6; round++) begin
+      host_hold_until_ns = $realtime + FILL_WINDOW_CYCLES * period_ns;
+      wait_slots(8);
+    end
+
+    // Beyond the bound: a pause of twice the budget, then a beat every cycle
+    full_slots_clear();
+    frames_lost_allowed  = 1;
+    host_within_contract = 0;
+    expose_live("host burst beyond its bound");
+    host_window_beats    = FILL_WINDOW_CYCLES;
+    host_hold_until_ns   = $realtime + 2.0 * HOST_LATENCY_NS;
+    while ($realtime < host_hold_until_ns + 400.0 && !stop_now) begin
+      expose_live("host burst beyond its bound");
+      core_cycles(20);
+    end
+    host_window_beats    = FILL_WINDOW_BEATS;
+    host_hurry();
+    first = slot_now() + LEAD_MAX + 4;
+    while (slot_now() < first && !stop_now) begin
+      expose_live("host burst beyond its bound");
+      core_cycles(20);
+    end
+    expose_live("host burst beyond its bound");
+    frames_lost_allowed = 0;
+    full_slots_from(first + LEAD_MAX);
+    wait_slot(first + LEAD_MAX + 10);
+    drain(10000.0);
+    counters_check(1);
+    if (frames_dropped_seen + frames_discarded_seen == 0 || aborted_count == 0) begin
+      error($sformatf("a pause beyond the host bound lost no frame (%0d dropped, %0d discarded, %0d ABORTED)",
+                      frames_dropped_seen, frames_discarded_seen, aborted_count));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Acknowledgment cases
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_message(input message item, input real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (item.outcome == OUTCOME_NONE && $realtime < deadline && !stop_now) begin
+      @(posedge clk_core);
+    end
+    if (item.outcome == OUTCOME_NONE) begin
+      error($sformatf("no completion for %s", item.describe()));
+    end
+  endtask
+
+  task automatic wait_delivered(input message item, input int segments, input real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (item.delivered < segments && $realtime < deadline && !stop_now) begin
+      @(posedge clk_core);
+    end
+    if (item.delivered < segments) begin
+      error($sformatf("%0d segments not delivered in time for %s", segments, item.describe()));
+    end
+  endtask
+
+  task automatic send_ack(input message item, input int segment, input int copies = 1);
+    for (int copy = 0; copy < copies; copy++) begin
+      ack_push($realtime, {item.id, 8'(item.index), 8'(segment)}, item.serial, 0);
+    end
+  endtask
+
+  task automatic expect_live(input message item, input string why);
+    if (item.outcome != OUTCOME_NONE) begin
+      error($sformatf("%s completed new_word %s", item.describe(), why));
+    end
+  endtask
+
+  function automatic bit acks_in_flight(logic [15:0] id);
+    foreach (ack_queue[position]) begin
+      if (ack_queue[position].data[31:16] == id) begin
+        return 1;
+      end
+    end
+    return acks.offered && acks.current.data[31:16] == id;
+  endfunction
+
+  task automatic run_acks();
+    message      early;
+    message      held [$];
+    message      parked;
+    message      waiting;
+    message      next;
+    message      first;
+    message      repost;
+    message      aborted;
+    message      equal;
+    logic [31:0] data;
+    int          reused;
+
+    few_count = 4;
+    start_traffic(PATTERN_FEW, few_count);
+    traffic_active[0] = 0;
+    ack_duplicate_percent = 50;
+
+    // Early and beyond-sent acknowledgments
+    early = make_message(0, 40 * SEGMENT_BYTES);
+    early.acks_withheld = 1;
+    post(early);
+    early_serial  = early.serial;
+    early_segment = early.segments() - 1;
+    wait_delivered(early, 1, 3000.0);
+    send_ack(early, early.segments() - 1, 3);
+    send_ack(early, early.reads + 20, 1);
+    if (early.reads < early.segments() - 8) begin
+      ahb.write_register(ADDR_ABORT, {early.id, 8'h0, 8'(early.index)});
+    end
+    wait_delivered(early, early.segments(), 8000.0);
+    send_ack(early, early.segments(), 2);
+    send_ack(early, 255, 1);
+    core_cycles(300);
+    expect_live(early, "acknowledgments beyond the last segment");
+    early.acks_withheld = 0;
+    schedule_ack(early, early.segments() - 1, 1);
+    wait_message(early, 3000.0);
+
+    // Stale acknowledgments to entries that are free or reused
+    for (int round = 0; round < 4; round++) begin
+      send_ack(early, early.segments() - 1, 2);
+      core_cycles(50);
+    end
+
+    // ABORT of a fully sent message whose acknowledgments stopped
+    aborted = make_message(1, 2048);
+    aborted.acks_withheld = 1;
+    post(aborted);
+    wait_delivered(aborted, aborted.segments(), 3000.0);
+    ahb.write_register(ADDR_ABORT, {aborted.id ^ 16'h0001, 8'h0, 8'(aborted.index)});
+    core_cycles(200);
+    expect_live(aborted, "an ABORT naming another message ID");
+    aborted.abort_expected = 1;
+    aborted.abort_cause    = "ABORT register";
+    ahb.write_register(ADDR_ABORT, {aborted.id, 8'h0, 8'(aborted.index)});
+    wait_message(aborted, 2000.0);
+    if (aborted.outcome != OUTCOME_ABORTED) begin
+      error("ABORT register did not abort its message");
+    end
+
+    // Equal message ID on another destination, once no acknowledgment can arrive
+    while (acks_in_flight(aborted.id)) begin
+      @(posedge clk_core);
+    end
+    core_cycles(100);
+    equal = make_message(2, 1500, int'(aborted.id));
+    post(equal);
+    wait_message(equal, 4000.0);
+
+    // Tracker full: parked messages on destinations with no slot, and
+    // messages sent with their acknowledgments held
+    drain(10000.0);
+    for (int destination = few_count; destination < DESTINATIONS; destination++) begin
+      for (int entry = 0; entry < RING_ENTRIES; entry++) begin
+        parked = make_message(destination, 512);
+        post(parked);
+      end
+    end
+    for (int count = 0; count < TRACKER_ENTRIES - (DESTINATIONS - few_count) * RING_ENTRIES; count++) begin
+      held.push_back(make_message(count % few_count, 1024));
+      held[count].acks_withheld = 1;
+      post(held[count]);
+    end
+    waiting = make_message(0, 1024);
+    post(waiting);
+    next    = make_message(1, 1024);
+    post(next);
+    foreach (held[position]) begin
+      wait_delivered(held[position], held[position].segments(), 8000.0);
+    end
+    core_cycles(100);
+    if (waiting.accept_time < 0.0 || next.accept_time >= 0.0) begin
+      error("with every tracker entry in use, the held descriptor did not hold the descriptor port");
+    end
+    ahb.read_register(ADDR_STATUS, data);
+    if (data[24:16] != 9'd0) begin
+      error($sformatf("STATUS shows %0d free tracker entries, expected none", data[24:16]));
+    end
+
+    // Free one entry while its duplicate acknowledgments keep arriving, and
+    // acknowledge the new message on that entry in the cycles around its intake
+    first  = held[0];
+    reused = first.index;
+    first.acks_withheld = 0;
+    schedule_ack(first, first.segments() - 1, 1);
+    for (int cycle = 0; cycle < 300 && waiting.index < 0 && !stop_now; cycle++) begin
+      send_ack(first, first.segments() - 1, 1);
+      ack_push($realtime, {waiting.id, 8'(reused), 8'd0}, waiting.serial, 0);
+      @(posedge clk_core);
+    end
+    wait_message(waiting, 4000.0);
+    if (waiting.index != reused) begin
+      error($sformatf("the only free tracker entry was %0d, the next message took %0d", reused, waiting.index));
+    end
+
+    // rst_core_n clears the parked messages; a re-post follows with
+    // acknowledgments from before the reset still arriving
+    foreach (held[position]) begin
+      held[position].acks_withheld = 0;
+    end
+    core_reset();
+    enable();
+    first = make_message(1, 2048, 16'h0777);
+    first.acks_withheld = 1;
+    post(first);
+    wait_delivered(first, first.segments(), 4000.0);
+    ack_push($realtime + 150.0, first.acknowledgment(first.segments() - 1), first.serial, 0);
+    ack_push($realtime + 160.0, first.acknowledgment(first.segments() - 1), first.serial, 0);
+    core_cycles(60);
+    acks_paused = 1;
+    core_reset();
+    repost = make_message(1, 2048, 16'h0777);
+    post(repost);
+    for (int copy = 0; copy < 6; copy++) begin
+      ack_push($realtime + 10.0 * copy, first.acknowledgment(first.segments() - 1), first.serial, 0);
+    end
+    core_cycles(40);
+    acks_paused = 0;
+    enable();
+    expect_live(repost, "acknowledgments from old_word rst_core_n");
+    wait_message(repost, 4000.0);
+    drain(10000.0);
+    counters_check(0, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-pressure and rings
+  // ---------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    message blocked [$];
+    message fifth;
+    message sixth;
+    int     moved [$];
+
+    run_destination = 5;
+    run_first       = 64;
+    run_length      = 48;
+    start_traffic(PATTERN_RUN);
+    backlog_special[run_destination] = RING_ENTRIES;
+    full_slots_from(16);
+
+    // Completion back-pressure, light and then a long stall
+    cpl_ready_percent = 10;
+    wait_slot(40);
+    cpl_stall_until_ns = $realtime + 1500.0;
+    wait_slot(60);
+    cpl_ready_percent = 85;
+
+    // One destination holds a run of consecutive slots with one-slot messages
+    length_kind   = LENGTH_ONE_SLOT;
+    measure_first = run_first;
+    measure_last  = run_first + run_length - 1;
+    wait_slot(run_first + run_length + 1);
+    if (measure_full != run_length) begin
+      error($sformatf("%0d of %0d consecutive slots of destination %0d left full", measure_full, run_length,
+                      run_destination));
+    end
+    note($sformatf("consecutive slots of one destination: %0d of %0d full", measure_full, run_length));
+
+    // One ring full while the others flow
+    length_kind = LENGTH_KILOBYTES;
+    traffic_active[DESTINATIONS - 1] = 0;
+    while (pending_cut[DESTINATIONS - 1] > 0 && !stop_now) begin
+      @(posedge clk_core);
+    end
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      if (calendar[slot] == calendar_entry(1, DESTINATIONS - 1)) begin
+        moved.push_back(slot);
+        ahb.write_register(12'(slot), 32'(calendar_entry(1, DESTINATIONS - 2)), 3'd0);
+      end
+    end
+    wait_slots(LEAD_MAX + 2);
+    for (int entry = 0; entry < RING_ENTRIES; entry++) begin
+      blocked.push_back(make_message(DESTINATIONS - 1, 1024));
+      post(blocked[entry]);
+    end
+    fifth = make_message(DESTINATIONS - 1, 1024);
+    post(fifth);
+    sixth = make_message(0, 1024);
+    post(sixth);
+    traffic_on = 0;
+    wait_slots(6);
+    if (fifth.accept_time < 0.0 || sixth.accept_time >= 0.0) begin
+      error("a descriptor for a full ring did not hold the descriptor port");
+    end
+    foreach (moved[position]) begin
+      ahb.write_register(12'(moved[position]), 32'(calendar_entry(1, DESTINATIONS - 1)), 3'd0);
+    end
+    traffic_on = 1;
+    full_slots_clear();
+    wait_message(fifth, 12000.0);
+    traffic_active[DESTINATIONS - 1] = 1;
+    full_slots_from(slot_now() + LEAD_MAX + 2);
+    wait_slots(LEAD_MAX + 8);
+    drain(10000.0);
+    counters_check(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Calendar writes while the timeline scans
+  // ---------------------------------------------------------------------------
+
+  task automatic run_calendar();
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [31:0] value;
+    int          slot;
+    int          word;
+    start_traffic(PATTERN_ALL);
+    full_slots_from(16);
+    wait_slot(18);
+    for (int round = 0; round < 60 && !stop_now; round++) begin
+      slot    = (slot_now() + 4 + int'($urandom % 24)) % 256;
+      size    = 3'($urandom % 3);
+      address = 12'(slot);
+      if (size == 3'd1) begin
+        address[0] = 1'b0;
+      end
+      if (size == 3'd2) begin
+        address[1:0] = 2'b00;
+      end
+      word  = int'(address[9:2]);
+      value = calendar_word(word);
+      if (round % 3 != 0) begin
+        value[8*address[1:0] +: 8] = calendar_entry(1, int'($urandom % DESTINATIONS));
+      end
+      ahb.write_register(address, size == 3'd0 ? value >> (8 * address[1:0]) :
+                                  size == 3'd1 ? value >> (16 * address[1]) : value, size);
+      if (round % 4 == 0) begin
+        calendar_check(word, 1);
+      end
+    end
+    calendar_check(0, 64);
+    drain(10000.0);
+    counters_check(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lost frames, fast host, short messages, tx reset with queued messages
+  // ---------------------------------------------------------------------------
+
+  // Return every late read now, and treat reads queued behind them as late too
+  task automatic host_hurry();
+    bit late;
+    bit waiting [64];
+    for (int tag = 0; tag < 64; tag++) begin
+      if (tag_busy[tag]) begin
+        tag_ready_time[tag] = $realtime;
+      end
+    end
+    host_within_contract = 0;
+    for (int tag = 0; tag < 64; tag++) begin
+      waiting[tag] = tag_busy[tag] && tag_exempt[tag];
+    end
+    late = 1;
+    while (late && !stop_now) begin
+      late = 0;
+      for (int tag = 0; tag < 64; tag++) begin
+        waiting[tag] &= tag_busy[tag];
+        late |= waiting[tag];
+      end
+      @(posedge clk_core);
+    end
+    while (reads_outstanding > 8 && !stop_now) begin
+      @(posedge clk_core);
+    end
+    repeat (FILL_WINDOW_CYCLES) @(posedge clk_core);
+    host_within_contract = 1;
+  endtask
+
+  task automatic run_drops();
+    message queued [$];
+    int     first;
+    start_traffic(PATTERN_ALL);
+    full_slots_from(16);
+    wait_slot(18);
+
+    // Every read late beyond the lookahead, for more than 16 frames
+    full_slots_clear();
+    frames_lost_allowed  = 1;
+    host_within_contract = 0;
+    host_latency_min_ns  = 2.2 * HOST_LATENCY_NS;
+    host_latency_max_ns  = 2.2 * HOST_LATENCY_NS;
+    first = slot_now();
+    while (slot_now() < first + 40 && !stop_now) begin
+      expose_live("host latency beyond its budget");
+      core_cycles(20);
+    end
+    settings_normal();
+    frames_lost_allowed = 1;
+    host_hurry();
+    settings_normal();
+    frames_lost_allowed = 1;
+    expose_live("host latency beyond its budget");
+    wait_slots(LEAD_MAX + 2);
+    expose_live("host latency beyond its budget");
+    frames_lost_allowed = 0;
+
+    // Full throughput again, with a host a few cycles away
+    host_latency_min_ns = 2.0;
+    host_latency_max_ns = 6.0;
+    host_beat_percent   = 100;
+    host_ready_percent  = 100;
+    full_slots_from(slot_now() + LEAD_MAX + 1);
+    wait_slots(LEAD_MAX + 24);
+
+    // Short messages and part-filled slots
+    full_slots_clear();
+    settings_normal();
+    length_kind = LENGTH_SHORT;
+    wait_slots(40);
+
+    // tx reset with messages queued on a destination that has no slot yet
+    traffic_active[DESTINATIONS - 1] = 0;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      if (calendar[slot] == calendar_entry(1, DESTINATIONS - 1)) begin
+        ahb.write_register(12'(slot), 32'(calendar_entry(0, 0)), 3'd0);
+      end
+    end
+    wait_slots(LEAD_MAX + 2);
+    for (int entry = 0; entry < RING_ENTRIES; entry++) begin
+      queued.push_back(make_message(DESTINATIONS - 1, 700 + 300 * entry));
+      post(queued[entry]);
+    end
+    core_cycles(100);
+    tx_reset();
+    for (int slot = LEAD_FIRST_SLOT + 4; slot < LEAD_FIRST_SLOT + 40; slot += 9) begin
+      ahb.write_register(12'(slot), 32'(calendar_entry(1, DESTINATIONS - 1)), 3'd0);
+    end
+    wait_slots(40);
+    foreach (queued[position]) begin
+      wait_message(queued[position], 4000.0);
+      if (queued[position].outcome != OUTCOME_OK) begin
+        error($sformatf("%s queued during tx_rst_n ended ABORTED", queued[position].describe()));
+      end
+    end
+    drain(10000.0);
+    counters_check(1, 1);
+    if (frames_dropped_seen + frames_discarded_seen <= FRAMES) begin
+      error($sformatf("only %0d frames lost, more than %0d were due", frames_dropped_seen + frames_discarded_seen,
+                      FRAMES));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Seeded mix
+  // ---------------------------------------------------------------------------
+
+  task automatic run_random();
+    int count;
+    count = 4 + int'($urandom % 13);
+    while (random_set.size() < count) begin
+      random_set.push_back(int'($urandom % DESTINATIONS));
+    end
+    start_traffic(PATTERN_RANDOM, 0);
+    foreach (random_set[position]) begin
+      traffic_active[random_set[position]] = 1;
+    end
+    length_kind           = LENGTH_ANY;
+    sync_extra_max        = 4;
+    host_latency_min_ns   = uniform(2.0, 60.0);
+    host_latency_max_ns   = host_latency_min_ns + uniform(0.0, 80.0);
+    host_beat_percent     = 50 + int'($urandom % 51);
+    ack_delay_max_ns      = uniform(40.0, 300.0);
+    ack_duplicate_percent = int'($urandom % 40);
+    ack_drop_percent      = int'($urandom % 30);
+    cpl_ready_percent     = 20 + int'($urandom % 81);
+    backlog_depth         = 1 + int'($urandom % 3);
+    note($sformatf("random: %0d destinations, host %0.0f to %0.0f ns, acks up to %0.0f ns, %0d%% duplicated, %0d%% dropped",
+                   count, host_latency_min_ns, host_latency_max_ns, ack_delay_max_ns, ack_duplicate_percent,
+                   ack_drop_percent));
+    full_slots_from(16);
+    wait_slot(150);
+    drain(12000.0);
+    counters_check(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Control
+  // ---------------------------------------------------------------------------
+
+  string test_name     = "workload";
+  int    seed          = 1;
+  real   watchdog_ns   = 60000.0;
+  bit    finished      = 0;
+
+  task automatic finish_run(input string why);
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    if (why != "") begin
+      error(why);
+    end
+    if (worst_latency >= 0) begin
+      $display("FIGURE slot_sync_latency_cycles %0d", worst_latency);
+    end
+    note($sformatf("%s: %0d messages, %0d OK and %0d ABORTED, %0d slots (%0d full, %0d empty, %0d cut short), %0d reads",
+                   test_name, posted, ok_total, aborted_total, slots_seen, slots_full, slots_empty, slots_truncated,
+                   reads_total));
+    note($sformatf("worst read %0.1f ns, worst fill window %0d beats, worst slot_sync latency %0d",
+                   worst_read_ns, host.window_worst, worst_latency));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    int model_errors;
+    traffic_all(0);
+    calendar_clear();
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("errors=%d", error_limit));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    model_errors = self_check();
+    if (model_errors > 0) begin
+      error($sformatf("reference model fails %0d of its own checks", model_errors));
+    end
+    wait (clocks_set);
+    case (test_name)
+      "workload":     run_workload();
+      "reset_core":   run_reset_core();
+      "reset_tx":     run_reset_tx();
+      "reset_host":   run_reset_host();
+      "reset_all":    run_reset_all();
+      "burst":        run_burst();
+      "acks":         run_acks();
+      "backpressure": run_backpressure();
+      "calendar":     run_calendar();
+      "drops":        run_drops();
+      "random":       run_random();
+      default:        error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run("");
+  end
+
+  // Watchdog and early stop
+  initial begin
+    real value;
+    if ($value$plusargs("watchdog_ns=%f", value)) begin
+      watchdog_ns = value;
+    end
+    while ($realtime < watchdog_ns && !stop_now) begin
+      #(100.0);
+    end
+    finish_run(stop_now ? "" : $sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+  end
+
+endmodule
