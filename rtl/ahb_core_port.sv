@@ -37,6 +37,7 @@ module ahb_core_port (
   state_t state;
   logic   request_synced;
   logic   start;
+  logic   abandoned;
 
   cdc_sync #(
     .WIDTH  (1),
@@ -50,13 +51,17 @@ module ahb_core_port (
   // A request raised while hclk is going into reset is dropped whole
   assign start = (state == IDLE) & request_synced & ~hclk_in_reset;
 
+  // A request cut short by hresetn still completes in the core but is not
+  // acknowledged, so the slave never takes its response for a later transfer.
   always_ff @(posedge clk) begin
     if (reset) begin
       state         <= IDLE;
       acknowledge   <= 1'b0;
       csr_req_valid <= 1'b0;
+      abandoned     <= 1'b0;
     end else begin
       csr_req_valid <= start;
+      abandoned     <= (state != IDLE) & (abandoned | hclk_in_reset);
       case (state)
         IDLE: begin
           if (start) begin
@@ -65,14 +70,16 @@ module ahb_core_port (
         end
 
         BUSY: begin
-          if (csr_rsp_valid) begin
+          if (csr_rsp_valid & (abandoned | hclk_in_reset)) begin
+            state <= IDLE;
+          end else if (csr_rsp_valid) begin
             acknowledge <= 1'b1;
             state       <= DONE;
           end
         end
 
         default: begin
-          if (~request_synced) begin
+          if (~request_synced | hclk_in_reset) begin
             acknowledge <= 1'b0;
             state       <= IDLE;
           end

@@ -7,6 +7,7 @@ module ahb_slave
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        released,
   input  logic        core_in_reset,
 
   // AHB-Lite
@@ -47,6 +48,8 @@ module ahb_slave
   logic   selected;
   logic   mapped;
   logic   supported;
+  logic   refused;
+  logic [1:0] early;
 
   cdc_sync #(
     .WIDTH  (1),
@@ -66,12 +69,25 @@ module ahb_slave
   // Transfer sequence
   // ---------------------------------------------------------------------------
 
+  // A master shares hresetn and leaves reset before this slave's synchronized
+  // reset falls, so a NONSEQ seen in reset comes after the pin rose. It is held
+  // in its data phase until the reset ends instead of being answered at once,
+  // and early covers the two cycles before released shows the pin high.
+  always_ff @(posedge clk) begin
+    early <= {early[0], reset & selected};
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      state     <= IDLE;
-      request   <= 1'b0;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
+      request <= 1'b0;
+      hresp   <= 1'b0;
+      if (selected) begin
+        hreadyout <= 1'b0;
+        state     <= DATA;
+      end else if ((~released & (early == 2'b00)) | (state != DATA)) begin
+        hreadyout <= 1'b1;
+        state     <= IDLE;
+      end
     end else begin
       case (state)
         IDLE: begin
@@ -91,7 +107,7 @@ module ahb_slave
 
         // hwdata is valid in the first data phase cycle
         DATA, HOLD: begin
-          if (core_in_reset) begin
+          if (core_in_reset | refused) begin
             hresp <= 1'b1;
             state <= ERROR;
           end else if (~acknowledge_synced) begin
@@ -134,6 +150,7 @@ module ahb_slave
 
   always_ff @(posedge clk) begin
     if (selected & (state == IDLE)) begin
+      refused       <= ~mapped | ~supported;
       request_addr  <= haddr;
       request_write <= hwrite;
       request_size  <= hsize;

@@ -85,6 +85,7 @@ module datapath (
   logic               head_closed;
   logic [3:0]         head_returned;
   logic               head_void;
+  header_lane_t [3:0] drop_lanes;
   logic               head_pop;
   logic               head_moved;
   logic               move_release;
@@ -191,7 +192,10 @@ module datapath (
     .head_segments           (head_segments),
     .head_closed             (head_closed),
     .head_returned           (head_returned),
-    .head_void               (head_void)
+    .head_void               (head_void),
+    .drop_valid              (drop_request),
+    .drop_lanes              (drop_lanes),
+    .drop_taken              (drop_grant)
   );
 
   // ---------------------------------------------------------------------------
@@ -237,8 +241,6 @@ module datapath (
     .write_pointer      (write_pointer),
     .report_pointer     (report_pointer),
     .abort_active       (abort_active),
-    .drop_request       (drop_request),
-    .drop_grant         (drop_grant),
     .void_request       (void_request),
     .void_entry         (void_entry),
     .void_grant         (void_grant),
@@ -295,7 +297,7 @@ module datapath (
     .report_pointer   (report_pointer),
     .abort_active     (abort_active),
     .drop_request     (drop_request),
-    .drop_lanes       (head_lanes),
+    .drop_lanes       (drop_lanes),
     .drop_grant       (drop_grant),
     .void_request     (void_request),
     .void_entry       (void_entry),

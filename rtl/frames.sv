@@ -39,7 +39,11 @@ module frames (
   output logic [2:0]                    head_segments,
   output logic                          head_closed,
   output logic [3:0]                    head_returned,
-  output logic                          head_void
+  output logic                          head_void,
+
+  output logic                          drop_valid,
+  output txseg_pkg::header_lane_t [3:0] drop_lanes,
+  input  logic                          drop_taken
 );
 
   import txseg_pkg::*;
@@ -56,6 +60,10 @@ module frames (
   logic [15:0]  done_mask;
   logic [15:0]  drop_mask;
   logic [15:0]  release_mask;
+  logic [15:0]  drained;
+  logic [15:0]  report_ready;
+  logic [3:0]   drop_frame;
+  logic [3:0]   drop_frame_next;
   logic [3:0]   return_mask [FRAMES];
   logic [3:0]   present [FRAMES];
   logic [3:0]   free_index_next;
@@ -94,12 +102,17 @@ module frames (
   end
 
   // A dropped frame waits for the last beat of every read it issued, so a late
-  // response never lands in a frame that was handed out again.
+  // response never lands in a frame that was handed out again. Its outcome is
+  // reported only then, because the messages in it must not complete while a
+  // read of theirs is outstanding.
   always_comb begin
     for (int frame = 0; frame < FRAMES; frame++) begin
+      drained[frame]      = allocated[frame] & dropped[frame] & (&(returned[frame] | ~present[frame]));
+      report_ready[frame] = drained[frame] & (segments[frame] != 3'd0)
+                          & ~(drop_taken & (drop_frame == 4'(frame)));
       release_mask[frame] = (move_release & (move_release_frame == 4'(frame)))
-                          | (allocated[frame] & dropped[frame]
-                             & (&(returned[frame] | ~present[frame])));
+                          | (drained[frame] & (segments[frame] == 3'd0))
+                          | (drop_taken & (drop_frame == 4'(frame)));
     end
   end
 
@@ -143,6 +156,33 @@ module frames (
         end
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dropped frame reports
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    drop_frame_next = '0;
+    for (int frame = FRAMES - 1; frame >= 0; frame--) begin
+      if (report_ready[frame]) begin
+        drop_frame_next = 4'(frame);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_valid <= 1'b0;
+      drop_frame <= '0;
+    end else begin
+      drop_valid <= |report_ready;
+      drop_frame <= drop_frame_next;
+    end
+  end
+
+  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : drop_merge
+    assign drop_lanes[segment] = (3'(segment) < segments[drop_frame]) ? frame_lane[drop_frame][segment] : '0;
   end
 
   // ---------------------------------------------------------------------------

@@ -320,6 +320,7 @@ module tracker
   logic [15:0] u_length_m1;
   logic [7:0]  u_segment;
   logic        u_flag;
+  logic        u_room;
 
   logic        w_valid;
   logic        w_write;
@@ -328,17 +329,22 @@ module tracker
 
   logic [QUEUE_BITS-1:0] queue_count;
   logic                  port_free;
+  logic                  recheck_room;
   logic                  room;
   logic                  issue;
   operation_t            issue_operation;
   logic [7:0]            issue_index;
 
   // A write-back owns the port, and every op that can finish a message
-  // needs space reserved in both queues for it and the ops ahead of it.
-  assign port_free = ~(w_valid & w_write);
-  assign room      = ({1'b0, queue_count} + {2'b0, u_valid} + {2'b0, w_valid} < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
-                   & ({1'b0, spill_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH))
-                   & ({1'b0, check_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH));
+  // needs space reserved in both queues for it and the ops ahead of it. An
+  // initialization that cannot finish and a sent outcome go ahead without that
+  // space, so a stalled completion port holds up neither intake nor frames. A
+  // message that such an outcome would finish is rechecked instead.
+  assign port_free    = ~(w_valid & w_write);
+  assign recheck_room = {1'b0, check_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH);
+  assign room         = ({1'b0, queue_count} + {2'b0, u_valid} + {2'b0, w_valid} < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
+                      & ({1'b0, spill_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH))
+                      & recheck_room;
 
   always_comb begin
     grant_link  = 1'b0;
@@ -351,13 +357,13 @@ module tracker
     if (port_free) begin
       if ((spill_count != 3'd0) & (list_count != 9'd0)) begin
         grant_link = 1'b1;
-      end else if (init_held & room) begin
+      end else if (init_held & (room | ~init_abort_now)) begin
         grant_init = 1'b1;
       end else if (cut_held) begin
         grant_cut = 1'b1;
       end else if ((check_count != 3'd0) & room) begin
         grant_check = 1'b1;
-      end else if (out_held & room) begin
+      end else if (out_held & (room | (out_sent & recheck_room))) begin
         grant_out = 1'b1;
       end else if (abort_held & room) begin
         grant_abort = 1'b1;
@@ -422,6 +428,7 @@ module tracker
       u_length_m1   <= init_length_m1;
       u_segment     <= ack_request.segment;
       u_flag        <= init_abort_now;
+      u_room        <= room;
       if (grant_cut) begin
         u_flag <= cut_last;
       end
@@ -507,7 +514,7 @@ module tracker
             stop            = ~current.all_cut;
           end
           if (updated.aborted & (updated.outstanding == 8'd0)) begin
-            if (current.all_cut) begin
+            if (current.all_cut & u_room) begin
               updated.valid = 1'b0;
               finish        = 1'b1;
               finish_status = STATUS_ABORTED;

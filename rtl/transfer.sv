@@ -26,8 +26,6 @@ module transfer (
   input  logic [2:0]                    report_pointer,
   input  logic                          abort_active,
 
-  output logic                          drop_request,
-  input  logic                          drop_grant,
   output logic                          void_request,
   output logic [1:0]                    void_entry,
   input  logic                          void_grant,
@@ -67,6 +65,9 @@ module transfer (
   logic        late;
   logic        move_start;
   logic        move_busy;
+  logic        draining;
+  logic        drain_void;
+  logic [1:0]  start_entry;
 
   // The slot has started once the core's count has passed it, modulo 2^16.
   assign slot_lead    = head_slot - slots_started;
@@ -81,17 +82,21 @@ module transfer (
     end
   end
 
-  assign staging_room = (write_pointer - report_pointer) != 3'd4;
+  // A move still draining its pipeline holds the entry at the write pointer
+  assign start_entry  = write_pointer[1:0] + 2'(draining);
+  assign staging_room = (write_pointer - report_pointer + 3'(draining)) != 3'd4;
   assign decidable    = head_valid & head_closed;
   assign empty_frame  = head_segments == 3'd0;
   assign late         = slot_started | head_void;
 
   assign move_start   = decidable & ~empty_frame & ~late & all_returned
-                      & staging_room & ~tx_peer_reset & ~abort_active & ~move_busy;
-  assign drop_request = decidable & ~empty_frame & late;
+                      & staging_room & ~tx_peer_reset & ~abort_active & ~move_busy
+                      & ~(draining & drain_void);
 
-  // A closed frame with no segment is handed back without a report.
-  assign head_pop     = move_start | drop_grant | (decidable & empty_frame);
+  // A late frame leaves the head at once and is reported by the frame pool
+  // when its reads have returned. A closed frame with no segment is handed
+  // back without a report.
+  assign head_pop     = move_start | (decidable & (late | empty_frame));
   assign head_moved   = move_start;
 
   // ---------------------------------------------------------------------------
@@ -105,8 +110,10 @@ module transfer (
   logic        move_finishing;
   logic [4:0]  issue_count;
   logic        issue_previous;
+  logic        issue_last;
   logic        move_done;
-  logic [1:0]  crc_segment;
+  logic [1:0]  drain_entry;
+  logic [3:0]  crc_target;
   logic        crc_valid;
 
   assign move_done = move_finishing & (publish | void_grant);
@@ -114,10 +121,18 @@ module transfer (
   always_ff @(posedge clk) begin
     if (move_start) begin
       move_frame <= head_frame;
-      move_entry <= write_pointer[1:0];
+      move_entry <= start_entry;
       for (int segment = 0; segment < SEGMENTS; segment++) begin
         move_bytes[segment] <= head_lanes[segment].bytes;
       end
+    end
+  end
+
+  // The next move starts issuing while the last one drains its pipeline, so
+  // back-to-back moves cost only their staging writes.
+  always_ff @(posedge clk) begin
+    if (issue_last) begin
+      drain_entry <= move_entry;
     end
   end
 
@@ -125,27 +140,37 @@ module transfer (
     if (reset) begin
       move_busy      <= 1'b0;
       move_void      <= 1'b0;
+      draining       <= 1'b0;
+      drain_void     <= 1'b0;
       move_finishing <= 1'b0;
-      crc_segment    <= '0;
     end else begin
       if (move_start) begin
-        move_busy   <= 1'b1;
-        move_void   <= 1'b0;
-        crc_segment <= '0;
+        move_busy <= 1'b1;
+        move_void <= 1'b0;
       end else begin
-        if (move_done) begin
+        if (issue_last) begin
           move_busy <= 1'b0;
         end
         if (tx_peer_reset) begin
           move_void <= 1'b1;
         end
-        if (crc_valid) begin
-          crc_segment <= crc_segment + 2'd1;
+      end
+
+      if (issue_last) begin
+        draining   <= 1'b1;
+        drain_void <= move_void | tx_peer_reset;
+      end else begin
+        if (move_done) begin
+          draining <= 1'b0;
+        end
+        if (tx_peer_reset) begin
+          drain_void <= 1'b1;
         end
       end
+
       if (move_done) begin
         move_finishing <= 1'b0;
-      end else if (crc_valid & (crc_segment == 2'd3)) begin
+      end else if (crc_valid & (crc_target[1:0] == 2'd3)) begin
         move_finishing <= 1'b1;
       end
     end
@@ -153,9 +178,9 @@ module transfer (
 
   // A move that saw the transmitter in reset is reported as dropped instead of
   // published, since its slot number no longer means anything.
-  assign publish      = move_finishing & ~move_void & ~tx_peer_reset;
-  assign void_request = move_finishing & (move_void | tx_peer_reset);
-  assign void_entry   = move_entry;
+  assign publish      = move_finishing & ~drain_void & ~tx_peer_reset;
+  assign void_request = move_finishing & (drain_void | tx_peer_reset);
+  assign void_entry   = drain_entry;
 
   // ---------------------------------------------------------------------------
   // Beat issue
@@ -188,8 +213,12 @@ module transfer (
   end
 
   // A beat with no data needs no payload read and does not wait for fill.
+  // Issue also holds while a finished move waits to be voided, to keep its
+  // entry until the report takes it.
   assign issue_needed = issue_remaining != 7'd0;
-  assign issue        = move_busy & ~issue_count[4] & ~issue_previous & (~fill_busy | ~issue_needed);
+  assign issue        = move_busy & ~issue_count[4] & ~issue_previous & (~fill_busy | ~issue_needed)
+                      & ~(move_finishing & ~publish);
+  assign issue_last   = issue & (issue_count == 5'd15);
   assign read_enable  = issue & issue_needed;
   assign read_address = {move_frame, issue_segment, issue_beat};
 
@@ -205,7 +234,7 @@ module transfer (
         issue_count <= issue_count + 5'd1;
       end
       issue_previous <= issue;
-      move_release   <= issue & (issue_count == 5'd15);
+      move_release   <= issue_last;
     end
   end
 
@@ -216,7 +245,7 @@ module transfer (
   // ---------------------------------------------------------------------------
 
   assign header_write = move_start;
-  assign header_entry = write_pointer[1:0];
+  assign header_entry = start_entry;
   assign header_data  = head_lanes;
 
   // ---------------------------------------------------------------------------
@@ -225,16 +254,19 @@ module transfer (
 
   logic        access_valid;
   logic        access_needed;
+  logic [1:0]  access_entry;
   logic [1:0]  access_segment;
   logic [1:0]  access_beat;
   logic [6:0]  access_remaining;
   logic        mask_valid;
   logic        mask_odd;
+  logic [1:0]  mask_entry;
   logic [1:0]  mask_segment;
   logic [1:0]  mask_beat;
   logic [6:0]  mask_remaining;
   logic        even_valid;
   logic        odd_valid;
+  logic [1:0]  word_entry;
   logic [1:0]  word_segment;
   logic [1:0]  word_beat;
 
@@ -257,6 +289,7 @@ module transfer (
   end
 
   always_ff @(posedge clk) begin
+    access_entry     <= move_entry;
     access_segment   <= issue_segment;
     access_beat      <= issue_beat;
     access_remaining <= issue_remaining;
@@ -264,6 +297,7 @@ module transfer (
 
   always_ff @(posedge clk) begin
     if (access_valid) begin
+      mask_entry     <= access_entry;
       mask_segment   <= access_segment;
       mask_beat      <= access_beat;
       mask_remaining <= access_remaining;
@@ -272,6 +306,7 @@ module transfer (
 
   always_ff @(posedge clk) begin
     if (mask_valid) begin
+      word_entry   <= mask_entry;
       word_segment <= mask_segment;
       word_beat    <= mask_beat;
     end
@@ -363,7 +398,7 @@ module transfer (
   end
 
   always_ff @(posedge clk) begin
-    stg_write_address <= {move_entry, word_segment, word_beat, odd_valid};
+    stg_write_address <= {word_entry, word_segment, word_beat, odd_valid};
   end
 
   always_ff @(posedge clk) begin
@@ -393,8 +428,15 @@ module transfer (
     .crc        (crc_data)
   );
 
+  // Entry and segment of the CRC in flight, taken from its last staging write
+  always_ff @(posedge clk) begin
+    if (stg_write_enable & word_last) begin
+      crc_target <= stg_write_address[6:3];
+    end
+  end
+
   assign crc_write = crc_valid;
-  assign crc_entry = move_entry;
-  assign crc_lane  = crc_segment;
+  assign crc_entry = crc_target[3:2];
+  assign crc_lane  = crc_target[1:0];
 
 endmodule

@@ -87,6 +87,7 @@ module txseg
   logic core_reset_n_at_hclk;
   logic tx_reset_n_at_core;
   logic hclk_reset_n_at_core;
+  logic hclk_released;
   logic core_in_reset_tx;
   logic core_in_reset_hclk;
   logic tx_in_reset_core;
@@ -148,6 +149,16 @@ module txseg
     .clk      (clk_core),
     .data_in  (tx_rst_n),
     .data_out (tx_reset_n_at_core)
+  );
+
+  // hresetn level in its own domain, ahead of the domain reset
+  cdc_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) hclk_release_sync (
+    .clk      (hclk),
+    .data_in  (hresetn),
+    .data_out (hclk_released)
   );
 
   cdc_sync #(
@@ -492,6 +503,7 @@ module txseg
   ahb_slave ahb_slave (
     .clk            (hclk),
     .reset          (hclk_reset),
+    .released       (hclk_released),
     .core_in_reset  (core_in_reset_hclk),
     .hsel           (hsel),
     .haddr          (haddr),
