@@ -56,7 +56,10 @@ runs are named as in the testbench.
        so the block reads a buffer that the host has already taken back.
      - high
      - An aborted message is no longer cut, and its completion waits until no
-       read, payload frame or staging frame holds one of its segments.
+       read, payload frame or staging frame holds one of its segments. A
+       dropped frame is reported, and its messages aborted, only once all its
+       reads have returned, so their cursors can cut a few more segments
+       first, and the completion waits for those too.
      - drops (after a message's completion no read of its buffer is issued
        and no tag of it is outstanding)
    * - L4
@@ -177,8 +180,9 @@ runs are named as in the testbench.
        a frame whose last beat lands 110 cycles into the window is dropped at
        full load.
      - high
-     - A move is budgeted at 32 staging writes plus pipeline and crossing,
-       and the host bound is derived from that.
+     - A move is budgeted at 32 staging writes plus one cycle a fill beat,
+       with 11 cycles of pipeline for a run of overlapped moves and the
+       pointer crossing, and the host bound is derived from that.
      - burst, at exactly the bound
    * - O7
      - A duplicate acknowledgment reads entry e, intake then initializes e for

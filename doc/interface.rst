@@ -352,15 +352,20 @@ ABORT     31:16  ID            message ID of the message to abort
 5.2 Access rules
 ----------------
 
-Every access crosses to clk_core, so every transfer to the slave has wait
-states (hreadyout low) until the core answers. The calendar takes byte,
-halfword and word accesses, naturally aligned. The other registers take word
-accesses only. A write to a read-only register is ignored and answered OKAY.
+An access that the slave accepts crosses to clk_core and has wait states
+(hreadyout low) until the core answers. The calendar takes byte, halfword and
+word accesses, naturally aligned. The registers from 0x400 take word accesses
+only. A write to a read-only register is ignored and answered OKAY.
 
-The slave answers ERROR, with the two-cycle AHB error response, to an address
-from 0x420 to 0xFFF, a byte or halfword access to an address from 0x400, a
-misaligned access, and every access while the core domain is in reset. IDLE
-and BUSY transfers get a zero-wait OKAY. hburst, hprot and hmastlock are
+Every refused access is answered ERROR, with the two-cycle AHB error response.
+The slave refuses the accesses listed below.
+
+- An address above 0x41C, or an hsize above a word. These are refused in the
+  hclk domain and never reach the core.
+- A byte or halfword access to an address from 0x400, and a misaligned access.
+- Every access while the core domain is in reset.
+
+IDLE and BUSY transfers get a zero-wait OKAY. hburst, hprot and hmastlock are
 ignored, and each beat of a burst is taken as a single transfer.
 
 The counters are 32 bits wide, clear on rst_core_n and wrap. A frame counts as
@@ -416,7 +421,10 @@ outcomes below.
   the transmitter's read-ahead point, or a tx reset voided it.
 
 A dropped or discarded frame aborts every message with a segment in it. The
-cursor stops cutting an aborted message and frees its ring entry.
+cursor stops cutting an aborted message and frees its ring entry. A dropped
+frame is reported, and its messages aborted, only once every read of it has
+returned. Until then its messages are not yet aborted, and their cursors can
+cut a few more segments into later frames, which go on to their own outcomes.
 
 6.4 Acknowledgments
 -------------------
@@ -444,8 +452,14 @@ segments. Each accepted descriptor gets exactly one completion, unless
 rst_core_n intervenes.
 
 Completions leave in the order in which messages finish, and the order between
-messages is free. A message's tracker entry returns to the free pool when the
-message finishes, even if its completion is still waiting for cpl_ready.
+messages is free. A finished message's completion enters a queue of four
+completions behind cpl_data, and its tracker entry returns to the free pool in
+the same cycle. An initialization of a valid destination and an outcome that
+records a segment as sent never wait for room in that queue. An update that
+can finish a message (an acknowledgment, a not-sent outcome, an ABORT or the
+initialization of an invalid destination) waits while the queue is full,
+so during back-pressure on cpl_ready at most five completions wait, and entries
+are freed only as completions leave.
 After rst_core_n the free pool hands out entries 0 to 255 in order, and after
 that in the order in which they were freed.
 
@@ -488,57 +502,80 @@ released.
 
 The bound is derived at full load, with slot_sync every 36 tx_clk cycles. A
 slot is then P = 43.37 ns = 48.79 clk_core cycles, and t\ :sub:`f` is the start
-of slot f at the pins. Slots further apart only add time. Two working figures
-stand for the design's own pipelines. The last read of a frame built at a slot
-start is presented within 16 cycles of it (the slot count's two-flop crossing,
-the calendar read and four segments issued every other cycle). The move's
-pipeline and the two-flop crossing of the staging write pointer take 10
-cycles. Cycles below are clk_core cycles.
+of slot f at the pins. Slots further apart only add time. Cycles below are
+clk_core cycles. One working figure stands for the build. The last read of a
+frame built at a slot start is presented within 16 cycles of it (the slot
+count's two-flop crossing, the calendar read and four segments issued every
+other cycle). The move and the transmitter's decision are counted cycle by cycle.
 
 1. Last read. Frame f is cut while its lead is 14 to 16 slot starts, so its
    latest build begins as slot f-13 starts, and its last read is presented by
    t\ :sub:`f-13` + 16.
-2. Move. The transmitter decides slot f at its read-ahead point near the end of
-   slot f-1, so the move's last staging write must come by t\ :sub:`f` - 10. A
-   move is 32 staging writes. Transfer reads both payload SRAMs once every
-   other cycle, and a fill beat in the cycle of a read delays it and the rest
-   of the move by one cycle. A move that starts at s therefore ends by
-   s + 32 + F, where F is the number of fill beats in the meantime.
-3. Room. Staging has room for frame f once frame f-4 has finished, near
-   t\ :sub:`f-3`, so a move's window is 3 × 48.79 - 10 = 136 cycles.
-4. Window. W is three slots, 146 cycles. At full load the host returns
+2. Move. The move can start 3 cycles after the frame's last beat is on the
+   port, and its first payload read issues in the next cycle. Reads issue every
+   other cycle, 16 for a frame, and a fill beat in the cycle of a read delays
+   that read and the rest of the move by one cycle. Each read's two staging
+   writes follow 4 and 5 cycles after it, the segment CRC 2 cycles after the
+   last write, and the staging write pointer is published 2 cycles after that.
+   A move whose last beat is on the port in cycle b therefore publishes the
+   frame at b + 43 + F, where F is the number of fill beats that delay a read.
+   Moves overlap, because the next frame's reads issue while the previous
+   move drains its pipeline, so n moves back to back publish the last frame at
+   b + 11 + 32n + F.
+3. Decision. The transmitter takes frame f in any cycle before it registers
+   the slot_sync of slot f (its read-ahead point), and the header reaches
+   the pins 3 tx_clk cycles after slot_sync. The published pointer crosses in at most 3 tx_clk cycles
+   (the bounded crossing path and the two synchronizer flops), so it must be
+   published by t\ :sub:`f` - 6 tx_clk cycles = t\ :sub:`f` - 8.1.
+4. Room. Staging has room for frame f once frame f-4 has finished, near
+   t\ :sub:`f-3`, about 146 cycles before t\ :sub:`f`.
+5. Window. W is three slots, 146 cycles. At full load the host returns
    3 × 16 = 48 beats in three slots, and B = 50 allows two more for the 48- or
    49-cycle steps at which clk_core sees slot starts. The long-run rate,
    50 / 146 = 0.342 beats a cycle, stays below the share of each slot that 32
    staging writes leave to fill, 16.8 / 48.79 = 0.344, so moves never fall
    steadily behind.
-5. Latest completion. A move that starts as its frame completes spans at most
-   32 + 50 = 82 cycles, less than W, so it meets at most B fill beats. The frame
-   must complete by t\ :sub:`f` - 10 - 32 - 50 = t\ :sub:`f` - 92. That is
-   after its window opens at t\ :sub:`f` - 146, so completion, not room, sets
-   the start of the move.
-6. Latency limit. T ≤ (t\ :sub:`f` - 92) - (t\ :sub:`f-13` + 16)
-   = 13 × 48.79 - 108 = 526 cycles = 467.8 ns.
-7. Moves back to back. When n frames complete at their latest and their moves
-   run back to back, the time from the first completion to the last deadline is
-   82 + 48.79 (n - 1) cycles, against 32n writes and at most 50 fill beats in
-   every 146 cycles. At the limit of step 6 the slack is zero for n = 1, 3 and
-   6, and never negative.
-8. Margin. T is set at 440 ns, 31 cycles below the limit, so every frame
-   completes by t\ :sub:`f` - 123. The slack of each run of moves is then as
-   below, and its least value, 14.9 cycles, is the allowance for error in the
-   two working figures.
+6. Latest completion. A single move spans at most 43 + 50 = 93 cycles, less
+   than W, so it meets at most B fill beats. The frame's last beat must be on
+   the port by t\ :sub:`f` - 8.1 - 93 = t\ :sub:`f` - 101.1. That is after its
+   room opens, so completion, not room, sets the start of the move.
+7. Latency limit. T ≤ (t\ :sub:`f` - 101.1) - (t\ :sub:`f-13` + 16)
+   = 13 × 48.79 - 117.1 = 517.1 cycles = 459.7 ns.
+8. Moves back to back. When n frames complete at their latest and their moves
+   run back to back, the time from the first completion to the last deadline,
+   the span, is 93 + 48.79 (n - 1) cycles at the limit of step 7. It must hold
+   11 + 32n cycles and the fill beats that delay reads. Those fall between the
+   first read and the last, in the span less 13 cycles, and number at most 50
+   in every 146 cycles. At the limit of step 7 the slack is zero for n = 1 and
+   never negative.
+9. Margin. T is set at 440 ns, 22.1 cycles below the limit, so every frame
+   completes by t\ :sub:`f` - 123.3. The slack of each run of moves is then as
+   below. It repeats with a period of three moves and grows by 0.37 cycles
+   with each period, and its least value, 5.7 cycles, is the allowance for
+   error in the working figure.
 
-=======  =============  ======  ============  =====
-Moves n  Span (cycles)  Writes  Fill at most  Slack
-=======  =============  ======  ============  =====
-1        113.3          32      50.0          31.3
-2        162.1          64      66.1          32.0
-3        210.9          96      100.0         14.9
-4        259.6          128     100.0         31.6
-5        308.4          160     116.4         32.0
-6        357.2          192     150.0         15.2
-=======  =============  ======  ============  =====
+The table gives the slack of runs of up to six moves at T = 440 ns, in
+clk_core cycles.
+
+=======  =============  ===============  ============  =====
+Moves n  Span (cycles)  Move (11 + 32n)  Fill at most  Slack
+=======  =============  ===============  ============  =====
+1        115.1          43               50.0          22.1
+2        163.9          75               54.9          34.0
+3        212.7          107              100.0         5.7
+4        261.5          139              100.0         22.5
+5        310.3          171              105.3         34.0
+6        359.1          203              150.0         6.1
+=======  =============  ===============  ============  =====
+
+When building starts, after a tx reset, a core reset or when ENABLE is set,
+the three slots whose leads are 14, 15 and 16 become buildable at once (slots
+13 to 15 after a tx reset). They are built one after the other in slot order,
+so each build begins no later than at its latest in step 1, and the bound above
+covers them. Their reads leave within about 48 cycles, and the host must still
+return their 48 beats, together with any beats of reads issued before the
+reset, at no more than B in any W cycles. If the host returns them faster, a
+frame can be late, and it has the outcome of section 7.3.
 
 7.3 Beyond the bound
 --------------------
@@ -547,9 +584,10 @@ A host outside the bound can make a frame late. A frame whose move has not
 begun when the core sees its slot start is dropped, and a frame whose move
 ends after the read-ahead point is discarded. The slot leaves empty, and each
 such frame adds one to FRAMES_DROPPED or FRAMES_DISCARDED. Every message with
-a segment in it is aborted, no further segment of it is cut, and its ABORTED
-completion leaves once its last read has returned and no payload or staging
-frame holds one of its segments. Each adds one to MESSAGES_ABORTED. A payload
+a segment in it is aborted when the frame is reported (section 6.3), no
+further segment of it is cut after that, and its ABORTED completion leaves once
+its last read has returned and no payload or staging frame holds one of its
+segments. Each adds one to MESSAGES_ABORTED. A payload
 frame is held until its last read has returned, so a read that never returns
 keeps its frame out of the pool for good. Frames whose reads return within the
 bound are not affected.
@@ -668,9 +706,10 @@ domain accepts a transfer.
      - Lane outputs low.
    * - hresetn
      - The AHB slave returns to idle.
-     - Core and tx go on. A calendar access under way is completed or dropped
-       whole, and its response is lost. CONTROL keeps its value.
-     - hreadyout high, hresp OKAY, transfers ignored.
+     - Core and tx go on, and CONTROL keeps its value. An access that the core
+       has already taken completes whole there and is not acknowledged, and
+       one that it has not yet taken is dropped.
+     - hreadyout high and hresp OKAY while hresetn is low (section 9.4).
 
 Note that a tx reset makes every frame built before it void, because the slot
 numbers that they carry restart. The frames are reported as dropped or
@@ -689,40 +728,45 @@ order.
 
 A reset must last until its own domain is in reset and every peer domain has
 seen its flag. A pin reaches its own domain through the ``reset_sync`` wrapper,
-with a synchronizer of S stages and a pipeline of Q_D stages, and each
+with a synchronizer of S stages and a pipeline of Q\ :sub:`D` stages, and each
 peer through a synchronizer of S stages. One more cycle covers an edge that
 the first stage just misses, and another the cycle in which the reset or flag
 acts. The minimum length of a reset is therefore
 
-   L = max( (S + Q_D + 2) · T_D , (S + 2) · T_P for every peer P )
+   L = max( (S + Q\ :sub:`D` + 2) · T\ :sub:`D` , (S + 2) · T\ :sub:`P` for every peer P )
 
-where T is the period of each clock that the reset reaches. S and Q_D
-are the STAGES and PIPELINE parameters of the domain's ``reset_sync``
-instance, and the plan (section 6) gives the least Q_D that keeps
-every peer ahead of the reset domain. The resulting rules and their values
-with S = 2 and the least pipelines that the ordering rule and the wrapper
-allow are listed below. Each further pipeline stage lengthens a reset by one
-period of its own clock.
+where T is the period of each clock that the reset reaches. The block has
+S = 2 everywhere, Q\ :sub:`core` = 8, Q\ :sub:`tx` = 2 and Q\ :sub:`h` = 1.
+The tx data pins carry no reset and take their zeros through the word register
+and the launch flop, so tx_rst_n needs one tx_clk cycle more than the formula.
+A minimum length is given in whole cycles of the slowest clock that the reset
+reaches. The resulting terms and lengths are listed below.
 
-==========  ======================  ==================================  ==================================
-Reset       Clocks it reaches       Rule                                With S = 2 and the least Q
-==========  ======================  ==================================  ==================================
-rst_core_n  clk_core, tx_clk, hclk  max((S + Q_core + 2) x 888.889 ps,  Q_core = 7: 10.0 ns, 4 hclk cycles
-                                        (S + 2) x 2500 ps)
-tx_rst_n    tx_clk, clk_core        (S + Q_tx + 2) x 1204.703 ps        Q_tx = 1: 6.0 ns, 5 tx_clk cycles
-hresetn     hclk, clk_core          (S + Q_h + 2) x 2500 ps             Q_h = 1: 12.5 ns, 5 hclk cycles
-all three   all                     the longest of the three            12.5 ns, 5 hclk cycles
-==========  ======================  ==================================  ==================================
+==========  ======================  ==================================  ======================
+Reset       Clocks it reaches       Terms (ns)                          Minimum length
+==========  ======================  ==================================  ======================
+rst_core_n  clk_core, tx_clk, hclk  12 x 0.889 = 10.67, 4 x 2.5 = 10.0  5 hclk cycles, 12.5 ns
+tx_rst_n    tx_clk, clk_core        7 x 1.205 = 8.43, 4 x 0.889 = 3.56  7 tx_clk cycles, 8.43 ns
+hresetn     hclk, clk_core          5 x 2.5 = 12.5, 4 x 0.889 = 3.56    5 hclk cycles, 12.5 ns
+all three   all                     the longest of the three            5 hclk cycles, 12.5 ns
+==========  ======================  ==================================  ======================
 
 Every clock that a reset reaches must run for the whole minimum length.
 
 9.4 After a reset
 -----------------
 
-A domain leaves reset at most S + Q_D + 2 of its own cycles after its
-pin rises, and its ports accept transfers from then on. A transfer offered in the
-first cycle after the pin rises waits for ready like any other, and a
+A domain leaves reset at most S + Q\ :sub:`D` + 2 of its own cycles after its
+pin rises, which is 12 clk_core cycles, 6 tx_clk cycles or 5 hclk cycles, and
+its ports accept transfers from then on. On desc and ack a transfer offered in
+the first cycle after the pin rises waits for ready like any other, and a
 slot_sync pulse that comes before the tx domain has left reset is ignored.
 After rst_core_n the core has no read outstanding and ENABLE is 0, so no read
-leaves until the host sets ENABLE. The AHB slave answers accesses normally
-from the first access that starts after it has seen the core leave reset.
+leaves until the host sets ENABLE.
+
+While hresetn is low the AHB slave keeps hreadyout high and hresp OKAY. A
+NONSEQ or SEQ transfer that the slave sees after hresetn has risen but while
+its own reset is still active is held in its data phase, with hreadyout low,
+until the reset ends, and is then served like any other access. The AHB slave
+answers accesses normally from the first access that starts after it has seen
+the core leave reset.

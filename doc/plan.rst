@@ -112,7 +112,7 @@ modules, one module per file.
      - One entry per outstanding message, from a free pool of 256. Every
        update (initialization, cut, outcome, acknowledgment, abort) passes one
        three-cycle read, update and write-back pipeline with an address-match
-       bypass. Issues the completions.
+       bypass. Issues the completions through a four-entry queue.
    * - host interface
      - hclk
      - none
@@ -160,11 +160,16 @@ bunch its responses within a few slots but never return them faster than the
 full-load rate over a long time (the interface specification, section 7).
 
 A frame moves as soon as it is complete and the staging FIFO has room, which
-at full load is from the end of slot f-4. The transmitter decides at its
-read-ahead point near the end of slot f-1, so a move has a window of three
-slots, 146 cycles. It takes 32 staging writes and about 10 cycles of pipeline
-and write-pointer crossing, 42 cycles in all, which leaves 104 cycles of the
-window to fill.
+at full load is from the end of slot f-4. The transmitter takes frame f in any
+cycle before it registers the slot_sync of slot f, so a move has a window of
+three slots, 146 cycles. Moves overlap, because the next move's reads issue
+while the previous move's pipeline drains, so a move costs 32 staging writes
+plus one cycle for every fill beat that takes the payload SRAMs from one of
+its reads. From the frame's last beat on the response port to its published
+staging write pointer a move takes 43 cycles, and the pointer's crossing and
+the slot_sync latency take 8.1 more. That leaves about 95 cycles of the
+window to fill, and the host bound is derived from these figures in the
+interface specification, section 7.
 
 3 Memories
 ==========
@@ -304,7 +309,13 @@ pipeline must therefore satisfy
    (S + Q_D) · T_D ≥ (S + 1) · T_P   for every peer P.
 
 With S = 2 this needs Q_core ≥ 7 (against hclk, and 3 against tx_clk),
-Q_tx ≥ 1 and Q_h ≥ 0. The effect of each reset and each reset's
+Q_tx ≥ 1 and Q_h ≥ 0. The block uses Q_core = 8, Q_tx = 2 and Q_h = 1, the
+last being the least that the wrapper allows.
+
+hresetn also passes a two-stage synchronizer of its own in hclk
+(``hclk_release_sync``). It shows the AHB slave that the pin has risen before
+the domain reset ends, so that a transfer from a master that has already left
+reset is held rather than lost. The effect of each reset and each reset's
 minimum length are given in the interface specification, section 9.
 
 7 Floorplan
