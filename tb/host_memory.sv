@@ -45,29 +45,49 @@ module host_memory (
     return count;
   endfunction
 
-  // Earliest deadline first, with a random pick when several are due. Inside
-  // the contract a read also becomes due once the beats still owed, at the
-  // window's rate, would take it past its deadline, so pauses and latency
-  // settings never break the bound.
+  // Cycles to the last of a run of beats sent at the window's full rate
+  function automatic int window_cycles(int beats);
+    return ((beats - 1) / FILL_WINDOW_BEATS) * FILL_WINDOW_CYCLES + (beats - 1) % FILL_WINDOW_BEATS + 1;
+  endfunction
+
+  // Every read has the same budget, so deadlines fall in request order. The
+  // oldest read gets the beat, whatever the latency, pause and beat-rate
+  // settings say, once the beats owed to it and to every older read, sent at
+  // the window's full rate behind the window's beats and one more beat for a
+  // younger read, would end within URGENT_MARGIN_CYCLES of its deadline.
+  localparam int URGENT_MARGIN_CYCLES = 4;
+
+  function automatic int urgent_tag();
+    int order [$];
+    int owed;
+    int recent;
+    for (int tag = 0; tag < 64; tag++) begin
+      if (tag_busy[tag] && !tag_exempt[tag]) begin
+        order.push_back(tag);
+      end
+    end
+    order.sort(tag) with (tag_request_time[tag]);
+    recent = window_count(FILL_WINDOW_CYCLES - 1);
+    owed   = 0;
+    foreach (order[position]) begin
+      owed += tag_beats[order[position]] - tag_next_beat[order[position]];
+      if ($realtime + real'(window_cycles(recent + 1 + owed) + URGENT_MARGIN_CYCLES) * core_period_ns
+          >= tag_request_time[order[position]] + HOST_LATENCY_NS) begin
+        return order[0];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Earliest deadline first among the reads due, with a random pick at times
   function automatic int pick_tag(bit draining);
     int  chosen;
     real earliest;
     int  due [$];
-    int  owed;
-    real horizon;
     chosen   = -1;
     earliest = 1.0e18;
-    owed     = 0;
     for (int tag = 0; tag < 64; tag++) begin
-      if (tag_busy[tag]) begin
-        owed += tag_beats[tag] - tag_next_beat[tag];
-      end
-    end
-    horizon = real'(owed + 8) * core_period_ns * real'(FILL_WINDOW_CYCLES) / real'(FILL_WINDOW_BEATS) + 30.0;
-    for (int tag = 0; tag < 64; tag++) begin
-      if (tag_busy[tag] && (draining || (tag_ready_time[tag] <= $realtime && $realtime >= host_hold_until_ns)
-                            || (host_within_contract && !tag_exempt[tag]
-                                && tag_request_time[tag] + HOST_LATENCY_NS - $realtime < horizon))) begin
+      if (tag_busy[tag] && (draining || (tag_ready_time[tag] <= $realtime && $realtime >= host_hold_until_ns))) begin
         due.push_back(tag);
         if (tag_request_time[tag] < earliest) begin
           earliest = tag_request_time[tag];
@@ -118,9 +138,13 @@ module host_memory (
     rdreq_ready = chance(host_ready_percent) || !rst_core_n;
     draining    = core_in_reset;
     tag         = -1;
-    if (window_count(FILL_WINDOW_CYCLES - 1) < host_window_beats
-        && (draining || chance(host_beat_percent))) begin
-      tag = pick_tag(draining);
+    if (window_count(FILL_WINDOW_CYCLES - 1) < host_window_beats) begin
+      if (host_within_contract && !draining) begin
+        tag = urgent_tag();
+      end
+      if (tag < 0 && (draining || chance(host_beat_percent))) begin
+        tag = pick_tag(draining);
+      end
     end
     if (tag >= 0) begin
       rdrsp_valid = 1'b1;

@@ -31,6 +31,7 @@ module lane_receiver (
     longint cycle;
     int     number;
     bit     numbered;
+    bit     before_reset;
     real    time_ns;
   } pulse_t;
 
@@ -53,6 +54,7 @@ module lane_receiver (
   stream_word_t words [VALID_WORDS];
   real          header_time       = 0.0;
   pulse_t       owner;
+  int           owner_slot        = -1;
   logic [3:0]   fclk_before       = '0;
   bit           fclk_running      = 0;
   int           samples           = 0;
@@ -76,8 +78,14 @@ module lane_receiver (
     if (!tx_rst_n) begin
       reset_cycles++;
       release_cycles = 0;
+      // The pin reaches the transmitter through its reset synchronizer, so a
+      // slot of the old count can still leave for TX_SETTLE_CYCLES. Queued
+      // pulses keep their slot numbers until then.
       if (!in_reset) begin
-        pulses.delete();
+        foreach (pulses[index]) begin
+          pulses[index].number       = pulses[index].numbered || resolved ? number_of(pulses[index]) : -1;
+          pulses[index].before_reset = 1;
+        end
         pulse_count  = 0;
         uncertain    = 0;
         resolved     = 1;
@@ -85,15 +93,24 @@ module lane_receiver (
         fclk_running = 0;
       end
       in_reset = 1;
+      if (slot_sync && reset_cycles <= TX_SETTLE_CYCLES) begin
+        pulse.cycle        = cycle;
+        pulse.time_ns      = $realtime;
+        pulse.number       = -1;
+        pulse.numbered     = 1;
+        pulse.before_reset = 1;
+        pulses.push_back(pulse);
+      end
     end else begin
       in_reset     = 0;
       reset_cycles = 0;
       release_cycles++;
       if (slot_sync) begin
-        pulse.cycle    = cycle;
-        pulse.time_ns  = $realtime;
-        pulse.number   = pulse_count;
-        pulse.numbered = resolved;
+        pulse.cycle        = cycle;
+        pulse.time_ns      = $realtime;
+        pulse.number       = pulse_count;
+        pulse.numbered     = resolved;
+        pulse.before_reset = 0;
         if (release_cycles <= TX_SETTLE_CYCLES) begin
           uncertain++;
           resolved       = 0;
@@ -127,12 +144,14 @@ module lane_receiver (
   // ---------------------------------------------------------------------------
 
   function automatic int number_of(pulse_t pulse);
-    return pulse.number - offset;
+    return pulse.before_reset ? pulse.number : pulse.number - offset;
   endfunction
 
   function automatic void pulses_expire();
     while (pulses.size() > 0 && cycle - pulses[0].cycle > SLOT_SYNC_WINDOW) begin
-      slot_empty(number_of(pulses[0]), pulses[0].numbered || resolved, pulses[0].time_ns);
+      if (!pulses[0].before_reset) begin
+        slot_empty(number_of(pulses[0]), pulses[0].numbered || resolved, pulses[0].time_ns);
+      end
       void'(pulses.pop_front());
     end
   endfunction
@@ -174,9 +193,10 @@ module lane_receiver (
             owner.number   = -1;
             owner.numbered = 0;
             owner.cycle    = cycle;
+            owner_slot     = -1;
           end else begin
             owner = pulses.pop_front();
-            if (!owner.numbered && !resolved) begin
+            if (!owner.numbered && !resolved && !owner.before_reset) begin
               if (int'(sample[63:48]) > owner.number || owner.number - int'(sample[63:48]) > uncertain) begin
                 error($sformatf("first slot after tx_rst_n numbered %0d, after %0d pulses", sample[63:48],
                                 owner.number + 1));
@@ -185,14 +205,19 @@ module lane_receiver (
                 resolved = 1;
               end
             end
-            latency = int'(cycle - owner.cycle);
+            owner_slot = owner.number < 0 ? -1 : number_of(owner);
+            latency    = int'(cycle - owner.cycle);
             if (latency > worst_latency) begin
               worst_latency = latency;
             end
             if (latency > SLOT_SYNC_LATENCY_LIMIT) begin
-              error($sformatf("slot %0d header %0d tx_clk cycles after slot_sync, limit %0d", number_of(owner),
+              error($sformatf("slot %0d header %0d tx_clk cycles after slot_sync, limit %0d", owner_slot,
                               latency, SLOT_SYNC_LATENCY_LIMIT));
             end
+          end
+          if (trace) begin
+            note($sformatf("slot %0d header from the pulse at %0.3f ns, slot field %0d", owner_slot, owner.time_ns,
+                           sample[63:48]));
           end
           header_time = $realtime;
           words[0]    = sample;
@@ -209,18 +234,18 @@ module lane_receiver (
           words[position] = sample;
           position++;
           if (position == VALID_WORDS) begin
-            if (owner.number >= 0) begin
-              slot_received(number_of(owner), words, header_time, owner.time_ns, LOST_WINDOW_NS);
+            if (owner_slot >= 0) begin
+              slot_received(owner_slot, words, header_time, owner.time_ns, LOST_WINDOW_NS);
             end
             position = 0;
             state    = LINE_GUARD;
           end
         end else begin
           if (!recent_reset) begin
-            error($sformatf("slot %0d: tx_valid fell at word %0d", number_of(owner), position));
+            error($sformatf("slot %0d: tx_valid fell at word %0d", owner_slot, position));
           end
-          if (owner.number >= 0) begin
-            slot_truncated(number_of(owner), position, words[0], header_time, LOST_WINDOW_NS);
+          if (owner_slot >= 0) begin
+            slot_truncated(owner_slot, position, words[0], header_time, LOST_WINDOW_NS);
           end
           position = 0;
           state    = LINE_IDLE;
@@ -229,9 +254,9 @@ module lane_receiver (
 
       LINE_GUARD: begin
         if (tx_valid[0]) begin
-          error($sformatf("slot %0d: guard word %0d has tx_valid high", number_of(owner), 34 + position));
+          error($sformatf("slot %0d: guard word %0d has tx_valid high", owner_slot, 34 + position));
         end else if (sample != '0) begin
-          error($sformatf("slot %0d: guard word %0d carries data", number_of(owner), 34 + position));
+          error($sformatf("slot %0d: guard word %0d carries data", owner_slot, 34 + position));
         end
         position++;
         if (position == 2) begin
@@ -241,7 +266,7 @@ module lane_receiver (
 
     endcase
 
-    if (!tx_rst_n) begin
+    if (!tx_rst_n && reset_cycles > TX_SETTLE_CYCLES) begin
       pulses.delete();
     end
     pulses_expire();

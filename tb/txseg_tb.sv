@@ -266,6 +266,66 @@ module txseg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Waits sized from the calendar
+  // ---------------------------------------------------------------------------
+
+  // Acknowledgment round trip, resends and completion back-pressure after a
+  // message's last slot
+  localparam real COMPLETION_ALLOWANCE_NS = 2000.0;
+
+  // Frames that a destination's messages still need, one for every four
+  // segments not yet delivered of each message, as if no frame were shared
+  function automatic int frames_owed(int destination);
+    int frames;
+    frames = 0;
+    foreach (live_by_id[id]) begin
+      if (live_by_id[id].destination == destination) begin
+        frames += (live_by_id[id].segments() - live_by_id[id].delivered + SEGMENTS - 1) / SEGMENTS;
+      end
+    end
+    foreach (descriptor_queue[position]) begin
+      if (descriptor_queue[position].destination == destination) begin
+        frames += (descriptor_queue[position].segments() + SEGMENTS - 1) / SEGMENTS;
+      end
+    end
+    return frames;
+  endfunction
+
+  // Time to the slot that can carry the last of those frames. Counting
+  // starts beyond the build window, because a calendar entry written now can
+  // miss the slots inside it. A destination that the calendar names too
+  // seldom gives zero, so its wait fails.
+  function automatic real calendar_wait_ns(int destination, int frames);
+    int slot;
+    int found;
+    slot  = slot_now() + LEAD_MAX + 1;
+    found = 0;
+    for (int step = 0; step < 2 * CALENDAR_SLOTS && found < frames; step++) begin
+      if (calendar[slot % CALENDAR_SLOTS] == calendar_entry(1, destination)) begin
+        found++;
+      end
+      slot++;
+    end
+    if (found < frames) begin
+      return 0.0;
+    end
+    return real'(slot - slot_now()) * real'(SLOT_WORDS + sync_extra_max) * TX_PERIOD_NS;
+  endfunction
+
+  function automatic real drain_wait_ns();
+    real longest;
+    real wait_ns;
+    longest = 0.0;
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      wait_ns = calendar_wait_ns(destination, frames_owed(destination));
+      if (wait_ns > longest) begin
+        longest = wait_ns;
+      end
+    end
+    return longest + COMPLETION_ALLOWANCE_NS;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Traffic
   // ---------------------------------------------------------------------------
 
@@ -498,7 +558,7 @@ module txseg_tb;
     probe = ahb.queue_transfer(1'b0, ADDR_CONTROL, 3'd2, 32'h0);
     ahb.wait_response(probe, result, data);
     if (result == AHB_OKAY && data[0] != 1'b0) begin
-      error($sformatf("CONTROL reads 0x%08h right new_word rst_core_n", data));
+      error($sformatf("CONTROL reads 0x%08h right after rst_core_n", data));
     end
     if (result == AHB_DROPPED) begin
       error("AHB read after rst_core_n was dropped");
@@ -551,9 +611,11 @@ module txseg_tb;
 
   task automatic drain(input real limit_ns);
     real deadline;
+    real wait_ns;
     traffic_on = 0;
     full_slots_clear();
-    deadline   = $realtime + limit_ns;
+    wait_ns  = drain_wait_ns();
+    deadline = $realtime + (wait_ns > limit_ns ? wait_ns : limit_ns);
     while ((live_count() > 0 || descriptor_queue.size() > 0) && $realtime < deadline && !stop_now) begin
       @(posedge clk_core);
     end
@@ -647,6 +709,14 @@ module txseg_tb;
     logic [31:0] data;
     real         header;
     start_traffic(PATTERN_ALL);
+
+    // A reset every 15 slots makes three frames buildable at once and voids
+    // the frames built ahead, so reads come faster than one frame a slot.
+    // The host returns them at once, which is the best a host can do for the
+    // latency budget under the fill window.
+    host_latency_min_ns = 2.0;
+    host_latency_max_ns = 20.0;
+    host_beat_percent   = 100;
     full_slots_from(16);
     wait_slot(18);
     for (int word = 0; word < SLOT_WORDS; word++) begin
@@ -909,7 +979,7 @@ module txseg_tb;
 
   task automatic expect_live(input message item, input string why);
     if (item.outcome != OUTCOME_NONE) begin
-      error($sformatf("%s completed new_word %s", item.describe(), why));
+      error($sformatf("%s completed after %s", item.describe(), why));
     end
   endtask
 
@@ -1062,7 +1132,7 @@ module txseg_tb;
     core_cycles(40);
     acks_paused = 0;
     enable();
-    expect_live(repost, "acknowledgments from old_word rst_core_n");
+    expect_live(repost, "acknowledgments from before rst_core_n");
     wait_message(repost, 4000.0);
     drain(10000.0);
     counters_check(0, 1);
@@ -1103,6 +1173,10 @@ module txseg_tb;
     end
     note($sformatf("consecutive slots of one destination: %0d of %0d full", measure_full, run_length));
 
+    // Outside its run the destination has few slots, so its backlog returns
+    // to normal to keep the drain short
+    backlog_special[run_destination] = 0;
+
     // One ring full while the others flow
     length_kind = LENGTH_KILOBYTES;
     traffic_active[DESTINATIONS - 1] = 0;
@@ -1134,7 +1208,8 @@ module txseg_tb;
     end
     traffic_on = 1;
     full_slots_clear();
-    wait_message(fifth, 12000.0);
+    wait_message(fifth, calendar_wait_ns(fifth.destination, frames_owed(fifth.destination))
+                        + COMPLETION_ALLOWANCE_NS);
     traffic_active[DESTINATIONS - 1] = 1;
     full_slots_from(slot_now() + LEAD_MAX + 2);
     wait_slots(LEAD_MAX + 8);
@@ -1217,6 +1292,7 @@ module txseg_tb;
   task automatic run_drops();
     message queued [$];
     int     first;
+    int     slots;
     start_traffic(PATTERN_ALL);
     full_slots_from(16);
     wait_slot(18);
@@ -1270,12 +1346,17 @@ module txseg_tb;
     end
     core_cycles(100);
     tx_reset();
-    for (int slot = LEAD_FIRST_SLOT + 4; slot < LEAD_FIRST_SLOT + 40; slot += 9) begin
-      ahb.write_register(12'(slot), 32'(calendar_entry(1, DESTINATIONS - 1)), 3'd0);
+
+    // One slot for each frame the messages need unshared, and one more in
+    // case the first write lands after its slot's build window
+    slots = frames_owed(DESTINATIONS - 1) + 1;
+    for (int count = 0; count < slots; count++) begin
+      ahb.write_register(12'(LEAD_FIRST_SLOT + 4 + 9 * count), 32'(calendar_entry(1, DESTINATIONS - 1)), 3'd0);
     end
     wait_slots(40);
     foreach (queued[position]) begin
-      wait_message(queued[position], 4000.0);
+      wait_message(queued[position], calendar_wait_ns(DESTINATIONS - 1, frames_owed(DESTINATIONS - 1))
+                                     + COMPLETION_ALLOWANCE_NS);
       if (queued[position].outcome != OUTCOME_OK) begin
         error($sformatf("%s queued during tx_rst_n ended ABORTED", queued[position].describe()));
       end
