@@ -1,0 +1,116 @@
+# ==============================================================================
+# Makefile : implementation flow of the txseg level
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES ?= 8
+BUILD     ?= build/txseg
+FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES BUILD FLOW_HOME
+
+include flow/config.mk
+
+export TMPDIR     ?= /tmp
+export SLOW_LIBS
+export MACROS
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/txseg/base
+
+# Each stage logs its run and appends its elapsed time and peak memory
+define run_stage
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	/usr/bin/time -a -o $(BUILD)/reports/stage_times.txt -f "$(1) %e s %M kB" $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+
+.PHONY: all synth floorplan pdn scan place cts route finish signoff check early ci clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Input digests
+# ------------------------------------------------------------------------------
+
+# A stage reruns only when the contents of its inputs or its settings change,
+# so a fresh checkout rebuilds nothing that is already in build/.
+$(BUILD)/synth/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) -- $(RTL_FILES) $(MACROS) $(CORNER) \
+	  $(ASAP7_USE_VT) $(SYNTH_ARGS) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS) $(SYNTH_DONT_USE) $(FLOW_HOME)
+
+$(BUILD)/floorplan/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/floorplan.tcl -- $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) \
+	  $(MACRO_GAP_MIN) $(TAP_DISTANCE)
+
+$(BUILD)/pdn/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/pdn.tcl
+
+$(BUILD)/scan/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/scan.tcl -- $(SCAN_CHAIN_CLOCKS)
+
+$(BUILD)/place/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/place.tcl constraints/*.sdc -- $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) \
+	  $(MAX_ROUTING_LAYER) $(SLOW_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/1_synth.odb
+
+$(BUILD)/synth/1_synth.odb: $(BUILD)/synth/inputs.sha
+	rm -rf $(BUILD)/orfs
+	$(call run_stage,synth,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(BUILD)/orfs/reports/asap7/txseg/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+
+# ------------------------------------------------------------------------------
+# OpenROAD stages
+# ------------------------------------------------------------------------------
+
+floorplan: $(BUILD)/floorplan/2_floorplan.odb
+pdn:       $(BUILD)/pdn/3_pdn.odb
+scan:      $(BUILD)/scan/4_scan.odb
+place:     $(BUILD)/place/5_place.odb
+
+$(BUILD)/floorplan/2_floorplan.odb: $(BUILD)/synth/1_synth.odb $(BUILD)/floorplan/inputs.sha
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/pdn/3_pdn.odb: $(BUILD)/floorplan/2_floorplan.odb $(BUILD)/pdn/inputs.sha
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/scan/4_scan.odb: $(BUILD)/pdn/3_pdn.odb $(BUILD)/scan/inputs.sha
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/place/5_place.odb: $(BUILD)/scan/4_scan.odb $(BUILD)/place/inputs.sha
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	python3 scripts/layout_image.py $(BUILD)/place/5_place.boxes $(BUILD)/reports/place.png
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+cts route finish:
+	@echo "$@: this stage is not built yet"
+	@exit 1
+
+signoff:
+	@echo "signoff: needs a routed database, and the stages after placement are not built yet"
+	@exit 1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check: $(BUILD)/place/5_place.odb
+	$(OPENROAD) tests/check_floorplan.tcl
+
+early: $(BUILD)/place/5_place.odb
+	signoff run signoff/txseg.toml --early $(BUILD)/place/5_place.odb
+
+ci: check early
+
+clean:
+	rm -rf $(BUILD)
