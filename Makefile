@@ -25,7 +25,7 @@ define run_stage
 	/usr/bin/time -a -o $(BUILD)/reports/stage_times.txt -f "$(1) %e s %M kB" $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts route finish signoff check early ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route finish signoff check early function ci clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -108,9 +108,12 @@ check: $(BUILD)/place/5_place.odb
 	$(OPENROAD) tests/check_floorplan.tcl
 
 early: $(BUILD)/place/5_place.odb
-	signoff run signoff/txseg.toml --early $(BUILD)/place/5_place.odb
+	signoff run signoff/txseg.toml --early $(BUILD)/place/5_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
 
-ci: check early
+function:
+	signoff run signoff/txseg.toml --only lock,design,bench -j $(NUM_CORES) --out $(BUILD)/signoff/function
+
+ci: function check early
 
 clean:
 	rm -rf $(BUILD)
