@@ -23,3 +23,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - DRC count
      - Cell area (um2)
      - Record
+   * - place-01
+     - 7a4b9a9 (RTL), 6a10787 (flow)
+     - placement
+     - -25.7
+     - -858
+     - not judged (ideal clocks)
+     - 0 (trial global route)
+     - not run
+     - 10,088
+     - place-01.rst
