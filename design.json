@@ -16,6 +16,7 @@
     "rtl/frames.sv",
     "rtl/intake.sv",
     "rtl/issue.sv",
+    "rtl/launch_flop.sv",
     "rtl/reset_sync.sv",
     "rtl/scheduler.sv",
     "rtl/sram_calendar.sv",

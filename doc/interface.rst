@@ -324,7 +324,7 @@ Address      Name                Access                Reset  Content
 0x000-0x3FC  CALENDAR[0..255]    RW, byte, half, word  kept   four slot entries a word, slot 4n+k in byte k of
                                                               CALENDAR[n]
 0x400        CONTROL             RW, word              0      [0] ENABLE
-0x404        STATUS              RO, word                     [0] TX_RESET, [24:16] FREE_ENTRIES
+0x404        STATUS              RO, word                     [0] TX_RESET, [14:8] DESTINATIONS, [24:16] FREE_ENTRIES
 0x408        ABORT               WO, word                     [31:16] ID, [7:0] INDEX, reads as zero
 0x40C        FRAMES_SENT         RO, word              0      frames whose trailer left the pins
 0x410        FRAMES_DROPPED      RO, word              0      frames dropped by the core, never staged
@@ -341,7 +341,9 @@ Register  Bits   Field         Meaning
 CONTROL   0      ENABLE        1: the timeline builds frames. 0: it builds none
 CONTROL   31:1                 zero
 STATUS    0      TX_RESET      1 while the tx domain is in reset, as seen in clk_core
-STATUS    15:1                 zero
+STATUS    7:1                  zero
+STATUS    14:8   DESTINATIONS  number of destinations of this build (40), constant
+STATUS    15                   zero
 STATUS    24:16  FREE_ENTRIES  free tracker entries, 0 to 256
 STATUS    31:25                zero
 ABORT     7:0    INDEX         tracker index of the message to abort

@@ -23,9 +23,13 @@ simplest way to hold 264 output pins to a window of ±30 ps, and a partition
 boundary would add an abstract's latency error of about the size of that
 window.
 
-The parameter ``DESTINATIONS`` sets the number of destinations, from 40 to 64
-(planned 64). It sizes the cursor array and the queue state, which hold most of
-the flops. Throughput does not depend on it.
+The parameter ``DESTINATIONS`` sets the number of destinations, from 40 to 64.
+It sizes the cursor array and the queue state, which hold most of the flops.
+Throughput does not depend on it. The block is built at 40: synthesis gave
+55,743 cells at 64 (60,017 placed instances) and 50,103 at 40, about 235 cells
+a destination, so 40 comes nearest the planned 50,000 placed instances and
+still lies above it. STATUS reports the built value, so that software and the
+testbench need no copy of it.
 
 1.1 Data flow
 -------------

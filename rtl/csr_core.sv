@@ -4,6 +4,9 @@
 
 module csr_core
   import txseg_pkg::*;
+#(
+  parameter int DESTINATIONS = 40
+)
 (
   input  logic        clk,
   input  logic        rst,
@@ -121,7 +124,7 @@ module csr_core
   always_comb begin
     case (register_select)
       ADDR_CONTROL[4:2]:            register_data = {31'd0, control_enable};
-      ADDR_STATUS[4:2]:             register_data = {7'd0, trk_free_count, 15'd0, tx_in_reset_q};
+      ADDR_STATUS[4:2]:             register_data = {7'd0, trk_free_count, 1'b0, 7'(DESTINATIONS), 7'd0, tx_in_reset_q};
       ADDR_FRAMES_SENT[4:2]:        register_data = frames_sent;
       ADDR_FRAMES_DROPPED[4:2]:     register_data = frames_dropped;
       ADDR_FRAMES_DISCARDED[4:2]:   register_data = frames_discarded;

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module desc_queue #(
-  parameter int DESTINATIONS = 64
+  parameter int DESTINATIONS = 40
 ) (
   input  logic                    clk,
   input  logic                    rst,

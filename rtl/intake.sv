@@ -5,7 +5,7 @@
 module intake
   import txseg_pkg::*;
 #(
-  parameter int DESTINATIONS = 64
+  parameter int DESTINATIONS = 40
 ) (
   input  logic         clk,
   input  logic         rst,

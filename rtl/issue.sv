@@ -76,12 +76,16 @@ module issue
   logic [1:0]      count;
   logic            head_segment;
   logic            head_close;
-  logic            request_free;
+  logic            port_free;
   logic            load_request;
   logic            load_close;
   logic            pop;
   read_request_t   request;
   segment_header_t request_header;
+  segment_header_t head_header;
+  read_request_t   skid_data;
+  segment_header_t skid_header;
+  logic            skid_valid;
   logic [8:0]      middle_sum;
   logic [39:0]     upper;
 
@@ -132,43 +136,75 @@ module issue
   // Head of queue
   // ---------------------------------------------------------------------------
 
-  // A close leaves only once the request register is empty, so build_done
-  // always follows the build_seg of the frame's last segment.
+  // A close leaves only once the request and skid registers are empty, so
+  // build_done always follows the build_seg of the frame's last segment. The
+  // queue pops on the registered skid state alone, so rdreq_ready reaches only
+  // port_free and the enables of the request port register.
   assign head         = queue[read_pointer];
   assign head_segment = (count != 2'd0) & !head.close;
   assign head_close   = (count != 2'd0) & head.close;
-  assign request_free = !rdreq_valid | rdreq_ready;
-  assign load_request = head_segment & request_free;
-  assign load_close   = head_close & !rdreq_valid;
+  assign port_free    = !rdreq_valid | rdreq_ready;
+  assign load_request = head_segment & !skid_valid;
+  assign load_close   = head_close & !rdreq_valid & !skid_valid;
   assign pop          = load_request | load_close;
-
-  // ---------------------------------------------------------------------------
-  // Request port register
-  // ---------------------------------------------------------------------------
 
   assign request.tag.frame   = head.frame;
   assign request.tag.segment = head.position;
   assign request.beats_m1    = head.beats_m1;
   assign request.address     = {head.address, 6'd0};
 
+  assign head_header.frame   = head.frame;
+  assign head_header.segment = head.position;
+  assign head_header.id      = head.id;
+  assign head_header.index   = head.index;
+  assign head_header.number  = head.number;
+  assign head_header.bytes   = head.bytes;
+  assign head_header.last    = head.last;
+
+  // ---------------------------------------------------------------------------
+  // Skid register
+  // ---------------------------------------------------------------------------
+
+  // Every request leaving the queue is copied here. It is held only when the
+  // port register was not free in that cycle, and moves on once it is.
   always_ff @(posedge clk) begin
     if (rst) begin
-      rdreq_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      rdreq_valid <= load_request | (rdreq_valid & !rdreq_ready);
+      skid_valid <= !port_free & (skid_valid | load_request);
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_request) begin
-      rdreq_data             <= request;
-      request_header.frame   <= head.frame;
-      request_header.segment <= head.position;
-      request_header.id      <= head.id;
-      request_header.index   <= head.index;
-      request_header.number  <= head.number;
-      request_header.bytes   <= head.bytes;
-      request_header.last    <= head.last;
+      skid_data   <= request;
+      skid_header <= head_header;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request port register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rdreq_valid <= 1'b0;
+    end else begin
+      rdreq_valid <= (rdreq_valid & !rdreq_ready) | skid_valid | load_request;
+    end
+  end
+
+  // A free port register takes the skid register if it holds a request, else
+  // the queue's head; what it takes with no request behind it is never valid.
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      if (skid_valid) begin
+        rdreq_data     <= skid_data;
+        request_header <= skid_header;
+      end else begin
+        rdreq_data     <= request;
+        request_header <= head_header;
+      end
     end
   end
 

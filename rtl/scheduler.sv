@@ -5,7 +5,7 @@
 module scheduler
   import txseg_pkg::*;
 #(
-  parameter int DESTINATIONS = 64
+  parameter int DESTINATIONS = 40
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -290,7 +290,9 @@ module scheduler
   // Registers and calendar
   // ---------------------------------------------------------------------------
 
-  csr_core registers (
+  csr_core #(
+    .DESTINATIONS (DESTINATIONS)
+  ) registers (
     .clk                 (clk),
     .rst                 (rst),
     .csr_req_valid       (csr_req_valid),

@@ -12,26 +12,37 @@ module tx_launch (
   output logic        tx_fclk
 );
 
-  // Data flops carry no reset, since the word stage feeds them zeros in reset
-  always_ff @(posedge clk) begin
-    tx_data <= word_data;
-  end
+  // Each pin is the inverting output of its own launch flop, so each flop
+  // captures the complement of the value that the pin is to carry.
+  logic [63:0] data_n;
+  logic        valid_n;
+  logic        fclk_n;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tx_valid <= 1'b0;
-    end else begin
-      tx_valid <= word_valid;
-    end
-  end
+  // Data flops carry no reset, since the word stage feeds them zeros in reset
+  assign data_n  = ~word_data;
+  assign valid_n = ~word_valid | reset;
 
   // Forwarded clock, tx_clk divided by 2, held low in reset
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tx_fclk <= 1'b0;
-    end else begin
-      tx_fclk <= ~tx_fclk;
-    end
+  assign fclk_n  = tx_fclk | reset;
+
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_data
+    launch_flop data_flop (
+      .clk (clk),
+      .d_n (data_n[bit_index]),
+      .q   (tx_data[bit_index])
+    );
   end
+
+  launch_flop valid_flop (
+    .clk (clk),
+    .d_n (valid_n),
+    .q   (tx_valid)
+  );
+
+  launch_flop toggle_flop (
+    .clk (clk),
+    .d_n (fclk_n),
+    .q   (tx_fclk)
+  );
 
 endmodule

@@ -5,7 +5,7 @@
 module txseg
   import txseg_pkg::*;
 #(
-  parameter int DESTINATIONS = 64
+  parameter int DESTINATIONS = 40
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
