@@ -25,8 +25,8 @@ define run_stage
 	/usr/bin/time -a -o $(BUILD)/reports/stage_times.txt -f "$(1) %e s %M kB" $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts route finish signoff check early function ci clean FORCE
-all: place
+.PHONY: all synth floorplan pdn scan place cts grt route finish gds run signoff check early function ci clean FORCE
+all: finish
 
 # ------------------------------------------------------------------------------
 # Input digests
@@ -52,6 +52,19 @@ $(BUILD)/place/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/place.tcl constraints/*.sdc -- $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) \
 	  $(MAX_ROUTING_LAYER) $(SLOW_LIBS)
 
+$(BUILD)/cts/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/cts.tcl flow/cts_repair.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc -- \
+	  $(SLOW_LIBS) $(FAST_LIBS)
+
+$(BUILD)/grt/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/grt.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
+
+$(BUILD)/route/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/route.tcl flow/session.tcl
+
+$(BUILD)/final/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/finish.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -61,7 +74,7 @@ synth: $(BUILD)/synth/1_synth.odb
 $(BUILD)/synth/1_synth.odb: $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/orfs
 	$(call run_stage,synth,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(CURDIR)/$(BUILD)/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth)
+	  WORK_HOME=$(abspath $(BUILD))/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	cp $(BUILD)/orfs/reports/asap7/txseg/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
@@ -92,13 +105,44 @@ $(BUILD)/place/5_place.odb: $(BUILD)/scan/4_scan.odb $(BUILD)/place/inputs.sha
 # Later stages
 # ------------------------------------------------------------------------------
 
-cts route finish:
-	@echo "$@: this stage is not built yet"
-	@exit 1
+cts:    $(BUILD)/cts/6_cts.odb
+grt:    $(BUILD)/grt/7_grt.odb
+route:  $(BUILD)/route/8_route.odb
+finish: $(BUILD)/final/8_final.gds
 
-signoff:
-	@echo "signoff: needs a routed database, and the stages after placement are not built yet"
-	@exit 1
+export FAST_LIBS
+export ORFS_RESULTS := $(abspath $(ORFS_RESULTS))
+
+$(BUILD)/cts/6_cts.odb: $(BUILD)/place/5_place.odb $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+	python3 scripts/layout_image.py $(BUILD)/cts/cts.boxes $(BUILD)/reports/cts.png
+
+$(BUILD)/grt/7_grt.odb: $(BUILD)/cts/6_cts.odb $(BUILD)/grt/inputs.sha
+	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
+
+$(BUILD)/route/8_route.odb: $(BUILD)/grt/7_grt.odb $(BUILD)/route/inputs.sha
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# The kit's stream-out merges the cell and macro layouts into the final DEF,
+# which must lie in the flow's results folder for its LEF paths to resolve.
+$(BUILD)/final/8_final.gds: $(BUILD)/route/8_route.odb $(BUILD)/final/inputs.sha
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+	python3 scripts/layout_image.py $(BUILD)/final/final.boxes $(BUILD)/reports/final.png
+	$(call run_stage,gds,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(abspath $(BUILD))/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-gds)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+gds: $(BUILD)/final/8_final.gds
+
+# One stage script by hand, with the flow's settings, for debugging
+run:
+	$(OPENROAD) $(SCRIPT)
+
+# Every stage from the committed files, then the whole sign-off and the
+# project's own checks
+signoff: $(BUILD)/final/8_final.gds
+	signoff run signoff/txseg.toml -j $(NUM_CORES) --out $(BUILD)/signoff/full $(RECORD)
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -56,6 +56,9 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_S
 SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
                                    $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)) \
             $(ADDITIONAL_LIBS)
+FAST_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*) \
+                                   $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_*.lib*)) \
+            $(ADDITIONAL_LIBS)
 
 # ------------------------------------------------------------------------------
 # Floorplan

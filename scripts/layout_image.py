@@ -50,7 +50,7 @@ def main(listing, image):
         level = min(1.0, value)
         pixels[index * 3:index * 3 + 3] = bytes((int(255 - 175 * level), int(255 - 140 * level), int(255 - 60 * level)))
 
-    colours = {"macro": (230, 160, 60), "pin": (200, 30, 30)}
+    colours = {"macro": (230, 160, 60), "pin": (200, 30, 30), "clock": (20, 140, 20)}
     for kind, *values in boxes:
         if kind in colours:
             columns, rows = span(*map(float, values))

@@ -1,0 +1,205 @@
+# ==============================================================================
+# cts.tcl : port buffers, clock trees and repair of txseg
+# ==============================================================================
+
+set build $::env(BUILD)
+read_db $build/place/5_place.odb
+set_thread_count $::env(NUM_CORES)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+read_sdc constraints/txseg_func.sdc
+
+foreach strap {scan_en test_mode} {
+  unset_case_analysis [get_ports $strap]
+  set_false_path -from [get_ports $strap]
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Clock wires are routed on M4 and M5, not at the platform's mean clock RC
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set reports $build/reports
+file mkdir $reports $build/cts
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own at the pin. The test straps
+# are constant in every mode and the clock inputs go to the trees.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Lane launch flops
+# ------------------------------------------------------------------------------
+
+proc lane_flops {lane} {
+  set flops {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "transmitter.g_lane\\\[$lane\\\].launch.*" $name]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] != 66} { error "lane $lane has [llength $flops] launch flops, not 66" }
+  return $flops
+}
+
+proc driven_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# The scan path leaves each launch flop through a buffer of its own, so that
+# the flop's output net carries only the pin's buffer and one scan load, alike
+# on every bit, and hold repair on the scan path stays off that net.
+set scan_buffers 0
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach flop [lane_flops $lane] {
+    set output [[$flop findITerm QN] getNet]
+    foreach load [driven_loads $output] {
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "SI"} {
+        set name "lane_scan[incr scan_buffers]"
+        set scan_net [odb::dbNet_create $block ${name}_net]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+        $load disconnect
+        $load connect $scan_net
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $scan_net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
+# Each lane's 66 flops hang on a tap of their own, so that data, valid and
+# forwarded clock of one lane share every clock buffer but the last.
+for {set lane 0} {$lane < 4} {incr lane} {
+  set flops [lane_flops $lane]
+  set clock_net [[[lindex $flops 0] findITerm CLK] getNet]
+  set tap_net [odb::dbNet_create $block "tx_lane_clk$lane"]
+  $tap_net setSigType CLOCK
+  foreach flop $flops {
+    set pin [$flop findITerm CLK]
+    $pin disconnect
+    $pin connect $tap_net
+  }
+  set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "tx_lane_tap$lane"]
+  [$tap findITerm A] connect $clock_net
+  [$tap findITerm Y] connect $tap_net
+  lassign [centroid $flops] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The SRAMs leave the trees while they are built and join a leaf net of their
+# own clock near their pin afterwards, so that the builder does not give them
+# a macro tree clocked apart from the registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off"
+
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Leaf nets below a root through the tree's buffers, never through a clock
+# gate: nets whose loads are register clock pins
+proc leaf_nets {net {depth 0}} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match tx_lane_tap* [$inst getName]]} continue
+    if {[string match {BUF*} [$master getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && $depth < 32} {
+        lappend leaves {*}[leaf_nets $next [expr {$depth + 1}]]
+      }
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} { lappend leaves $net }
+  return [lsort -unique $leaves]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+foreach entry $macro_clocks {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] -> px py
+  set best NULL
+  set best_distance inf
+  foreach leaf [leaf_nets $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  # A clock that served only this SRAM got no tree
+  if {$best eq "NULL"} { set best $root }
+  $pin connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+write_db $build/cts/6_tree.odb

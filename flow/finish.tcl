@@ -1,0 +1,49 @@
+# ==============================================================================
+# finish.tcl : fill, final database, netlist and parasitics of txseg
+# ==============================================================================
+
+set build $::env(BUILD)
+read_db $build/route/8_route.odb
+set_thread_count $::env(NUM_CORES)
+source flow/session.tcl
+source flow/reports.tcl
+
+set reports $build/reports
+set results $::env(ORFS_RESULTS)
+file mkdir $reports $build/final $results
+
+# ------------------------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------------------------
+
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+check_placement
+global_connect
+
+write_db $build/final/8_final.odb
+
+# ------------------------------------------------------------------------------
+# Exports
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/6_final.def
+# Fill, decap and tap cells have no function and stay out of the netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog $build/final/8_final.v -remove_cells $physical
+
+# ------------------------------------------------------------------------------
+# Extraction and reports
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/final/8_final.spef
+stage_reports final

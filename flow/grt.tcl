@@ -1,0 +1,50 @@
+# ==============================================================================
+# grt.tcl : global route, repair and antennas of txseg
+# ==============================================================================
+
+set build $::env(BUILD)
+read_db $build/cts/6_cts.odb
+set_thread_count $::env(NUM_CORES)
+source flow/session.tcl
+source flow/reports.tcl
+
+set reports $build/reports
+file mkdir $reports $build/grt
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+pin_access
+global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+stage_reports grt_initial
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_reports grt
+
+write_db $build/grt/7_grt.odb

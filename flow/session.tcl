@@ -1,0 +1,61 @@
+# ==============================================================================
+# session.tcl : libraries, constraints and wire models after the tree
+# ==============================================================================
+
+# Both corners are loaded for repair. The lane pin window is judged one corner
+# at a time by sign-off, since a forwarded clock's latency mixes corners here.
+set ::flow_corners {slow fast}
+define_corners {*}$::flow_corners
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/txseg_func.sdc
+
+# Free the test straps, which repair skips while they are constant, and cut
+# their paths instead. The sign-off modes hold them by case analysis.
+foreach strap {scan_en test_mode} {
+  unset_case_analysis [get_ports $strap]
+  set_false_path -from [get_ports $strap]
+}
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
+# Repair may resize scan flops and clock gates among their own kind, and use
+# the HB delay cells for hold, which the platform's *xp* pattern bars
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
+# Lane pins
+# ------------------------------------------------------------------------------
+
+# The lane outputs are matched by construction: each pin has its own launch
+# flop on its lane's clock tap and one port buffer. Their window is judged one
+# corner at a time, so repair here, with both corners loaded and the forwarded
+# clocks' latencies mixed, keeps off them.
+set_false_path -to [get_ports {tx_data* tx_valid*}]
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^tx_(data\d|valid|fclk)} [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  $port_net setDoNotTouch 1
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set buffer [$iterm getInst]
+    $buffer setDoNotTouch 1
+    set launch_net [[$buffer findITerm A] getNet]
+    $launch_net setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match tx_lane_clk* [$net getName]]} { $net setDoNotTouch 1 }
+}
