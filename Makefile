@@ -25,7 +25,7 @@ define run_stage
 	/usr/bin/time -a -o $(BUILD)/reports/stage_times.txt -f "$(1) %e s %M kB" $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route finish gds run signoff check early function ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route eco finish gds run signoff check early function ci clean FORCE
 all: finish
 
 # ------------------------------------------------------------------------------
@@ -61,6 +61,9 @@ $(BUILD)/grt/inputs.sha: FORCE
 
 $(BUILD)/route/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/route.tcl flow/session.tcl
+
+$(BUILD)/eco/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/eco.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
 
 $(BUILD)/final/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/finish.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
@@ -108,6 +111,7 @@ $(BUILD)/place/5_place.odb: $(BUILD)/scan/4_scan.odb $(BUILD)/place/inputs.sha
 cts:    $(BUILD)/cts/6_cts.odb
 grt:    $(BUILD)/grt/7_grt.odb
 route:  $(BUILD)/route/8_route.odb
+eco:    $(BUILD)/eco/8_eco.odb
 finish: $(BUILD)/final/8_final.gds
 
 export FAST_LIBS
@@ -124,9 +128,12 @@ $(BUILD)/grt/7_grt.odb: $(BUILD)/cts/6_cts.odb $(BUILD)/grt/inputs.sha
 $(BUILD)/route/8_route.odb: $(BUILD)/grt/7_grt.odb $(BUILD)/route/inputs.sha
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
+$(BUILD)/eco/8_eco.odb: $(BUILD)/route/8_route.odb $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
 # The kit's stream-out merges the cell and macro layouts into the final DEF,
 # which must lie in the flow's results folder for its LEF paths to resolve.
-$(BUILD)/final/8_final.gds: $(BUILD)/route/8_route.odb $(BUILD)/final/inputs.sha
+$(BUILD)/final/8_final.gds: $(BUILD)/eco/8_eco.odb $(BUILD)/final/inputs.sha
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 	python3 scripts/layout_image.py $(BUILD)/final/final.boxes $(BUILD)/reports/final.png
 	$(call run_stage,gds,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -209,11 +209,19 @@ dict for {index order} [lsort -stride 2 -integer -index 0 $chains] {
     set previous [output_net $flop]
   }
 
-  # scan_out is tied low in the RTL: take the port off its tie net
+  # scan_out is tied low in the RTL and stays low in operation: the chain's
+  # last flop holds no reset, so it leaves through an AND with test_mode.
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate$index"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net test_mode]
+  [$gate findITerm Y] connect $gated_net
+  $bterm connect $gated_net
+  $gate setLocation {*}[[lindex $order end] getLocation]
+  $gate setPlacementStatus PLACED
   if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
     set sinks 0
     foreach iterm [$tie_net getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
