@@ -25,7 +25,7 @@ define run_stage
 	/usr/bin/time -a -o $(BUILD)/reports/stage_times.txt -f "$(1) %e s %M kB" $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route eco finish gds run signoff check early function ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route eco finish gds run signoff own check early function ci clean FORCE
 all: finish
 
 # ------------------------------------------------------------------------------
@@ -147,9 +147,39 @@ run:
 	$(OPENROAD) $(SCRIPT)
 
 # Every stage from the committed files, then the whole sign-off and the
-# project's own checks
+# project's own checks, which all run even when one fails
 signoff: $(BUILD)/final/8_final.gds
-	signoff run signoff/txseg.toml -j $(NUM_CORES) --out $(BUILD)/signoff/full $(RECORD)
+	status=0; \
+	signoff run signoff/txseg.toml -j $(NUM_CORES) --out $(BUILD)/signoff/full $(RECORD) || status=1; \
+	$(MAKE) own || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# The project's own checks on the final database
+# ------------------------------------------------------------------------------
+
+FINAL_ODB = $(BUILD)/final/8_final.odb
+OWN       = $(BUILD)/own
+
+own:
+	mkdir -p $(OWN)
+	status=0; \
+	for check in scan_shift xcheck slot_latency slot_latency_rtl xcheck_rtl; do \
+	  $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1 || status=1; \
+	  tail -n 1 $(OWN)/$$check.log; \
+	done; \
+	exit $$status
+
+own-scan_shift:
+	tests/sim/scan_shift.sh $(FINAL_ODB) $(BUILD)/reports/scan_chains.txt
+own-xcheck:
+	tests/sim/xcheck.sh $(FINAL_ODB)
+own-xcheck_rtl:
+	tests/sim/xcheck.sh rtl
+own-slot_latency:
+	tests/sim/slot_latency.sh $(FINAL_ODB)
+own-slot_latency_rtl:
+	tests/sim/slot_latency.sh rtl
 
 # ------------------------------------------------------------------------------
 # Checks

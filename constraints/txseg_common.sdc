@@ -73,8 +73,14 @@ source /opt/signoff/sdc.tcl
 
 # Delays outside the block, as a share of the clock period, counted from the
 # mean clock arrival at the registers
+# The mean arrival is measured once a clock for each reading of this file,
+# since each measurement walks every register clock pin
+array unset ::txseg_outside
 proc port_budget {clock percent patterns} {
-  set outside [at_mean_arrival $clock]
+  if {![info exists ::txseg_outside($clock)]} {
+    set ::txseg_outside($clock) [at_mean_arrival $clock]
+  }
+  set outside $::txseg_outside($clock)
   set delay   [expr {$percent / 100.0 * $::period($clock)}]
   set inputs  [get_ports -quiet -filter "direction == input"  $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
