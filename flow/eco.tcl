@@ -55,7 +55,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route \
   -output_drc $reports/eco_drc.rpt -output_maze $build/eco/maze.log -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 

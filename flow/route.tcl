@@ -12,14 +12,14 @@ file mkdir $reports $build/route
 
 if {![grt::have_routes]} { error "route: the database holds no global routes" }
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route \
   -output_drc $reports/route_drc.rpt -output_maze $build/route/maze.log -droute_end_iter 64 \
   -drc_report_iter_step 5 -verbose 1
 
 # Antenna repair after routing, rerouting only what it changed
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  detailed_route \
     -output_drc $reports/route_drc.rpt -output_maze $build/route/maze.log -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/route_antennas.txt
