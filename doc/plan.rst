@@ -446,17 +446,24 @@ pin of each domain, at the slow and fast corners.
 Clock     Structure                                                      Skew   Insertion
 ========  =============================================================  =====  =========
 clk_core  built by CTS with the SRAM clock pins taken off before and     50 ps  300 ps
-          hung on the register tree after, clock nets on M5 and M6 at
-          double width and spacing
-tx_clk    balanced trunk from the pin at y 87.2 to four lane taps, each  50 ps  300 ps
-          driving its lane's launch and toggle flops, with CTS
-          balancing the other sinks (staging read clocks included) to
-          the taps
+          hung on the nearest register leaf net after
+tx_clk    four lane taps, each a BUFx12f at its lane's flops driving a   50 ps  300 ps
+          small tree of its own, balanced by CTS against the other
+          sinks (staging read clocks included)
 hclk      small CTS tree over the AHB logic                              50 ps  300 ps
 ========  =============================================================  =====  =========
 
-The four lane taps are balanced to within 20 ps of each other, well inside the
-120 ps of lane-to-lane tx_fclk skew that the PHY can remove.
+The tree is built from BUFx12f and BUFx8 with a BUFx24 root, estimated on M5
+wire, and routed on M4 to M7. Each clock gate stands above its own subtree, so
+its clock pin is reached about 120 ps before the registers it gates, and the
+enable paths into the gates are the tightest of the core after the tree.
+
+Each lane pin leaves its launch flop through one BUFx4 at the pin, and the scan
+path leaves through a BUFx2 of its own, so every launch flop drives the same
+two loads. Timing repair in the flow keeps off the lane pins and their nets,
+which are judged one corner at a time. The four lane taps are balanced to
+within 20 ps of each other, well inside the 120 ps of lane-to-lane tx_fclk
+skew that the PHY can remove.
 
 9 Power plan
 ============

@@ -103,7 +103,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Each lane's 66 flops hang on a tap of their own, so that data, valid and
-# forwarded clock of one lane share every clock buffer but the last.
+# forwarded clock of one lane share every clock buffer.
 for {set lane 0} {$lane < 4} {incr lane} {
   set flops [lane_flops $lane]
   set clock_net [[[lindex $flops 0] findITerm CLK] getNet]
@@ -114,7 +114,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     $pin disconnect
     $pin connect $tap_net
   }
-  set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "tx_lane_tap$lane"]
+  set tap [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] "tx_lane_tap$lane"]
   [$tap findITerm A] connect $clock_net
   [$tap findITerm Y] connect $tap_net
   lassign [centroid $flops] x y
@@ -143,8 +143,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off"
 
+# Trees are built on the clock ports' nets and every gated clock, but not
+# below the lane taps, which drive their 66 flops each without further
+# buffers, so that a lane's flops see the same clock edge within a few ps.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+set tree_nets {}
+foreach port {clk_core tx_clk hclk} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Leaf nets below a root through the tree's buffers, never through a clock
