@@ -164,12 +164,18 @@ OWN       = $(BUILD)/own
 own:
 	mkdir -p $(OWN)
 	status=0; \
-	for check in scan_shift xcheck slot_latency slot_latency_rtl xcheck_rtl; do \
+	for check in clock_tree pin_window cell_area scan_shift xcheck slot_latency slot_latency_rtl xcheck_rtl; do \
 	  $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1 || status=1; \
 	  tail -n 1 $(OWN)/$$check.log; \
 	done; \
 	exit $$status
 
+own-clock_tree own-pin_window: own-%:
+	python3 tests/timing/corners.py tests/timing/$*.tcl --odb $(FINAL_ODB) --spef $(BUILD)/final/8_final.spef \
+	  --out $(OWN)/timing --threads 4
+own-cell_area:
+	TIMING_ODB=$(FINAL_ODB) TIMING_SYNTH_ODB=$(BUILD)/synth/1_synth.odb TIMING_OUT=$(OWN)/timing \
+	  $(OPENROAD) tests/timing/cell_area.tcl
 own-scan_shift:
 	tests/sim/scan_shift.sh $(FINAL_ODB) $(BUILD)/reports/scan_chains.txt
 own-xcheck:
