@@ -157,7 +157,7 @@ foreach inst [$block getInsts] {
     if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Leaf nets below a root through the tree's buffers, never through a clock
