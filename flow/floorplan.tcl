@@ -70,14 +70,30 @@ proc macros_of {master_name {pattern *}} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Offsets from the core's lower-left corner, in dbu
+# Offsets from the core's lower-left corner, in dbu. The SRAM pins lie 12 nm
+# above a multiple of 48 nm in the macro, and the M4 tracks 12 nm above one in
+# the die, so each macro's origin goes down to a multiple of 2.16 um, which
+# also lies on the row grid. Off-track pins stopped the detailed router.
 proc place_at {inst x y orientation} {
+  set grid [dbu 2.16]
+  set origin_y [expr {(($::core_y + $y) / $grid) * $grid}]
   place_macro -macro_name [$inst getName] -orientation $orientation -exact \
-    -location [list [um [expr {$::core_x + $x}]] [um [expr {$::core_y + $y}]]]
+    -location [list [um [expr {$::core_x + $x}]] [um $origin_y]]
   $inst setPlacementStatus FIRM
 }
 
 proc snap {value grid} { return [expr {($value / $grid) * $grid}] }
+proc snap_up {value grid} { return [expr {-(-$value / $grid) * $grid}] }
+
+# Stacked macros stand a whole number of 2.16 um apart, and the sliver between
+# two of them takes no cells
+proc block_between {lower upper} {
+  set low [$lower getBBox]
+  set high [$upper getBBox]
+  if {[$high yMin] > [$low yMax]} {
+    odb::dbBlockage_create $::block [$low xMin] [$low yMax] [$low xMax] [$high yMin]
+  }
+}
 
 # Payload A and B abut flush with the west edge, centred, with their pins
 # mirrored to face the logic in the east
@@ -87,7 +103,8 @@ set payload_w [[$payload_a getMaster] getWidth]
 set payload_h [[$payload_a getMaster] getHeight]
 set payload_y [snap [expr {($core_h - 2 * $payload_h) / 2}] $row_height]
 place_at $payload_a 0 $payload_y MY
-place_at $payload_b 0 [expr {$payload_y + $payload_h}] MY
+place_at $payload_b 0 [expr {$payload_y + [snap_up $payload_h [dbu 2.16]]}] MY
+block_between $payload_a $payload_b
 
 # Descriptor SRAM flush north, past a channel east of the payload SRAMs
 set descriptor   [lindex [macros_of fakeram_256x128] 0]
@@ -113,10 +130,21 @@ set staging_h [[[lindex $staging 0] getMaster] getHeight]
 set staging_x [snap [expr {$core_w - $staging_w - [dbu 25.6]}] $site_width]
 set gap_rows  [expr {-(-[dbu $::env(MACRO_GAP_MIN)] / $row_height) * $row_height}]
 set staging_y [expr {max($gap_rows, [snap [expr {($core_h - $tracker_h - $gap_rows - 4 * $staging_h) / 2}] $row_height])}]
+set staging_pitch [snap_up $staging_h [dbu 2.16]]
 foreach inst $staging {
   set lane [lindex [regexp -all -inline {\d+} [$inst getName]] end]
   set staging_lane($lane) $inst
-  place_at $inst $staging_x [expr {$staging_y + $lane * $staging_h}] R0
+  place_at $inst $staging_x [expr {$staging_y + $lane * $staging_pitch}] R0
+}
+for {set lane 1} {$lane < 4} {incr lane} {
+  block_between $staging_lane([expr {$lane - 1}]) $staging_lane($lane)
+}
+
+# The north macros stand up to 2.16 um short of the core's top edge
+foreach inst [list $descriptor $calendar $tracker] {
+  set box [$inst getBBox]
+  set top [expr {$core_y + $core_h}]
+  if {$top > [$box yMax]} { odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $top }
 }
 
 foreach inst [concat $payload_a $payload_b $descriptor $calendar $tracker $staging] {
