@@ -33,3 +33,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - not run
      - 10,088
      - place-01.rst
+   * - cts-01
+     - 42e7806 (RTL), f346f50 (flow)
+     - global route (detailed route stopped)
+     - -12.4
+     - -76.8
+     - -20.4 (FF)
+     - 0
+     - not reached
+     - 10,746
+     - cts-01.rst
