@@ -40,6 +40,9 @@ file mkdir $reports $build/cts
 
 # Every switching port gets a buffer of its own at the pin. The test straps
 # are constant in every mode and the clock inputs go to the trees.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 detailed_placement
 

@@ -48,6 +48,15 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 # Repair and legalisation
 # ------------------------------------------------------------------------------
 
+# Each lane pin gets one port buffer after placement, and its launch flop's
+# output net is left alone until then, so that every lane path is alike
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^transmitter\.g_lane\\?\[\d\\?\]\.launch\.} [$inst getName]]} {
+    [[$inst findITerm QN] getNet] setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
