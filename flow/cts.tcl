@@ -146,22 +146,45 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off"
 
-# Trees are built on the clock ports' nets and every gated clock, but not
-# below the lane taps, which drive their 66 flops each without further
-# buffers, so that a lane's flops see the same clock edge within a few ps.
 repair_clock_inverters
-set tree_nets {}
-foreach port {clk_core tx_clk hclk} {
-  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
-  }
-}
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# The builder gives each lane tap a subtree of its own, which spread a lane's
+# pins by 29 to 42 ps at SS. The subtrees are taken out, so each tap drives
+# its 66 flops directly and a lane's flops see one clock edge within a few ps.
+# Leaving the taps out of the builder's net list would do the same, but then
+# the gated clocks are not balanced against the free ones.
+proc buffers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[buffers_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  set tap_net [[[$block findInst tx_lane_tap$lane] findITerm Y] getNet]
+  set subtree [buffers_below $tap_net]
+  foreach flop [lane_flops $lane] {
+    set pin [$flop findITerm CLK]
+    $pin disconnect
+    $pin connect $tap_net
+  }
+  set nets {}
+  foreach buffer $subtree {
+    lappend nets [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+  }
+  puts "cts: lane $lane tap drives its flops directly, [llength $subtree] subtree buffers removed"
+}
 
 # Leaf nets below a root through the tree's buffers, never through a clock
 # gate: nets whose loads are register clock pins
@@ -214,6 +237,45 @@ foreach entry $macro_clocks {
   puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
     [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
+
+# The taps now come earlier than the other tx_clk registers. Buffers go in
+# front of each tap until the lanes' mean arrival is within 15 ps of theirs.
+set_propagated_clock [all_clocks]
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+set lane_pins {}
+set other_pins {}
+foreach pin [all_registers -clock tx_clk -edge_triggered -clock_pins] {
+  if {[regexp {^transmitter\.g_lane\\?\[\d\\?\]\.launch\.} [get_full_name $pin]]} {
+    lappend lane_pins $pin
+  } else {
+    lappend other_pins $pin
+  }
+}
+if {[llength $lane_pins] != 264} { error "[llength $lane_pins] lane flop clock pins found, not 264" }
+for {set step 0} {$step < 12} {incr step} {
+  estimate_parasitics -placement
+  set lead [expr {[mean_arrival $other_pins] - [mean_arrival $lane_pins]}]
+  puts [format "cts: lane taps %.1f ps ahead of the other tx_clk registers" $lead]
+  if {$lead < 15.0} break
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set tap [$block findInst tx_lane_tap$lane]
+    set input [[$tap findITerm A] getNet]
+    set delay [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "tx_lane_delay${lane}_$step"]
+    set delay_net [odb::dbNet_create $block "tx_lane_delay${lane}_${step}_net"]
+    $delay_net setSigType CLOCK
+    [$tap findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $delay_net
+    [$tap findITerm A] connect $delay_net
+    $delay setLocation {*}[$tap getLocation]
+    $delay setPlacementStatus PLACED
+  }
+}
+global_connect
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
