@@ -59,7 +59,19 @@ foreach inst [$block getInsts] {
 judge macro_count [expr {[llength $macros] == 9}] "[llength $macros] macros"
 
 set gap_min [expr {round($::env(MACRO_GAP_MIN) * $dbu)}]
-proc gap_ok {gap} { return [expr {$gap == 0 || $gap >= $::gap_min}] }
+set grid_step [expr {round(2.16 * $dbu)}]
+
+# Macro origins lie on a 2.16 um grid, so abutting macros and macros flush
+# with an edge may leave a sliver under one grid step, which a placement
+# blockage must cover
+proc gap_ok {gap} { return [expr {$gap == 0 || $gap >= $::gap_min || ($gap > 0 && $gap < $::grid_step)}] }
+proc covered {x0 y0 x1 y1} {
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} { return 1 }
+  }
+  return 0
+}
 
 foreach inst $macros {
   set name [$inst getName]
@@ -73,6 +85,10 @@ foreach inst $macros {
                   [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]]
   set bad {}
   foreach edge $edges { if {![gap_ok $edge]} { lappend bad [um $edge] } }
+  set top [lindex $edges 3]
+  if {$top > 0 && $top < $grid_step && ![covered [$box xMin] [$box yMax] [$box xMax] [$core yMax]]} {
+    lappend bad "sliver of [um $top] um above, not blocked"
+  }
   judge edge_gaps [expr {![llength $bad]}] "$name to the core edges [lmap edge $edges {um $edge}]"
 }
 
@@ -88,6 +104,11 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     if {$gap_x < 0 && $gap_y < 0} { lappend clashes "$names overlap" }
     if {$gap_y < 0 && ![gap_ok $gap_x]} { lappend clashes "$names [um $gap_x] um apart" }
     if {$gap_x < 0 && ![gap_ok $gap_y]} { lappend clashes "$names [um $gap_y] um apart" }
+    if {$gap_x < 0 && $gap_y > 0 && $gap_y < $grid_step &&
+        ![covered [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}] \
+                  [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}]]} {
+      lappend clashes "$names leave a sliver with no blockage"
+    }
   }
 }
 judge macro_gaps [expr {![llength $clashes]}] "[llength $clashes] pairs overlap or stand under $::env(MACRO_GAP_MIN) um apart [lrange $clashes 0 2]"
@@ -256,7 +277,7 @@ proc ahead {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[is_repeater $inst]} {
+      } elseif {[is_repeater $inst] || [string match scan_out_gate* [$inst getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} { lappend nets [$output getNet] }
         }
