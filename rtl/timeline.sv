@@ -51,6 +51,7 @@ module timeline
   logic [15:0]     slot;
   logic [15:0]     slots_started_q;
   logic            tx_in_reset_q;
+  logic            restart;
   calendar_entry_t entry;
   logic [63:0]     backlogged_all;
   logic [15:0]     distance;
@@ -79,6 +80,18 @@ module timeline
     slots_started_q <= slots_started;
   end
 
+  // A tx reset seen while a slot is being built must still restart the slot
+  // count once the FSM is back in SCAN, however short the reset was.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart <= 1'b1;
+    end else if (tx_in_reset_q) begin
+      restart <= 1'b1;
+    end else if (state == SCAN) begin
+      restart <= 1'b0;
+    end
+  end
+
   // Slot p may be built while 13 <= p - slots_started <= 15, that is, with a
   // lead of LEAD_MIN to LEAD_MAX slot starts. A slot behind the window is
   // passed by moving straight to the first slot still inside it.
@@ -96,7 +109,7 @@ module timeline
   assign buildable      = entry.valid & backlogged_all[entry.destination];
   assign build_now      = (state == DECIDE) & may_build & !behind & buildable & frame_free_valid;
 
-  assign calendar_read    = (state == SCAN) & may_build & !behind & !ahead;
+  assign calendar_read    = (state == SCAN) & may_build & !restart & !behind & !ahead;
   assign calendar_address = slot[9:2];
 
   always_ff @(posedge clk) begin
@@ -112,7 +125,7 @@ module timeline
     end else begin
       case (state)
         SCAN: begin
-          if (tx_in_reset_q) begin
+          if (tx_in_reset_q || restart) begin
             slot <= 16'd0;
           end else if (behind) begin
             slot <= pass_slot;
