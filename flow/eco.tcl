@@ -12,8 +12,12 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports $build/eco
 
+# The kit has one set of extraction rules, read for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/eco/route.spef
+read_spef -corner slow $build/eco/route.spef
+read_spef -corner fast $build/eco/route.spef
 stage_reports route
 
 # ------------------------------------------------------------------------------
