@@ -8,8 +8,8 @@ JAMBU-TXSEG design review
 The plan was reviewed against the statement of work by working concrete cases
 through it and recomputing its budgets. Findings L1 to O8 come from the review
 of the plan, numbered by kind (L for limits and errors, B for budgets, O for
-ordinary operation), and R2-1 to R2-5 from the second review of the changed
-architecture. Every finding is listed below with its failing case, its
+ordinary operation), R2-1 to R2-5 from the second review of the changed
+architecture, and V1 to V3 from verification and layout runs of the RTL. Every finding is listed below with its failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench
 runs are named as in the testbench.
 
@@ -255,3 +255,31 @@ runs are named as in the testbench.
        segments, and each CRC covers all 256 bytes sent.
      - random and workload (lengths that are not multiples of 64, payload
        and CRC compared with the model)
+   * - V1
+     - tx_rst_n repeats every few slots under full load. Every reset voids
+       the frames built before it, whose reads are still owed, and makes
+       frames 13 to 15 buildable at once, so the reads asked in a window
+       exceed the joint host bound (7,188 beats where 7,150 were allowed).
+     - medium
+     - tx_rst_n must stay high for at least 2,880 tx_clk cycles (80 slots)
+       between two assertions, derived in the interface specification,
+       section 9.1.
+     - reset_tx (resets at the minimum spacing, the bound checked throughout)
+   * - V2
+     - A minimum-length tx reset falls entirely inside a frame build. The
+       timeline reset its slot count only in its scan state, returned at the
+       old slot plus one with the new count at 0, and built nothing until the
+       count caught up, so slots from 13 on left empty while messages waited.
+     - high
+     - A sticky restart flag zeroes the slot count when the timeline next
+       scans, and holds the calendar read for that cycle.
+     - reset_tx and reset_all (tx resets at the minimum length in every
+       state of the timeline)
+   * - V3
+     - The scan chains end on flops that hold no reset, so scan_out was
+       unknown in operation in a four-state simulation of the netlist, where
+       the RTL ties it low.
+     - low
+     - Each chain leaves through an AND with test_mode, inserted with the
+       chains.
+     - the project's four-state simulation of the netlist

@@ -328,29 +328,29 @@ minimum length are given in the interface specification, section 9.
 7.1 Outline
 -----------
 
-The outline is derived from the planned cell area of about 7,100 um2 and the
-macro area of 9,167.4 um2, at 52% utilization and a rectangle 1.6 times as tall
-as it is wide.
+The outline is derived from the cell area of the first synthesis at 40
+destinations, 7,639.0 um2, and the macro area of 9,167.4 um2, at 52%
+utilization and a rectangle 1.6 times as tall as it is wide.
 
-   core area = (7,100 + 9,167.4) / 0.52 = 31,284 um2
+   core area = (7,639.0 + 9,167.4) / 0.52 = 32,320 um2
 
-   width = √(31,284 / 1.6) = 139.8 um, height = 1.6 × 139.8 = 223.7 um
+   width = √(32,320 / 1.6) = 142.1 um, height = 1.6 × 142.1 = 227.4 um
 
-On the kit's site grid (0.054 um) and row grid (0.270 um) the core is 2,589
-sites wide and 829 rows tall, as listed below. A margin of 1.08 um (four rows)
+On the kit's site grid (0.054 um) and row grid (0.270 um) the core is 2,632
+sites wide and 842 rows tall, as listed below. A margin of 1.08 um (four rows)
 on every side gives the die.
 
 ===============  ============  ============
 Figure           Core          Die
 ===============  ============  ============
-Width            139.806 um    141.966 um
-Height           223.830 um    225.990 um
-Height to width  1.601         1.592
-Area             31,292.8 um2  32,082.9 um2
-Utilization      51.98%
+Width            142.128 um    144.288 um
+Height           227.340 um    229.500 um
+Height to width  1.600         1.591
+Area             32,311.4 um2  33,114.1 um2
+Utilization      52.0%
 ===============  ============  ============
 
-The cells take 32% of the 22,125 um2 that the macros leave free, which leaves
+The cells take 38% of the 23,144 um2 that the macros leave free, which leaves
 room for the growth from scan, clock trees and timing repair. The outline is
 fixed from the first synthesis and frozen at RTL freeze.
 
@@ -364,36 +364,42 @@ lie on its west edge in the R0 orientation, so MY turns them to the east.
 ==========  ==================  ==================  ===========  =========
 Macro       x (um)              y (um)              Orientation  Pins face
 ==========  ==================  ==================  ===========  =========
-Payload A   0.000 to 33.250     28.080 to 112.080   MY           east
-Payload B   0.000 to 33.250     112.080 to 196.080  MY           east
-Descriptor  49.950 to 66.670    139.830 to 223.830  MY           east
-Calendar    84.996 to 93.356    181.830 to 223.830  R0           west
-Tracker     123.086 to 139.806  181.830 to 223.830  R0           west
-Staging 0   106.002 to 114.362  19.980 to 53.580    R0           west
-Staging 1   106.002 to 114.362  53.580 to 87.180    R0           west
-Staging 2   106.002 to 114.362  87.180 to 120.780   R0           west
-Staging 3   106.002 to 114.362  120.780 to 154.380  R0           west
+Payload A   0.000 to 33.250     29.160 to 113.160   MY           east
+Payload B   0.000 to 33.250     113.400 to 197.400  MY           east
+Descriptor  49.950 to 66.670    141.480 to 225.480  MY           east
+Calendar    84.942 to 93.302    184.680 to 226.680  R0           west
+Tracker     125.408 to 142.128  184.680 to 226.680  R0           west
+Staging 0   108.162 to 116.522  16.200 to 49.800    R0           west
+Staging 1   108.162 to 116.522  50.760 to 84.360    R0           west
+Staging 2   108.162 to 116.522  85.320 to 118.920   R0           west
+Staging 3   108.162 to 116.522  119.880 to 153.480  R0           west
 ==========  ==================  ==================  ===========  =========
 
-Payload A and B are abutted and flush with the west edge. The descriptor,
-calendar and tracker SRAMs are flush with the north edge, and the tracker sits
-in the north-east corner under the acknowledgment and completion pins. The
-staging files are abutted in one column with lane 0 to the south.
+Every macro's pins lie 12 nm above a multiple of 48 nm in the macro, and the
+M4 tracks 12 nm above one in the die, so each macro origin stands on a
+multiple of 2.16 um in the die, which is also on the row grid. An SRAM placed
+off that grid has pins that the detailed router cannot reach. Payload A and B
+and the staging files are stacked in columns, a whole number of grid steps
+apart, and the descriptor, calendar and tracker SRAMs stand at the last grid
+step under the north edge, with the tracker in the north-east corner under the
+acknowledgment and completion pins. The slivers left between stacked macros
+(0.24 and 0.96 um) and above the north macros (0.66 and 1.86 um) are covered
+by placement blockages.
 
-A gap between two macros, or between a macro and an edge, is either zero or at
-least 15 um, so that no short row is left without taps. The narrowest gaps of
-this placement are listed below.
+Any other gap between two macros, or between a macro and an edge, is at least
+15 um, so that no short row is left without taps. The narrowest gaps of this
+placement are listed below.
 
 =============================  ========
 Between                        Gap (um)
 =============================  ========
 payload B and descriptor       16.70
-descriptor and calendar        18.33
-staging column and south edge  19.98
-staging column and east edge   25.44
-payload B and north edge       27.75
-payload A and south edge       28.08
-calendar and tracker           29.73
+staging column and south edge  16.20
+descriptor and calendar        18.27
+staging column and east edge   25.61
+payload A and south edge       29.16
+payload B and north edge       29.94
+calendar and tracker           32.11
 =============================  ========
 
 7.3 Pins
@@ -416,7 +422,7 @@ North  h* (AHB-Lite)                   96    x 75 to 105, over the AHB logic and
 North  ack_*, cpl_*                    100   x 108 to 138, over the tracker
 East   tx_data0..3, tx_valid, tx_fclk  264   M6, lane i within the y range of staging file i, with
                                              tx_fclk[i] in the middle of its group
-East   tx_clk, tx_rst_n, slot_sync     3     y 87.2, between the groups of lanes 1 and 2
+East   tx_clk, tx_rst_n, slot_sync     3     between the groups of lanes 1 and 2
 South  scan_*, test_mode               18    spread along the edge
 =====  ==============================  ====  ============================================================
 
@@ -427,7 +433,7 @@ of the core, and the intake and AHB logic sit under the north row.
 7.4 Transmit strip
 ------------------
 
-The strip east of the staging column (x 114.4 to 139.8, y 20 to 154) holds the
+The strip east of the staging column (x 116.5 to 142.1, y 16 to 154) holds the
 transmitter and the four lane launch columns. Each lane's 64 data flops, its
 valid flop and its tx_fclk toggle flop (module ``tx_launch``) stand in one
 column beside the lane's pins, at the lane's tx_clk tap, with no logic between
