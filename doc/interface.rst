@@ -717,6 +717,14 @@ Note that a tx reset makes every frame built before it void, because the slot
 numbers that they carry restart. The frames are reported as dropped or
 discarded, and the messages in them end ABORTED.
 
+tx_rst_n must stay high for at least 2,880 tx_clk cycles (80 slots at full
+load) between two assertions, because each tx reset adds reads that the host
+bound of section 7.1 can absorb only slowly. The reads of the voided frames are
+still owed, and frames 13 to 15 become buildable at once after the reset, so a
+reset adds 48 beats to the 16 beats a slot of full load. The bound allows
+50 × 48.79 / 146 = 16.71 beats a slot, and the 0.71 beats a slot above full
+load return the 48 beats within 68 slots, which leaves 12 slots of margin.
+
 9.2 Resets together
 -------------------
 

@@ -10,14 +10,18 @@ package txseg_model;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int DESTINATIONS   = 64;
-  localparam int WORD_BYTES     = 32;
-  localparam int SEGMENT_WORDS  = 8;
-  localparam int HEADER_WORD    = 0;
-  localparam int TRAILER_WORD   = 33;
-  localparam int VALID_WORDS    = 34;
-  localparam int BEAT_BYTES     = 64;
-  localparam int MESSAGE_BYTES  = 65536;
+  localparam int DESTINATIONS_MIN = 40;
+  localparam int DESTINATIONS_MAX = 64;
+  localparam int WORD_BYTES       = 32;
+  localparam int SEGMENT_WORDS    = 8;
+  localparam int HEADER_WORD      = 0;
+  localparam int TRAILER_WORD     = 33;
+  localparam int VALID_WORDS      = 34;
+  localparam int BEAT_BYTES       = 64;
+  localparam int MESSAGE_BYTES    = 65536;
+
+  // Destinations of the build, from STATUS once the bench has read it
+  int destinations = DESTINATIONS_MAX;
 
   typedef logic [255:0] stream_word_t;
   typedef logic [511:0] beat_t;
@@ -141,6 +145,8 @@ package txseg_model;
     real         final_ack_time  = -1.0;
     real         wire_free_time  = -1.0;
     bit          acks_withheld   = 0;
+    bit          single_ack      = 0;
+    bit          single_ack_sent = 0;
     bit          lost            = 0;
     real         lost_time       = -1.0;
 
@@ -158,7 +164,7 @@ package txseg_model;
       this.destination = destination;
       this.address     = {address[55:6], 6'b0};
       this.length      = length;
-      if (int'(destination) >= DESTINATIONS) begin
+      if (int'(destination) >= destinations) begin
         abort_expected = 1;
         abort_cause    = "destination out of range";
       end

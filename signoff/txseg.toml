@@ -127,3 +127,27 @@ reason = "the register response is held in clk_core from before the acknowledge 
 scheme = "qualified"
 from   = ["ahb_slave.request_write", "ahb_slave.request_wdata", "ahb_slave.request_size", "ahb_slave.request_addr"]
 reason = "the AHB request is held in hclk from before the request toggle until its acknowledge returns, and taken in clk_core on the synchronized toggle"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "csr_core"
+text   = ["default: begin"]
+reason = "the register FSM has seven states in a 3-bit code and no input writes the eighth"
+
+[[coverage.exclude]]
+module = "cursors"
+text   = ["default: begin"]
+reason = "the cursor FSM has seven states in a 3-bit code and no input writes the eighth"
+
+[[coverage.exclude]]
+module = "timeline"
+text   = ["default: begin"]
+reason = "the timeline FSM has five states in a 3-bit code and no input writes the other three"
+
+[[coverage.exclude]]
+module = "tracker"
+text   = ["default: begin"]
+reason = "the update stage's operation is loaded only from the issue select, which always names one of the six operations, so codes 6 and 7 never occur"

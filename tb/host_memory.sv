@@ -26,6 +26,7 @@ module host_memory (
   logic [63:0]                   held_data    = '0;
   int                            beats_total  = 0;
   int                            window_worst = 0;
+  int                            window_beats = 0;
 
   initial begin
     rdreq_ready = 1'b0;
@@ -36,13 +37,9 @@ module host_memory (
     host_clear();
   end
 
+  // Beats in the last cycles, FILL_WINDOW_CYCLES or one fewer
   function automatic int window_count(int cycles);
-    int count;
-    count = 0;
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      count += int'(history[cycle]);
-    end
-    return count;
+    return cycles == FILL_WINDOW_CYCLES ? window_beats : window_beats - int'(history[FILL_WINDOW_CYCLES-1]);
   endfunction
 
   // Cycles to the last of a run of beats sent at the window's full rate
@@ -95,7 +92,7 @@ module host_memory (
         end
       end
     end
-    if (due.size() > 1 && chance(30) && $realtime - earliest < 0.6 * HOST_LATENCY_NS) begin
+    if (due.size() > 1 && chance(30) && (!host_within_contract || $realtime - earliest < 0.6 * HOST_LATENCY_NS)) begin
       chosen = due[$urandom % due.size()];
     end
     return chosen;
@@ -128,14 +125,15 @@ module host_memory (
     if (rdrsp_valid && rdrsp_last) begin
       read_returned(int'(rdrsp_tag));
     end
-    history = {history[FILL_WINDOW_CYCLES-2:0], rdrsp_valid};
+    window_beats += int'(rdrsp_valid) - int'(history[FILL_WINDOW_CYCLES-1]);
+    history       = {history[FILL_WINDOW_CYCLES-2:0], rdrsp_valid};
     if (window_count(FILL_WINDOW_CYCLES) > window_worst) begin
       window_worst = window_count(FILL_WINDOW_CYCLES);
     end
 
     #(0.35 * core_period_ns);
 
-    rdreq_ready = chance(host_ready_percent) || !rst_core_n;
+    rdreq_ready = ($realtime >= host_ready_hold_ns && chance(host_ready_percent)) || !rst_core_n;
     draining    = core_in_reset;
     tag         = -1;
     if (window_count(FILL_WINDOW_CYCLES - 1) < host_window_beats) begin

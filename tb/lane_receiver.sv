@@ -150,7 +150,7 @@ module lane_receiver (
   function automatic void pulses_expire();
     while (pulses.size() > 0 && cycle - pulses[0].cycle > SLOT_SYNC_WINDOW) begin
       if (!pulses[0].before_reset) begin
-        slot_empty(number_of(pulses[0]), pulses[0].numbered || resolved, pulses[0].time_ns);
+        slot_empty(number_of(pulses[0]), pulses[0].time_ns, pulses[0].numbered || resolved ? 0 : uncertain);
       end
       void'(pulses.pop_front());
     end
@@ -224,7 +224,8 @@ module lane_receiver (
           header_seen(sample);
           position    = 1;
           state       = LINE_SLOT;
-        end else if (sample != '0) begin
+        end else if (sample != '0 && (tx_rst_n || reset_cycles > TX_SETTLE_CYCLES)) begin
+          // Entering reset, valid falls a cycle before the data pins clear
           error($sformatf("lane data 0x%064h with tx_valid low", sample));
         end
       end

@@ -20,10 +20,11 @@ package txseg_scoreboard;
 
   localparam real HCLK_PERIOD_NS       = 2.5;
   localparam real TX_PERIOD_NS         = 1.204703;
-  localparam real CORE_RESET_NS        = 10.0;
-  localparam real TX_RESET_NS          = 6.0;
-  localparam real HOST_RESET_NS        = 12.5;
-  localparam real ALL_RESET_NS         = 12.5;
+  // Minimum lengths, in whole cycles of the slowest clock each reaches
+  localparam real CORE_RESET_NS        = 5 * HCLK_PERIOD_NS;
+  localparam real TX_RESET_NS          = 7 * TX_PERIOD_NS;
+  localparam real HOST_RESET_NS        = 5 * HCLK_PERIOD_NS;
+  localparam real ALL_RESET_NS         = 5 * HCLK_PERIOD_NS;
 
   // Cycles of a domain's own clock from its reset pin to its ports, and
   // hclk cycles for the AHB slave to see the core flag
@@ -54,6 +55,7 @@ package txseg_scoreboard;
   int    host_window_beats     = FILL_WINDOW_BEATS;
   int    host_beat_percent     = 100;
   int    host_ready_percent    = 100;
+  real   host_ready_hold_ns    = 0.0;
   real   host_hold_until_ns    = 0.0;
   bit    host_within_contract  = 1;
 
@@ -129,7 +131,7 @@ package txseg_scoreboard;
   message       lost_by_id [int];
   message       by_region [int];
   message       by_serial [int];
-  int           pending_cut [DESTINATIONS];
+  int           pending_cut [DESTINATIONS_MAX];
   int           outstanding   = 0;
   int           posted        = 0;
   int           region_count  = 0;
@@ -183,20 +185,26 @@ package txseg_scoreboard;
     return created;
   endfunction
 
+  // Every so many messages get one acknowledgment only, with no resend
+  int single_ack_period = 0;
+
   function automatic void post(message item);
+    if (single_ack_period > 0 && item.serial % single_ack_period == 0) begin
+      item.single_ack = 1;
+    end
     descriptor_queue.push_back(item);
     by_serial[item.serial] = item;
     by_region[region_of(item.address)] = item;
     posted++;
     outstanding++;
-    if (int'(item.destination) < DESTINATIONS) begin
+    if (int'(item.destination) < destinations) begin
       pending_cut[item.destination]++;
     end
   endfunction
 
   function automatic void stop_counting(message item);
     if (item.reads < item.segments() && !item.lost && item.outcome == OUTCOME_NONE) begin
-      if (int'(item.destination) < DESTINATIONS) begin
+      if (int'(item.destination) < destinations) begin
         pending_cut[item.destination]--;
       end
     end
@@ -228,14 +236,20 @@ package txseg_scoreboard;
   int intake_count = 0;
   int freed_order [$];
 
+  // Tracker index that the free pool owes a message, -1 while not known
+  function automatic int index_due(message item);
+    if (item.intake >= 0 && item.intake < TRACKER_ENTRIES) begin
+      return item.intake;
+    end
+    if (item.intake >= TRACKER_ENTRIES && freed_order.size() > item.intake - TRACKER_ENTRIES) begin
+      return freed_order[item.intake - TRACKER_ENTRIES];
+    end
+    return -1;
+  endfunction
+
   function automatic void index_learned(message item, int index, string where);
     int expected;
-    expected = -1;
-    if (item.intake >= 0 && item.intake < TRACKER_ENTRIES) begin
-      expected = item.intake;
-    end else if (item.intake >= TRACKER_ENTRIES && freed_order.size() > item.intake - TRACKER_ENTRIES) begin
-      expected = freed_order[item.intake - TRACKER_ENTRIES];
-    end
+    expected = index_due(item);
     if (expected >= 0 && expected != index) begin
       error($sformatf("%s: %s took tracker index %0d, the free pool's next entry was %0d", where, item.describe(),
                       index, expected));
@@ -311,6 +325,8 @@ package txseg_scoreboard;
       segment = int'(offset >> 8);
       if (offset[7:0] != 8'b0) begin
         error($sformatf("read of 0x%014h is not on a segment boundary of %s", request.address, owner.describe()));
+      end else if (int'(owner.destination) >= destinations) begin
+        error($sformatf("read of segment %0d of %s, whose destination is out of range", segment, owner.describe()));
       end else if (owner.outcome != OUTCOME_NONE) begin
         error($sformatf("read of segment %0d after the completion of %s", segment, owner.describe()));
       end else if (owner.lost) begin
@@ -341,7 +357,7 @@ package txseg_scoreboard;
         end
         owner.reads++;
         owner.last_read_time = $realtime;
-        if (owner.reads == owner.segments() && int'(owner.destination) < DESTINATIONS) begin
+        if (owner.reads == owner.segments() && int'(owner.destination) < destinations) begin
           pending_cut[owner.destination]--;
         end
       end
@@ -486,6 +502,9 @@ package txseg_scoreboard;
   int    must_carry_slot    = -1;
   string must_carry_reason  = "";
 
+  // Slots before this one started with a lead below 14 once building began
+  int    silent_before      = LEAD_MIN - 1;
+
   // A destination was ready for slot p when a message of it, accepted before
   // the build window opened and free of any abort cause, was first read only
   // after the window closed, or not at all.
@@ -499,7 +518,8 @@ package txseg_scoreboard;
     entry  = calendar[slot % CALENDAR_SLOTS];
     opens  = slot_time - (LEAD_MAX + 1) * slot_period_ns;
     closes = slot_time - (LEAD_MIN - 2) * slot_period_ns;
-    if (!calendar_known[slot % CALENDAR_SLOTS] || !entry[7] || calendar_history[slot % CALENDAR_SLOTS].size() > 0) begin
+    if (!calendar_known[slot % CALENDAR_SLOTS] || !entry[7] || calendar_history[slot % CALENDAR_SLOTS].size() > 0
+        || int'(entry[5:0]) >= destinations) begin
       return null;
     end
     if (tx_release_time + 20.0 > opens) begin
@@ -579,6 +599,10 @@ package txseg_scoreboard;
       end
       if (lane_word[63:48] != 16'(slot_number)) begin
         error($sformatf("%s lane %0d: header slot field %0d", where, lane, lane_word[63:48]));
+      end
+      if (int'(lane_word[47:42]) >= destinations) begin
+        error($sformatf("%s lane %0d: destination %0d is beyond the %0d of the build", where, lane, lane_word[47:42],
+                        destinations));
       end
       if (!calendar_names(slot_number, lane_word[47:42])) begin
         error($sformatf("%s lane %0d: destination %0d, calendar entry %0d holds 0x%02h", where, lane,
@@ -678,6 +702,9 @@ package txseg_scoreboard;
                      frame.carried[0] == null ? "none" : frame.carried[0].describe()));
     end
     trailers++;
+    if (frame.present() > 0 && slot_number < silent_before) begin
+      error($sformatf("%s carries data, but its lead was below %0d when building began", where, LEAD_MIN));
+    end
     if (frame.present() == SEGMENTS) begin
       slots_full++;
     end
@@ -710,29 +737,51 @@ package txseg_scoreboard;
       end
     end
     foreach (acked[position]) begin
-      if (acked[position].delivered > 0 && !acked[position].acks_withheld) begin
-        schedule_ack(acked[position], acked[position].delivered - 1, 1);
+      item = acked[position];
+      if (item.single_ack) begin
+        if (item.delivered == item.segments() && !item.single_ack_sent) begin
+          item.single_ack_sent = 1;
+          ack_push($realtime + 40.0 + uniform(ack_delay_min_ns, ack_delay_max_ns), item.acknowledgment(item.segments() - 1),
+                   item.serial, 0);
+        end
+      end else if (item.delivered > 0 && !item.acks_withheld) begin
+        schedule_ack(item, item.delivered - 1, 1);
       end
     end
   endfunction
 
-  function automatic void slot_empty(int slot_number, bit numbered, real sync_time);
+  // Until the first header after tx_rst_n the slot number can be up to
+  // spread too high, because the transmitter may have ignored the pulses
+  // that came while it left reset. A miss counts only if every candidate
+  // number had a message waiting and was due.
+  function automatic void slot_empty(int slot_number, real sync_time, int spread);
     message item;
+    message found;
+    bit     full_due;
+    bit     carry_due;
     slots_seen++;
     slots_empty++;
     if (slot_number >= measure_first && slot_number <= measure_last) begin
       measure_slots++;
     end
-    if (!numbered) begin
-      return;
+    item      = null;
+    full_due  = 1;
+    carry_due = must_carry_slot >= 0;
+    for (int candidate = slot_number - spread; candidate <= slot_number; candidate++) begin
+      if (candidate < 0) begin
+        return;
+      end
+      found = ready_message(candidate, sync_time);
+      if (found == null) begin
+        return;
+      end
+      item      = found;
+      full_due  &= candidate >= full_first && candidate <= full_last;
+      carry_due &= candidate >= must_carry_slot;
     end
-    item = ready_message(slot_number, sync_time);
-    if (item == null) begin
-      return;
-    end
-    if (slot_number >= full_first && slot_number <= full_last) begin
+    if (full_due) begin
       error($sformatf("slot %0d left empty while %s was waiting", slot_number, item.describe()));
-    end else if (must_carry_slot >= 0 && slot_number >= must_carry_slot) begin
+    end else if (carry_due) begin
       error($sformatf("slot %0d left empty after %s while %s was waiting", slot_number, must_carry_reason,
                       item.describe()));
       must_carry_slot = -1;
@@ -802,7 +851,7 @@ package txseg_scoreboard;
   // Every message delivered in part and not completed is acknowledged again
   function automatic void resend_acks();
     foreach (live_by_id[id]) begin
-      if (live_by_id[id].delivered > 0 && !live_by_id[id].acks_withheld) begin
+      if (live_by_id[id].delivered > 0 && !live_by_id[id].acks_withheld && !live_by_id[id].single_ack) begin
         schedule_ack(live_by_id[id], live_by_id[id].delivered - 1, 1);
       end
     end
@@ -902,6 +951,14 @@ package txseg_scoreboard;
       end
     end
 
+    // A tx reset aborts a message once the frames that it voided are
+    // reported, within the host latency, and no segment is cut after that
+    if (result == OUTCOME_ABORTED && item.abort_cause == "tx reset" && !item.abort_expected && host_within_contract
+        && item.last_read_time > tx_reset_time + HOST_LATENCY_NS + 4.0 * slot_period_ns) begin
+      error($sformatf("%s read at %0.1f ns, after the tx reset at %0.1f ns had aborted it", item.describe(),
+                      item.last_read_time, tx_reset_time));
+    end
+
     stop_counting(item);
     item.outcome         = result;
     item.completion_time = $realtime;
@@ -975,6 +1032,7 @@ package txseg_scoreboard;
   function automatic void tx_reset_released();
     tx_in_reset     = 0;
     tx_release_time = $realtime;
+    silent_before   = LEAD_MIN - 1;
     foreach (live_by_id[id]) begin
       if (live_by_id[id].reads > 0) begin
         live_by_id[id].abort_allowed = 1;

@@ -224,12 +224,12 @@ module txseg_tb;
   int  sync_countdown  = 0;
   bit  sync_now        = 0;
 
+  // The fabric's pulses run on through tx_rst_n, so the block loses no slot
+  // start to its own reset unless one falls inside it.
   always @(posedge tx_clk) begin
     bit pulse;
     pulse = 0;
-    if (!tx_rst_n) begin
-      sync_countdown = 0;
-    end else if (sync_now) begin
+    if (sync_now && tx_rst_n) begin
       pulse          = 1;
       sync_now       = 0;
       sync_countdown = sync_interval - 1 + int'($urandom % (sync_extra_max + 1));
@@ -243,8 +243,10 @@ module txseg_tb;
     end
 
     // 40% into the cycle, inside the 45% input budget
-    #(0.4 * TX_PERIOD_NS);
-    slot_sync = pulse;
+    if (pulse != slot_sync) begin
+      #(0.4 * TX_PERIOD_NS);
+      slot_sync = pulse;
+    end
   end
 
   function automatic int slot_now();
@@ -316,7 +318,7 @@ module txseg_tb;
     real longest;
     real wait_ns;
     longest = 0.0;
-    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+    for (int destination = 0; destination < destinations; destination++) begin
       wait_ns = calendar_wait_ns(destination, frames_owed(destination));
       if (wait_ns > longest) begin
         longest = wait_ns;
@@ -337,9 +339,9 @@ module txseg_tb;
   } length_kind_t;
 
   bit           traffic_on        = 0;
-  bit           traffic_active [DESTINATIONS];
+  bit           traffic_active [DESTINATIONS_MAX];
   int           backlog_depth     = 1;
-  int           backlog_special [DESTINATIONS];
+  int           backlog_special [DESTINATIONS_MAX];
   length_kind_t length_kind       = LENGTH_KILOBYTES;
   int           outstanding_limit = 200;
   int           traffic_start     = 0;
@@ -355,21 +357,34 @@ module txseg_tb;
   endfunction
 
   function automatic void traffic_all(bit on);
-    for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      traffic_active[destination]  = on;
+    for (int destination = 0; destination < DESTINATIONS_MAX; destination++) begin
+      traffic_active[destination]  = on && destination < destinations;
       backlog_special[destination] = 0;
     end
+  endfunction
+
+  // Now and then a descriptor names a destination beyond the build's count
+  // in place of the one due
+  int out_of_range_percent = 0;
+
+  function automatic int out_of_range_destination();
+    return destinations + int'($urandom % (DESTINATIONS_MAX - destinations));
   endfunction
 
   always @(posedge clk_core) begin
     int destination;
     int depth;
+    int chosen;
     if (traffic_on && descriptor_queue.size() < 4 && outstanding < outstanding_limit) begin
-      for (int step = 0; step < DESTINATIONS; step++) begin
-        destination = (traffic_start + step) % DESTINATIONS;
+      for (int step = 0; step < destinations; step++) begin
+        destination = (traffic_start + step) % destinations;
         depth       = backlog_special[destination] > 0 ? backlog_special[destination] : backlog_depth;
         if (traffic_active[destination] && pending_cut[destination] < depth) begin
-          post(make_message(destination, pick_length()));
+          chosen = destination;
+          if (out_of_range_percent > 0 && destinations < DESTINATIONS_MAX && chance(out_of_range_percent)) begin
+            chosen = out_of_range_destination();
+          end
+          post(make_message(chosen, pick_length()));
           traffic_start = destination + 1;
           break;
         end
@@ -393,15 +408,18 @@ module txseg_tb;
   int run_first       = 100;
   int run_length      = 64;
   int few_count       = 4;
+  int random_count    = 4;
   int random_set [$];
 
   function automatic logic [7:0] pattern_entry(pattern_t pattern, int slot);
     int spread;
-    spread = (slot * 29 + (slot / DESTINATIONS) * 3) % DESTINATIONS;
+    spread = (slot * 29 + (slot / destinations) * 3) % destinations;
     case (pattern)
       PATTERN_FEW:    return calendar_entry(1, slot % few_count);
       PATTERN_RUN:    return calendar_entry(1, slot >= run_first && slot < run_first + run_length ? run_destination : spread);
-      PATTERN_RANDOM: return calendar_entry(chance(85), random_set[$urandom % random_set.size()]);
+      PATTERN_RANDOM: return calendar_entry(chance(85), destinations < DESTINATIONS_MAX && chance(5)
+                                                        ? out_of_range_destination()
+                                                        : random_set[$urandom % random_set.size()]);
       PATTERN_NONE:   return 8'h00;
       default:        return calendar_entry(1, spread);
     endcase
@@ -448,6 +466,7 @@ module txseg_tb;
   int frames_discarded_seen = 0;
 
   task automatic enable();
+    silent_before = slot_now() - (receiver.resolved ? 0 : receiver.uncertain) + LEAD_MIN - 1;
     ahb.write_register(ADDR_CONTROL, 32'h1);
     enable_time = $realtime;
     ahb.expect_register(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL");
@@ -485,9 +504,26 @@ module txseg_tb;
     if (data[0] != 1'b0) begin
       error("STATUS shows the tx domain in reset");
     end
+    if (int'(data[14:8]) != destinations) begin
+      error($sformatf("STATUS.DESTINATIONS reads %0d, %0d after power-up", data[14:8], destinations));
+    end
     ahb.expect_register(ADDR_ABORT, 32'h0, 32'hFFFFFFFF, "ABORT");
     note($sformatf("counters: %0d OK, %0d ABORTED, %0d frames sent, %0d dropped, %0d discarded",
                    ok_count, aborted_count, sent, frames_dropped_seen, frames_discarded_seen));
+  endtask
+
+  // The build's destination count, read once after power-up
+  task automatic destinations_read();
+    logic [31:0] data;
+    ahb.read_register(ADDR_STATUS, data);
+    if (int'(data[14:8]) < DESTINATIONS_MIN || int'(data[14:8]) > DESTINATIONS_MAX) begin
+      error($sformatf("STATUS.DESTINATIONS reads %0d, outside %0d to %0d", data[14:8], DESTINATIONS_MIN,
+                      DESTINATIONS_MAX));
+      stop_now = 1;
+      return;
+    end
+    destinations = int'(data[14:8]);
+    note($sformatf("%0d destinations", destinations));
   endtask
 
   task automatic map_check();
@@ -502,7 +538,8 @@ module txseg_tb;
     ahb.expect_error_sized(1'b0, 12'h021, 3'd1, "misaligned halfword");
     ahb.write_register(ADDR_FRAMES_SENT, 32'hFFFFFFFF);
     ahb.expect_register(ADDR_FRAMES_SENT, 32'h0, 32'hFFFFFFFF, "FRAMES_SENT after a write");
-    ahb.expect_register(ADDR_STATUS, 32'h0100_0000, 32'hFFFF_FFFF, "STATUS after power-up");
+    ahb.expect_register(ADDR_STATUS, {7'd0, 9'd256, 1'b0, 7'(destinations), 8'd0}, 32'hFFFF_FFFF,
+                        "STATUS after power-up");
     ahb.write_register(ADDR_CONTROL, 32'hFFFF_FFFE);
     ahb.expect_register(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL with ENABLE clear");
   endtask
@@ -510,6 +547,10 @@ module txseg_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
+
+  // Power-up with the scan bypass of the reset synchronizers, then the
+  // functional path filling before release
+  bit power_up_in_test_mode = 0;
 
   task automatic power_up();
     rst_core_n = 1'b0;
@@ -519,7 +560,12 @@ module txseg_tb;
     core_reset_time = 0.0;
     tx_in_reset     = 1;
     tx_reset_time   = 0.0;
+    test_mode       = power_up_in_test_mode;
     #(ALL_RESET_NS + 3.7);
+    if (test_mode) begin
+      test_mode = 1'b0;
+      #(ALL_RESET_NS + 3.7);
+    end
     hresetn = 1'b1;
     #(1.9);
     rst_core_n = 1'b1;
@@ -570,8 +616,6 @@ module txseg_tb;
     tx_reset_asserted();
     full_slots_clear();
     #(length_ns);
-    @(posedge tx_clk);
-    #(uniform(0.05, 0.3) * TX_PERIOD_NS);
     tx_rst_n = 1'b1;
     tx_reset_released();
     if (first_cycle_pulse) begin
@@ -599,8 +643,13 @@ module txseg_tb;
   endfunction
 
   // After ENABLE lands at slot count s, frames from slot s + LEAD_MIN on can be built in time
+  // ENABLE lands just after a slot with an odd number starts, where the low
+  // bit of the core's slot count decides the first slot built
   task automatic enable_after_reset(input string reason, input bit full);
     int slot;
+    while (slot_now() % 2 == 0 && !stop_now) begin
+      @(posedge tx_clk);
+    end
     enable();
     slot = slot_now() + LEAD_MIN;
     must_carry(slot, reason);
@@ -642,13 +691,17 @@ module txseg_tb;
     frames_lost_allowed   = 0;
   endtask
 
-  task automatic start_traffic(input pattern_t pattern, input int active = DESTINATIONS);
+  task automatic start_traffic(input pattern_t pattern, input int active = -1);
     settings_normal();
     power_up();
+    destinations_read();
     map_check();
+    while (pattern == PATTERN_RANDOM && random_set.size() < random_count) begin
+      random_set.push_back(int'($urandom % destinations));
+    end
     calendar_load(pattern);
-    for (int destination = 0; destination < DESTINATIONS; destination++) begin
-      traffic_active[destination]  = destination < active;
+    for (int destination = 0; destination < DESTINATIONS_MAX; destination++) begin
+      traffic_active[destination]  = destination < (active < 0 ? destinations : active);
       backlog_special[destination] = 0;
     end
     traffic_on = 1;
@@ -667,7 +720,11 @@ module txseg_tb;
     logic [31:0] data;
     int          measured;
     start_traffic(PATTERN_ALL);
-    measured = 200;
+    measured      = 200;
+    backlog_depth = 2;
+
+    // One message in six gets its last acknowledgment once, so none may be lost
+    single_ack_period = 6;
     full_slots_from(16);
     measure_first = 16;
     measure_last  = 16 + measured - 1;
@@ -675,6 +732,9 @@ module txseg_tb;
       ahb.read_register(ADDR_STATUS, data);
       ahb.read_register(ADDR_FRAMES_SENT, data);
       calendar_load(PATTERN_ALL, int'($urandom % 256), 1);
+
+      // No message holds an ID below 0x0100, so the ABORT is ignored
+      ahb.write_register(ADDR_ABORT, {16'($urandom % 256), 8'h0, 8'($urandom)});
       core_cycles(100);
     end
     drain(10000.0);
@@ -704,14 +764,26 @@ module txseg_tb;
     counters_check(0, 1);
   endtask
 
+  // tx_rst_n stays high at least this long between two assertions, by the
+  // specification's reset rate rule. +reset_spacing=SLOTS overrides it, and
+  // at 52 slots the host's bound checker fails.
+  localparam int TX_RESET_SPACING_SLOTS = 80;
+
   // tx_rst_n at each word of a slot
   task automatic run_reset_tx();
     logic [31:0] data;
     real         header;
+    real         spacing_ns;
+    real         gap_ns;
+    int          spacing;
+    spacing = TX_RESET_SPACING_SLOTS;
+    void'($value$plusargs("reset_spacing=%d", spacing));
+    spacing_ns = real'(spacing * SLOT_WORDS) * TX_PERIOD_NS;
+    watchdog_ns += SLOT_WORDS * (spacing_ns + 40.0 * SLOT_WORDS * TX_PERIOD_NS);
     start_traffic(PATTERN_ALL);
 
-    // A reset every 15 slots makes three frames buildable at once and voids
-    // the frames built ahead, so reads come faster than one frame a slot.
+    // Each reset makes three frames buildable at once and voids the frames
+    // built ahead, so reads come faster than one frame a slot for a while.
     // The host returns them at once, which is the best a host can do for the
     // latency budget under the fill window.
     host_latency_min_ns = 2.0;
@@ -720,6 +792,13 @@ module txseg_tb;
     full_slots_from(16);
     wait_slot(18);
     for (int word = 0; word < SLOT_WORDS; word++) begin
+
+      // Up to 40 slots more, so that the frames voided come from every part
+      // of the calendar, which restarts at slot 0 with each reset
+      gap_ns = spacing_ns + real'(($urandom % 40) * SLOT_WORDS) * TX_PERIOD_NS;
+      while ($realtime - tx_release_time < gap_ns && !stop_now) begin
+        @(posedge tx_clk);
+      end
       header = receiver.header_time;
       while (receiver.header_time == header) begin
         @(posedge tx_clk);
@@ -740,7 +819,6 @@ module txseg_tb;
         must_carry(LEAD_FIRST_SLOT, "tx_rst_n");
         full_slots_from(LEAD_FIRST_SLOT);
       end
-      wait_slot(LEAD_FIRST_SLOT + 2);
     end
     drain(10000.0);
     counters_check(1, SLOT_WORDS);
@@ -771,7 +849,7 @@ module txseg_tb;
       end
       ahb.read_register({address[11:2], 2'b00}, old_word);
       for (int entry = 0; entry < 4; entry++) begin
-        value[8*entry +: 8] = calendar_entry(1, int'($urandom % DESTINATIONS));
+        value[8*entry +: 8] = calendar_entry(1, int'($urandom % destinations));
       end
       merged = calendar_merge(old_word, address[1:0], size, ahb.lane_data_value(address, size, value));
       number = ahb.queue_transfer(1'b1, address, size, value);
@@ -811,6 +889,7 @@ module txseg_tb;
     logic [31:0] value;
     int          number;
     ahb_result_t result;
+    power_up_in_test_mode = 1;
     start_traffic(PATTERN_ALL);
     full_slots_from(16);
     wait_slot(18);
@@ -837,11 +916,11 @@ module txseg_tb;
         end
         default: begin
           fork
-            core_reset(CORE_RESET_NS, 0);
-            tx_reset(CORE_RESET_NS);
+            core_reset(ALL_RESET_NS, 0);
+            tx_reset(ALL_RESET_NS);
             begin
               hresetn = 1'b0;
-              #(HOST_RESET_NS);
+              #(ALL_RESET_NS);
               hresetn = 1'b1;
             end
           join
@@ -854,26 +933,39 @@ module txseg_tb;
       wait_slot(must_carry_slot >= 0 ? must_carry_slot + 2 : slot_now() + 3);
     end
 
-    // Core or host reset in each hclk cycle of a calendar write crossing
+    // Core or host reset in each hclk cycle of a calendar write crossing. A
+    // negative delay starts the write in the cycles just after rst_core_n
+    // falls, before the slave has seen the core flag.
     for (int which = 0; which < 2; which++) begin
-      for (int delay = 0; delay < 10; delay++) begin
+      for (int delay = which == 0 ? -3 : 0; delay < 10; delay++) begin
         ahb.read_register(12'(4 * (40 + delay)), old_word);
         value  = {calendar_entry(1, int'($urandom % 64)), calendar_entry(1, int'($urandom % 64)),
                   calendar_entry(1, int'($urandom % 64)), calendar_entry(1, int'($urandom % 64))};
-        number = ahb.queue_transfer(1'b1, 12'(4 * (40 + delay)), 3'd2, value);
-        @(posedge hclk);
-        repeat (delay) @(posedge hclk);
-        #(0.3 * HCLK_PERIOD_NS);
-        if (which == 0) begin
+        if (delay < 0) begin
           fork
             core_reset(CORE_RESET_NS, 0);
-            ahb.wait_response(number, result, new_word);
+            begin
+              repeat (4 + delay) @(posedge hclk);
+              number = ahb.queue_transfer(1'b1, 12'(4 * (40 + delay)), 3'd2, value);
+              ahb.wait_response(number, result, new_word);
+            end
           join
         end else begin
-          hresetn = 1'b0;
-          #(HOST_RESET_NS);
-          hresetn = 1'b1;
-          ahb.wait_response(number, result, new_word);
+          number = ahb.queue_transfer(1'b1, 12'(4 * (40 + delay)), 3'd2, value);
+          @(posedge hclk);
+          repeat (delay) @(posedge hclk);
+          #(0.3 * HCLK_PERIOD_NS);
+          if (which == 0) begin
+            fork
+              core_reset(CORE_RESET_NS, 0);
+              ahb.wait_response(number, result, new_word);
+            join
+          end else begin
+            hresetn = 1'b0;
+            #(HOST_RESET_NS);
+            hresetn = 1'b1;
+            ahb.wait_response(number, result, new_word);
+          end
         end
         ahb.read_register(12'(4 * (40 + delay)), new_word);
         if (new_word != old_word && new_word != value) begin
@@ -1002,6 +1094,10 @@ module txseg_tb;
     message      repost;
     message      aborted;
     message      equal;
+    message      cut;
+    message      leading;
+    message      trailing;
+    bit          split;
     logic [31:0] data;
     int          reused;
 
@@ -1053,6 +1149,50 @@ module txseg_tb;
       error("ABORT register did not abort its message");
     end
 
+    // ABORT of a fully cut message whose last frames are still ahead of the
+    // wire; the segments already in frames are still sent
+    cut = make_message(1, 2048);
+    cut.acks_withheld = 1;
+    post(cut);
+    while (cut.reads < cut.segments() && !stop_now) begin
+      @(posedge clk_core);
+    end
+    if (cut.delivered == cut.segments() || index_due(cut) < 0) begin
+      error($sformatf("%s was sent before its ABORT could be tried", cut.describe()));
+    end
+    cut.abort_expected = 1;
+    cut.abort_cause    = "ABORT register";
+    ahb.write_register(ADDR_ABORT, {cut.id, 8'h0, 8'(index_due(cut))});
+    wait_message(cut, 3000.0);
+    if (cut.outcome != OUTCOME_ABORTED || cut.delivered != cut.segments()) begin
+      error($sformatf("ABORT of %s, fully cut, did not let its frames go out and then abort it", cut.describe()));
+    end
+
+    // An acknowledgment one beyond the highest segment sent changes nothing,
+    // here for the last segment of a message whose first segment shares a
+    // frame with the three of the message before it
+    for (int attempt = 0; attempt < 3 && !split; attempt++) begin
+      leading = make_message(0, 3 * SEGMENT_BYTES);
+      post(leading);
+      trailing = make_message(0, 2 * SEGMENT_BYTES);
+      trailing.acks_withheld = 1;
+      post(trailing);
+      wait_delivered(trailing, 1, 3000.0);
+      core_cycles(40);
+      split = trailing.delivered == 1;
+      if (split) begin
+        send_ack(trailing, 1, 2);
+        core_cycles(100);
+        expect_live(trailing, "an acknowledgment one beyond the highest segment sent");
+      end
+      trailing.acks_withheld = 0;
+      schedule_ack(trailing, 1, 1);
+      wait_message(trailing, 3000.0);
+    end
+    if (!split) begin
+      error("no frame ended after the first segment of a two-segment message");
+    end
+
     // Equal message ID on another destination, once no acknowledgment can arrive
     while (acks_in_flight(aborted.id)) begin
       @(posedge clk_core);
@@ -1065,13 +1205,13 @@ module txseg_tb;
     // Tracker full: parked messages on destinations with no slot, and
     // messages sent with their acknowledgments held
     drain(10000.0);
-    for (int destination = few_count; destination < DESTINATIONS; destination++) begin
+    for (int destination = few_count; destination < destinations; destination++) begin
       for (int entry = 0; entry < RING_ENTRIES; entry++) begin
         parked = make_message(destination, 512);
         post(parked);
       end
     end
-    for (int count = 0; count < TRACKER_ENTRIES - (DESTINATIONS - few_count) * RING_ENTRIES; count++) begin
+    for (int count = 0; count < TRACKER_ENTRIES - (destinations - few_count) * RING_ENTRIES; count++) begin
       held.push_back(make_message(count % few_count, 1024));
       held[count].acks_withheld = 1;
       post(held[count]);
@@ -1143,10 +1283,13 @@ module txseg_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_backpressure();
-    message blocked [$];
-    message fifth;
-    message sixth;
-    int     moved [$];
+    message      blocked [$];
+    message      fifth;
+    message      sixth;
+    int          moved [$];
+    int          aborts [2];
+    ahb_result_t result;
+    logic [31:0] data;
 
     run_destination = 5;
     run_first       = 64;
@@ -1159,6 +1302,21 @@ module txseg_tb;
     cpl_ready_percent = 10;
     wait_slot(40);
     cpl_stall_until_ns = $realtime + 1500.0;
+
+    // Two ABORTs that name no message, while the completion queue is full
+    fork
+      begin
+        core_cycles(700);
+        aborts[0] = ahb.queue_transfer(1'b1, ADDR_ABORT, 3'd2, {16'h0042, 8'h0, 8'h17});
+        aborts[1] = ahb.queue_transfer(1'b1, ADDR_ABORT, 3'd2, {16'h0043, 8'h0, 8'h18});
+        foreach (aborts[position]) begin
+          ahb.wait_response(aborts[position], result, data);
+          if (result != AHB_OKAY) begin
+            error($sformatf("ABORT during completion back-pressure answered %s", result.name()));
+          end
+        end
+      end
+    join_none
     wait_slot(60);
     cpl_ready_percent = 85;
 
@@ -1179,22 +1337,22 @@ module txseg_tb;
 
     // One ring full while the others flow
     length_kind = LENGTH_KILOBYTES;
-    traffic_active[DESTINATIONS - 1] = 0;
-    while (pending_cut[DESTINATIONS - 1] > 0 && !stop_now) begin
+    traffic_active[destinations - 1] = 0;
+    while (pending_cut[destinations - 1] > 0 && !stop_now) begin
       @(posedge clk_core);
     end
     for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
-      if (calendar[slot] == calendar_entry(1, DESTINATIONS - 1)) begin
+      if (calendar[slot] == calendar_entry(1, destinations - 1)) begin
         moved.push_back(slot);
-        ahb.write_register(12'(slot), 32'(calendar_entry(1, DESTINATIONS - 2)), 3'd0);
+        ahb.write_register(12'(slot), 32'(calendar_entry(1, destinations - 2)), 3'd0);
       end
     end
     wait_slots(LEAD_MAX + 2);
     for (int entry = 0; entry < RING_ENTRIES; entry++) begin
-      blocked.push_back(make_message(DESTINATIONS - 1, 1024));
+      blocked.push_back(make_message(destinations - 1, 1024));
       post(blocked[entry]);
     end
-    fifth = make_message(DESTINATIONS - 1, 1024);
+    fifth = make_message(destinations - 1, 1024);
     post(fifth);
     sixth = make_message(0, 1024);
     post(sixth);
@@ -1204,13 +1362,13 @@ module txseg_tb;
       error("a descriptor for a full ring did not hold the descriptor port");
     end
     foreach (moved[position]) begin
-      ahb.write_register(12'(moved[position]), 32'(calendar_entry(1, DESTINATIONS - 1)), 3'd0);
+      ahb.write_register(12'(moved[position]), 32'(calendar_entry(1, destinations - 1)), 3'd0);
     end
     traffic_on = 1;
     full_slots_clear();
     wait_message(fifth, calendar_wait_ns(fifth.destination, frames_owed(fifth.destination))
                         + COMPLETION_ALLOWANCE_NS);
-    traffic_active[DESTINATIONS - 1] = 1;
+    traffic_active[destinations - 1] = 1;
     full_slots_from(slot_now() + LEAD_MAX + 2);
     wait_slots(LEAD_MAX + 8);
     drain(10000.0);
@@ -1228,6 +1386,8 @@ module txseg_tb;
     int          slot;
     int          word;
     start_traffic(PATTERN_ALL);
+    out_of_range_percent = 5;
+    host_ready_percent   = 60;
     full_slots_from(16);
     wait_slot(18);
     for (int round = 0; round < 60 && !stop_now; round++) begin
@@ -1242,8 +1402,10 @@ module txseg_tb;
       end
       word  = int'(address[9:2]);
       value = calendar_word(word);
-      if (round % 3 != 0) begin
-        value[8*address[1:0] +: 8] = calendar_entry(1, int'($urandom % DESTINATIONS));
+      if (round % 5 == 4 && destinations < DESTINATIONS_MAX) begin
+        value[8*address[1:0] +: 8] = calendar_entry(1, out_of_range_destination());
+      end else if (round % 3 != 0) begin
+        value[8*address[1:0] +: 8] = calendar_entry(1, int'($urandom % destinations));
       end
       ahb.write_register(address, size == 3'd0 ? value >> (8 * address[1:0]) :
                                   size == 3'd1 ? value >> (16 * address[1]) : value, size);
@@ -1333,15 +1495,15 @@ module txseg_tb;
     wait_slots(40);
 
     // tx reset with messages queued on a destination that has no slot yet
-    traffic_active[DESTINATIONS - 1] = 0;
+    traffic_active[destinations - 1] = 0;
     for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
-      if (calendar[slot] == calendar_entry(1, DESTINATIONS - 1)) begin
+      if (calendar[slot] == calendar_entry(1, destinations - 1)) begin
         ahb.write_register(12'(slot), 32'(calendar_entry(0, 0)), 3'd0);
       end
     end
     wait_slots(LEAD_MAX + 2);
     for (int entry = 0; entry < RING_ENTRIES; entry++) begin
-      queued.push_back(make_message(DESTINATIONS - 1, 700 + 300 * entry));
+      queued.push_back(make_message(destinations - 1, 700 + 300 * entry));
       post(queued[entry]);
     end
     core_cycles(100);
@@ -1349,13 +1511,13 @@ module txseg_tb;
 
     // One slot for each frame the messages need unshared, and one more in
     // case the first write lands after its slot's build window
-    slots = frames_owed(DESTINATIONS - 1) + 1;
+    slots = frames_owed(destinations - 1) + 1;
     for (int count = 0; count < slots; count++) begin
-      ahb.write_register(12'(LEAD_FIRST_SLOT + 4 + 9 * count), 32'(calendar_entry(1, DESTINATIONS - 1)), 3'd0);
+      ahb.write_register(12'(LEAD_FIRST_SLOT + 4 + 9 * count), 32'(calendar_entry(1, destinations - 1)), 3'd0);
     end
     wait_slots(40);
     foreach (queued[position]) begin
-      wait_message(queued[position], calendar_wait_ns(DESTINATIONS - 1, frames_owed(DESTINATIONS - 1))
+      wait_message(queued[position], calendar_wait_ns(destinations - 1, frames_owed(destinations - 1))
                                      + COMPLETION_ALLOWANCE_NS);
       if (queued[position].outcome != OUTCOME_OK) begin
         error($sformatf("%s queued during tx_rst_n ended ABORTED", queued[position].describe()));
@@ -1374,30 +1536,33 @@ module txseg_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_random();
-    int count;
-    count = 4 + int'($urandom % 13);
-    while (random_set.size() < count) begin
-      random_set.push_back(int'($urandom % DESTINATIONS));
-    end
+    random_count = 4 + int'($urandom % 13);
     start_traffic(PATTERN_RANDOM, 0);
     foreach (random_set[position]) begin
       traffic_active[random_set[position]] = 1;
     end
+    out_of_range_percent  = 5;
     length_kind           = LENGTH_ANY;
     sync_extra_max        = 4;
     host_latency_min_ns   = uniform(2.0, 60.0);
     host_latency_max_ns   = host_latency_min_ns + uniform(0.0, 80.0);
     host_beat_percent     = 50 + int'($urandom % 51);
+    host_ready_percent    = 50 + int'($urandom % 51);
     ack_delay_max_ns      = uniform(40.0, 300.0);
     ack_duplicate_percent = int'($urandom % 40);
     ack_drop_percent      = int'($urandom % 30);
     cpl_ready_percent     = 20 + int'($urandom % 81);
     backlog_depth         = 1 + int'($urandom % 3);
-    note($sformatf("random: %0d destinations, host %0.0f to %0.0f ns, acks up to %0.0f ns, %0d%% duplicated, %0d%% dropped",
-                   count, host_latency_min_ns, host_latency_max_ns, ack_delay_max_ns, ack_duplicate_percent,
-                   ack_drop_percent));
+    note($sformatf("random: %0d destinations, host %0.0f to %0.0f ns, ready %0d%%, acks up to %0.0f ns, %0d%% duplicated, %0d%% dropped",
+                   random_count, host_latency_min_ns, host_latency_max_ns, host_ready_percent, ack_delay_max_ns,
+                   ack_duplicate_percent, ack_drop_percent));
     full_slots_from(16);
-    wait_slot(150);
+
+    // Now and then rdreq_ready stays low long enough to fill the issue queue
+    while (slot_now() < 150 && !stop_now) begin
+      wait_slots(20);
+      host_ready_hold_ns = $realtime + 60.0 * period_ns;
+    end
     drain(12000.0);
     counters_check(0);
   endtask
