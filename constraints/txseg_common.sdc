@@ -143,7 +143,9 @@ if {$txseg_mode eq "func"} {
     # Edge-aligned double data rate: each word must switch within 30 ps of
     # the forwarded clock edge that the same tx_clk edge launches, so setup
     # and hold are both checked against that edge. The launch side moves
-    # (-start), because tx_clk has twice the edges of tx_fclk.
+    # (-start), because tx_clk has twice the edges of tx_fclk. The
+    # testbench's lane receiver fails a run if any tx_fclk misses its toggle
+    # in a tx_clk cycle, which holds the one edge a word that this rests on.
     set_multicycle_path -setup -start 0  -to $pins
     set_multicycle_path -hold  -start -1 -to $pins
   }

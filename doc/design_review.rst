@@ -48,8 +48,9 @@ runs are named as in the testbench.
        reaches the core as a flag that freezes the core's copy before any
        pointer bit can change, and the core aborts every frame at or after
        the frozen count.
-     - reset_tx (tx_rst_n at each of the 36 words of a slot, every message
-       ending OK or ABORTED)
+     - reset_tx (tx_rst_n at each of the 36 words of a slot, at its minimum
+       length and spaced as the reset rate rule allows, every message ending
+       OK or ABORTED and the host bound held)
    * - L3
      - A 256-segment message loses one frame. Its ABORTED completion leaves at
        once while later reads are outstanding and the cursor goes on cutting,

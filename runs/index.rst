@@ -43,3 +43,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - not reached
      - 10,746
      - cts-01.rst
+   * - grt-02
+     - 539238d (flow), 42e7806 (RTL)
+     - global route (detailed route in progress)
+     - +2.6
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 22,852 after the first routing pass
+     - 10,545
+     - grt-02.rst

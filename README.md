@@ -9,72 +9,115 @@ slot on four 64-bit DDR lanes with forwarded clocks. Acknowledgments retire the
 segments and one completion leaves per message. The block holds nine SRAM
 macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 
-![Placed layout, run place-01](runs/place-01.png)
+![Layout after global route, run grt-02](runs/grt-02.png)
 
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
 
 ## Status
 
-The design is **not signed off**. It is placed at full size; the clock trees,
-routing, GDS and the full `signoff` run are not built yet.
+The design is **not signed off**.
 
-Closed: the specification and review table, the reference model and
-testbench, the full RTL at `DESTINATIONS` = 64, constraints for modes func and
-shift, and the flow through placement with its floorplan and scan check.
+It is built from RTL through clock trees, repair at both
+corners and global routing at full size, with all clocks met at global route
+(estimates). Detailed routing, the ECO, the GDS and the whole `signoff` run
+have not yet completed on any build.
+
+RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
+needs a reason from a report, a review or a failing test. The frozen outline
+is a die of 144.288 x 229.500 um (33,114.1 um2) around a core of
+142.128 x 227.340 um.
+
+Closed:
+
+- Specification, review table (L1 to L5, B1 to B5, O1 to O8, R2-1 to R2-5 and
+  the later V1 to V3), reference model and testbench. All eleven bench runs
+  pass at commit 84a863e, including reset_tx, under a tx reset rate rule
+  (interface specification, section 9.1). Coverage passes its 90% bar of
+  lines and branches, with four FSM default branches excluded with reasons.
+- 40 destinations, which come nearest 50,000 placed instances (53,962
+  placed; 54,078 to 60,017 at 64), with STATUS reporting the built value.
+- Own launch and toggle flops per lane pin, a read-request skid register
+  that keeps rdreq_ready off the request queue, and a timeline fix found by
+  the testbench (a short tx reset during a build lost the slot restart).
+- Constraints for func and shift, floorplan on a 2.16 um macro grid, power
+  grid, scan with eight chains ending through a test_mode gate, placement,
+  clock trees with four lane taps, repair at SS and FF, global routing, and
+  crossings and structure entries that pass those two sign-off checks on the
+  clock-tree database.
+- The project's own checks, each seen to fail on a bad input: scan shift,
+  four-state simulation, slot_sync latency (tests/sim), clock skew and
+  insertion, lane pin window, cells and outline (tests/timing), and the
+  floorplan and scan check (tests/check_floorplan.tcl).
 
 Open:
 
-- The testbench run reset_tx fails (listed in `signoff/pending`): the
-  specification's host bound can't be held when tx_rst_n repeats every few
-  slots, so the bound needs a limit on the reset rate.
-- Mutants and coverage are not run yet, because they need every bench run to
-  pass first.
-- Placed clk_core slack is -25.7 ps, all from the `rdreq_ready` port; the four
-  `tx_valid` launch flops were merged by synthesis and must be kept apart.
-- 60,017 placed instances against about 50,000 planned; `DESTINATIONS` has not
-  yet been reduced to come nearer.
-- Clock trees, routing, GDS, hand-off views, IR drop, the pin-window report,
-  skew and insertion scripts, scan shift and four-state simulations.
+- Detailed routing, ECO, fill, GDS and `make signoff` to a verdict in both
+  modes: the run grt-02 was still routing when the session's time ran out.
+  The layout of grt-02 predates the timeline fix, so the next full run must
+  start from the frozen RTL.
+- Mutants: 23 of the first 30 are caught (76.7%, bar 85%); the survivors need
+  better tests, so CI does not run mutants yet.
+- clk_core insertion delay is 394.8 ps at SS (limit 350, estimate after global
+  route), set by the clock-gate branches to which CTS balances the registers.
+- The lane pin window is -29.4 to +18.7 ps at SS before sign-off's 8 ps of
+  uncertainty on each side (estimate after global route), so sign-off is
+  likely to miss it; a synthesis buffer sits between each launch flop and
+  its port buffer, and the tx_fclk edges differ by about 10 ps.
+- IR drop, power, DRC, LVS, gate-level simulation and equivalence have not
+  run on a routed layout.
 
 ## Targets
 
-The figures below come from commit 7a4b9a9 (RTL) with the flow of commit
-6a10787, run place-01, and the testbench at commit 601cd6f. Figures that cross
-an SRAM rest on its abstract, typical-only view and are estimates.
+The figures below come from run grt-02 (flow of commit 539238d, RTL of
+commit 42e7806, whose netlist differs from the frozen RTL only by the timeline
+fix), read after global route, and from the testbench at the frozen RTL. Every
+layout figure rests on estimated parasitics and on the SRAMs' abstract,
+typical-only views, so all of them are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup at placement (SS, 5% OCV) | >= -44 ps at this stage, 0 at sign-off | -25.7 ps (estimate) | place-01 |
-| tx_clk setup at placement | >= -60 ps at this stage, 0 at sign-off | +412.1 ps | place-01 |
-| hclk setup at placement | 0 at sign-off | +886.1 ps | place-01 |
-| Pin window per lane, SS and FF | ±30 ps | not measured (needs the clock tree) | |
-| Lane-to-lane tx_fclk skew | 120 ps | not measured | |
-| Skew and insertion per domain | 80 ps, 350 ps | not measured | |
-| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles, every run | testbench |
-| Slot period at full load | 36 tx_clk cycles | 36.000 | testbench, workload |
-| SLVT share | 28% | 0.0% (1 cell) | place-01 |
-| Outline | 1.6:1 tall, 52% at start | 146.556 x 234.360 um, 52.0% | place-01 |
-| Routing layers | M1 to M7 | M1 to M7 (trial global route, no overflow) | place-01 |
+| clk_core setup, SS | 0 ps at sign-off | +2.6 ps | grt-02, global route |
+| clk_core hold, FF | 0 ps at sign-off | +4.2 ps | grt-02, global route |
+| tx_clk setup SS, hold FF | 0 ps | +206.9 ps, +10.1 ps | grt-02, global route |
+| hclk setup SS, hold FF | 0 ps | +806.2 ps, +10.2 ps | grt-02, global route |
+| Pin window per lane, SS and FF | ±30 ps | -29.4 to +18.7 ps (SS), -12.7 to +6.9 ps (FF) | grt-02, own script |
+| Lane-to-lane tx_fclk skew | 120 ps | 13.4 ps (SS) | grt-02, own script |
+| Skew per domain | 80 ps | 65.2 ps clk_core, 61.1 tx_clk, 7.5 hclk (SS) | grt-02, own script |
+| Insertion per domain | 350 ps | **394.8 ps clk_core**, 257.5 tx_clk, 91.4 hclk (SS) | grt-02, own script |
+| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles, every run | testbench, 84a863e |
+| Slot period at full load | 36 tx_clk cycles | 36 | testbench, workload, 84a863e |
+| SLVT share | 28% | 0.2% (158 cells) | grt-02 |
+| Outline | 1.6:1 tall, 52% at start | 142.128 x 227.340 um core, 52.0% at start, 61.0% after global route | grt-02 |
+| Routing layers | M1 to M7 | M2 to M7, no overflow at global route | grt-02 |
+| Placed instances | about 50,000 | 53,962 | grt-02 |
 | Static IR drop per rail | 3% | not measured | |
-| Placed instances | about 50,000 | 60,017 | place-01 |
+| Coverage, lines and branches | 90% | passes | `signoff --only coverage`, 84a863e |
+| Mutants | 85% of 30, 70% of 20 | 76.7% of 30 | `signoff --only mutants`, 84a863e |
 
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), OpenROAD
-and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
-Verilator, Icarus Verilog and KLayout. It uses only the ASAP7 kit as
-installed.
+The project needs the installed `signoff` command, which is its sign-off
+(only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the
+ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
+It uses only the ASAP7 kit as installed. The design is flat, so sign-off's
+timing is the flat timing of the whole block.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/txseg |
+| `make cts`, `grt`, `route`, `eco` | clock trees and repair, global route, detailed route, timing ECO on the routed database |
+| `make finish` | fill, final database, netlist, parasitics and GDS |
+| `make signoff` | every stage, then `signoff run` on the whole design and the project's own checks |
+| `make own` | the project's own checks on the final database (clock trees, lane pin window, cells and outline, scan shift, four-state, slot_sync latency) |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make function` | `signoff run --only lock,design,bench` |
+| `make function` | `signoff run --only lock,design,bench,coverage` |
 
-The test command, which CI runs, is:
+Each stage saves a database under build/txseg and is redone only when the
+content of its inputs changes. The thread count is pinned at 8
+(`NUM_CORES`). The test command, which CI runs, is:
 
     make ci
