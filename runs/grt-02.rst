@@ -74,7 +74,8 @@ tx_clk and hclk meet setup and hold at both corners after global route
 10,544.9 um2 after global route, utilization 61.0%, SLVT 158 cells (0.2%).
 Global routing used 22.0% of the resources with no overflow. The first pass
 of detailed routing left 22,852 violations, mostly end-of-line keep-out and
-spacing on M2 and M3, which the later iterations work down.
+spacing on M2 and M3, and the second 3,999. The third pass was running when this record was
+written.
 
 3 Clock trees and lane pins
 ===========================

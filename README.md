@@ -32,9 +32,9 @@ Closed:
 
 - Specification, review table (L1 to L5, B1 to B5, O1 to O8, R2-1 to R2-5 and
   the later V1 to V3), reference model and testbench. All eleven bench runs
-  pass at commit 84a863e, including reset_tx, under a tx reset rate rule
-  (interface specification, section 9.1). Coverage passes its 90% bar of
-  lines and branches, with four FSM default branches excluded with reasons.
+  pass at commit 841cb46, including reset_tx, under a tx reset rate rule
+  (interface specification, section 9.1). Coverage is 99.75% of lines and
+  99.79% of branches, with four FSM default branches excluded with reasons.
 - 40 destinations, which come nearest 50,000 placed instances (53,962
   placed; 54,078 to 60,017 at 64), with STATUS reporting the built value.
 - Own launch and toggle flops per lane pin, a read-request skid register
@@ -53,11 +53,14 @@ Closed:
 Open:
 
 - Detailed routing, ECO, fill, GDS and `make signoff` to a verdict in both
-  modes: the run grt-02 was still routing when the session's time ran out.
+  modes: the run grt-02 was in its third detailed-routing pass (3,999
+  violations after the second) when this commit was made. The ECO, finish and
+  GDS scripts have not yet run on any layout.
   The layout of grt-02 predates the timeline fix, so the next full run must
   start from the frozen RTL.
-- Mutants: 23 of the first 30 are caught (76.7%, bar 85%); the survivors need
-  better tests, so CI does not run mutants yet.
+- Mutants: 23 of the first 30 were caught (76.7%, bar 85%) on the testbench
+  before its last changes; the survivors need better tests, and CI does not
+  run mutants until they pass.
 - clk_core insertion delay is 394.8 ps at SS (limit 350, estimate after global
   route), set by the clock-gate branches to which CTS balances the registers.
 - The lane pin window is -29.4 to +18.7 ps at SS before sign-off's 8 ps of
@@ -92,8 +95,8 @@ typical-only views, so all of them are estimates.
 | Routing layers | M1 to M7 | M2 to M7, no overflow at global route | grt-02 |
 | Placed instances | about 50,000 | 53,962 | grt-02 |
 | Static IR drop per rail | 3% | not measured | |
-| Coverage, lines and branches | 90% | passes | `signoff --only coverage`, 84a863e |
-| Mutants | 85% of 30, 70% of 20 | 76.7% of 30 | `signoff --only mutants`, 84a863e |
+| Coverage, lines and branches | 90% | 99.75% lines, 99.79% branches | `signoff --only coverage`, 841cb46 |
+| Mutants | 85% of 30, 70% of 20 | 76.7% of 30 (23 caught), on a testbench before 841cb46 | `signoff --only mutants` |
 
 ## Tools
 
