@@ -198,7 +198,7 @@ early: $(BUILD)/place/5_place.odb
 	signoff run signoff/txseg.toml --early $(BUILD)/place/5_place.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
 
 function:
-	signoff run signoff/txseg.toml --only lock,design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/function
+	signoff run signoff/txseg.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/function
 
 ci: function check early
 

@@ -766,7 +766,8 @@ module txseg_tb;
 
   // tx_rst_n stays high at least this long between two assertions, by the
   // specification's reset rate rule. +reset_spacing=SLOTS overrides it, and
-  // at 52 slots the host's bound checker fails.
+  // at 32 slots (52 on average with the slots added below) the host's bound
+  // checker fails.
   localparam int TX_RESET_SPACING_SLOTS = 80;
 
   // tx_rst_n at each word of a slot

@@ -35,6 +35,8 @@ Closed:
   pass at commit 841cb46, including reset_tx, under a tx reset rate rule
   (interface specification, section 9.1). Coverage is 99.75% of lines and
   99.79% of branches, with four FSM default branches excluded with reasons.
+  Mutants: 28 of 30 caught and 16 of 20 in control logic; CI runs them. Six
+  survivors remain, which look unobservable at the ports.
 - 40 destinations, which come nearest 50,000 placed instances (53,962
   placed; 54,078 to 60,017 at 64), with STATUS reporting the built value.
 - Own launch and toggle flops per lane pin, a read-request skid register
@@ -58,9 +60,6 @@ Open:
   GDS scripts have not yet run on any layout.
   The layout of grt-02 predates the timeline fix, so the next full run must
   start from the frozen RTL.
-- Mutants: 23 of the first 30 were caught (76.7%, bar 85%) on the testbench
-  before its last changes; the survivors need better tests, and CI does not
-  run mutants until they pass.
 - clk_core insertion delay is 394.8 ps at SS (limit 350, estimate after global
   route), set by the clock-gate branches to which CTS balances the registers.
 - The lane pin window is -29.4 to +18.7 ps at SS before sign-off's 8 ps of
@@ -96,7 +95,7 @@ typical-only views, so all of them are estimates.
 | Placed instances | about 50,000 | 53,962 | grt-02 |
 | Static IR drop per rail | 3% | not measured | |
 | Coverage, lines and branches | 90% | 99.75% lines, 99.79% branches | `signoff --only coverage`, 841cb46 |
-| Mutants | 85% of 30, 70% of 20 | 76.7% of 30 (23 caught), on a testbench before 841cb46 | `signoff --only mutants` |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 16 of 20 in control logic (80%) | `signoff --only mutants`, 841cb46 |
 
 ## Tools
 
@@ -117,7 +116,7 @@ timing is the flat timing of the whole block.
 | `make own` | the project's own checks on the final database (clock trees, lane pin window, cells and outline, scan shift, four-state, slot_sync latency) |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make function` | `signoff run --only lock,design,bench,coverage` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 
 Each stage saves a database under build/txseg and is redone only when the
 content of its inputs changes. The thread count is pinned at 8
