@@ -437,8 +437,9 @@ The strip east of the staging column (x 116.5 to 142.1, y 16 to 154) holds the
 transmitter and the four lane launch columns. Each lane's 64 data flops, its
 valid flop and its tx_fclk toggle flop (module ``tx_launch``) stand in one
 column beside the lane's pins, at the lane's tx_clk tap, with no logic between
-a flop and its pin. Each flop drives its pin through the same output buffer
-over a wire of nearly the same length, so the lane's 66 pins switch together.
+a flop and its pin. The clock-tree stage puts each flop beside its pin's
+output buffer, so each flop drives its pin through the same output buffer
+over a wire of the same length, and the lane's 66 pins switch together.
 
 8 Clock trees
 =============
@@ -453,9 +454,10 @@ Clock     Structure                                                      Skew   
 ========  =============================================================  =====  =========
 clk_core  built by CTS with the SRAM clock pins taken off before and     50 ps  300 ps
           hung on the nearest register leaf net after
-tx_clk    four lane taps, each a BUFx12f at its lane's flops driving a   50 ps  300 ps
-          small tree of its own, balanced by CTS against the other
-          sinks (staging read clocks included)
+tx_clk    four lane taps, each a BUFx24 at its lane's flops driving      50 ps  300 ps
+          its 66 flops directly, delayed to the mean of the other
+          tx_clk sinks, which CTS balances (staging read clocks
+          included)
 hclk      small CTS tree over the AHB logic                              50 ps  300 ps
 ========  =============================================================  =====  =========
 
@@ -464,9 +466,15 @@ wire, and routed on M4 to M7. Each clock gate stands above its own subtree, so
 its clock pin is reached about 120 ps before the registers it gates, and the
 enable paths into the gates are the tightest of the core after the tree.
 
-Each lane pin leaves its launch flop through one BUFx4 at the pin, and the scan
-path leaves through a BUFx2 of its own, so every launch flop drives the same
-two loads. Timing repair in the flow keeps off the lane pins and their nets,
+CTS takes the clock gates as macro sinks. It groups them at most ten at a time
+within 50 um; its default groups of four over up to 168 um set clk_core's
+insertion and skew on the first builds.
+
+Each lane pin leaves its launch flop through one BUFx6f at the pin, with no
+synthesis buffer between them, and the flop stands beside that buffer. The
+scan path and any other load leave through a BUFx2 of its own beside the flop
+(the toggle flop's feedback gate also stands beside it), so every launch flop
+drives the same short net. Timing repair in the flow keeps off the lane pins and their nets,
 which are judged one corner at a time. The four lane taps are balanced to
 within 20 ps of each other, well inside the 120 ps of lane-to-lane tx_fclk
 skew that the PHY can remove.
