@@ -437,9 +437,9 @@ The strip east of the staging column (x 116.5 to 142.1, y 16 to 154) holds the
 transmitter and the four lane launch columns. Each lane's 64 data flops, its
 valid flop and its tx_fclk toggle flop (module ``tx_launch``) stand in one
 column beside the lane's pins, at the lane's tx_clk tap, with no logic between
-a flop and its pin. The clock-tree stage puts each flop beside its pin's
-output buffer, so each flop drives its pin through the same output buffer
-over a wire of the same length, and the lane's 66 pins switch together.
+a flop and its pin. The ECO stage puts each flop beside its pin's output
+buffer, so each flop drives its pin through the same output buffer over a
+wire of the same length, and the lane's 66 pins switch together.
 
 8 Clock trees
 =============
@@ -466,15 +466,14 @@ wire, and routed on M4 to M7. Each clock gate stands above its own subtree, so
 its clock pin is reached about 120 ps before the registers it gates, and the
 enable paths into the gates are the tightest of the core after the tree.
 
-CTS takes the clock gates as macro sinks. It groups them at most ten at a time
-within 50 um; its default groups of four over up to 168 um set clk_core's
-insertion and skew on the first builds.
-
-Each lane pin leaves its launch flop through one BUFx6f at the pin, with no
-synthesis buffer between them, and the flop stands beside that buffer. The
-scan path and any other load leave through a BUFx2 of its own beside the flop
-(the toggle flop's feedback gate also stands beside it), so every launch flop
-drives the same short net. Timing repair in the flow keeps off the lane pins and their nets,
+Each lane pin leaves its launch flop through one output buffer at the pin,
+and the scan path leaves through a BUFx2 of its own. Placement leaves some
+flops away from their pins and its own buffers on some flop outputs, so the
+ECO stage on the routed database takes out the synthesis buffer between each
+flop and its pin, makes the pin's buffer a BUFx6f, puts the flop beside it
+(the toggle flop with its feedback gate), puts every other load behind one
+BUFx2 beside the flop and moves each tap to the centre of its flops. Every
+launch flop then drives the same short net. Timing repair in the flow keeps off the lane pins and their nets,
 which are judged one corner at a time. The four lane taps are balanced to
 within 20 ps of each other, well inside the 120 ps of lane-to-lane tx_fclk
 skew that the PHY can remove.

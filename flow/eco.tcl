@@ -1,30 +1,27 @@
 # ==============================================================================
-# eco.tcl : timing ECO on the routed database of txseg
+# eco.tcl : lane and timing ECO on the routed database of txseg
 # ==============================================================================
 
 set build $::env(BUILD)
 read_db $build/route/8_route.odb
 set_thread_count $::env(NUM_CORES)
-source flow/session.tcl
-source flow/reports.tcl
 
-set block [ord::get_db_block]
+set block   [ord::get_db_block]
+set db      [ord::get_db]
 set reports $build/reports
 file mkdir $reports $build/eco
 
-# The kit has one set of extraction rules, read for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/eco/route.spef
-read_spef -corner slow $build/eco/route.spef
-read_spef -corner fast $build/eco/route.spef
-stage_reports route
+# The lane structure changes below; the session marks it again afterwards
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 
-# ------------------------------------------------------------------------------
-# Repair on extracted parasitics
-# ------------------------------------------------------------------------------
-
-# Each net's pins and each cell's place before the repair, to find what it
+# Each net's pins and each cell's place before the ECO, to find what it
 # touched
 proc net_signature {net} {
   set pins {}
@@ -35,6 +32,17 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+proc touched_nets {before} {
+  set touched {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    lappend touched $net
+  }
+  return $touched
+}
+
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -42,22 +50,191 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Lane pins
+# ------------------------------------------------------------------------------
+
+# Placement left some launch flops, the toggle flops among them, up to 16 um
+# from their pins, with a synthesis buffer and placement's scan-path buffers on
+# their outputs, which spread a lane's pins by up to 46 ps at SS. Each flop
+# now drives its pin through one BUFx6f beside it, and any other load through
+# one BUFx2 beside it. A database already built this way is left as it is.
+proc lane_flops {lane} {
+  set flops {}
+  foreach inst [$::block getInsts] {
+    if {[regexp "^transmitter\\.g_lane\\\\?\\\[$lane\\\\?\\\]\\.launch\\." [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] != 66} { error "lane $lane has [llength $flops] launch flops, not 66" }
+  return $flops
+}
+
+proc driven_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc port_buffer {flop} {
+  foreach load [driven_loads [[$flop findITerm QN] getNet]] {
+    if {[string match output* [[$load getInst] getName]]} { return [$load getInst] }
+  }
+  return NULL
+}
+
+proc feedback_gate {flop} {
+  foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "[$flop getName] has no driver on D"
+}
+
+# Synthesis buffers between a launch flop and its port buffer
+set unbuffered 0
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach flop [lane_flops $lane] {
+    if {[port_buffer $flop] ne "NULL"} continue
+    set output [[$flop findITerm QN] getNet]
+    foreach load [driven_loads $output] {
+      set inst [$load getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm Y] getNet]
+      if {[llength [$next getBTerms]]} continue
+      set reaches_port 0
+      foreach far [driven_loads $next] {
+        if {[string match output* [[$far getInst] getName]]} { set reaches_port 1 }
+      }
+      if {!$reaches_port} continue
+      foreach far [driven_loads $next] {
+        $far disconnect
+        $far connect $output
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $next
+      incr unbuffered
+    }
+    if {[port_buffer $flop] eq "NULL"} { error "[$flop getName] drives no port buffer" }
+  }
+}
+puts "eco: $unbuffered synthesis buffers taken from the lane pins"
+
+# Flops beside their port buffers
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved 0
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach flop [lane_flops $lane] {
+    set buffer [port_buffer $flop]
+    if {[[$buffer getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
+      $buffer swapMaster [$db findMaster BUFx6f_ASAP7_75t_L]
+    }
+    lassign [$buffer getLocation] bx by
+    lassign [$flop getLocation] fx fy
+    set x [expr {$bx - [[$flop getMaster] getWidth] - $site_width}]
+    if {abs($fx - $x) + abs($fy - $by) > 4 * $site_width} {
+      $flop setLocation $x $by
+      $flop setPlacementStatus PLACED
+      incr moved
+      if {[string match *toggle_flop* [$flop getName]]} {
+        set gate [feedback_gate $flop]
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] - $site_width}] $by
+        $gate setPlacementStatus PLACED
+      }
+    }
+  }
+}
+puts "eco: $moved launch flops moved beside their port buffers"
+
+# Other loads behind one buffer beside the flop
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc beside {inst flop} {
+  lassign [$flop getLocation] fx fy
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($ix - $fx) < 8 * $::site_width + [[$inst getMaster] getWidth] && abs($iy - $fy) < 2 * $::row_height}]
+}
+set scan_buffers 0
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach flop [lane_flops $lane] {
+    set output [[$flop findITerm QN] getNet]
+    set keep [list [port_buffer $flop]]
+    if {[string match *toggle_flop* [$flop getName]]} { lappend keep [feedback_gate $flop] }
+    set others {}
+    foreach load [driven_loads $output] {
+      if {[$load getInst] ni $keep} { lappend others $load }
+    }
+    if {![llength $others]} continue
+    if {[llength $others] == 1} {
+      set only [[lindex $others 0] getInst]
+      if {[string match BUF* [[$only getMaster] getName]] && [beside $only $flop]} continue
+    }
+    set name "lane_eco_scan[incr scan_buffers]"
+    set scan_net [odb::dbNet_create $block ${name}_net]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+    foreach load $others {
+      $load disconnect
+      $load connect $scan_net
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $scan_net
+    lassign [$flop getLocation] fx fy
+    $buffer setLocation [expr {$fx - [[$buffer getMaster] getWidth] - $site_width}] $fy
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "eco: $scan_buffers launch flops given a buffer for their other loads"
+
+# Each lane tap at the centre of its flops
+for {set lane 0} {$lane < 4} {incr lane} {
+  set x 0
+  set y 0
+  set flops [lane_flops $lane]
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    incr x $fx
+    incr y $fy
+  }
+  [$block findInst tx_lane_tap$lane] setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+
+source flow/session.tcl
+source flow/reports.tcl
+
+# Nets that the lane ECO changed lose their stale wires before extraction
+set lane_touched [touched_nets $before]
+foreach net $lane_touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $lane_touched] nets changed by the lane ECO"
+
+# The kit has one set of extraction rules, read for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/eco/route.spef
+read_spef -corner slow $build/eco/route.spef
+read_spef -corner fast $build/eco/route.spef
+stage_reports route
+
 repair_timing -setup -setup_margin 2 -repair_tns 100
 repair_timing -hold -hold_margin 4 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Nets with new, moved or resized pins lose their wires and are routed again
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+set touched [touched_nets $before]
+foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr touched
 }
-puts "eco: $touched nets to route again"
+puts "eco: [llength $touched] nets to route again"
 
 detailed_route \
   -output_drc $reports/eco_drc.rpt -output_maze $build/eco/maze.log -droute_end_iter 64 -verbose 1
