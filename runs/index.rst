@@ -53,3 +53,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 22,852 after the first routing pass
      - 10,545
      - grt-02.rst
+   * - cts-03
+     - 016fa74 (RTL and placement), flow variants of cts.tcl
+     - clock trees only, no repair
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+     - cts-03.rst
