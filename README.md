@@ -9,7 +9,7 @@ slot on four 64-bit DDR lanes with forwarded clocks. Acknowledgments retire the
 segments and one completion leaves per message. The block holds nine SRAM
 macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 
-![Layout after global route, run grt-02](runs/grt-02.png)
+![Layout after global route, run signoff-01](runs/signoff-01.png)
 
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
@@ -18,10 +18,14 @@ notes) and the run records in `runs/`.
 
 The design is **not signed off**.
 
-It is built from RTL through clock trees, repair at both
-corners and global routing at full size, with all clocks met at global route
-(estimates). Detailed routing, the ECO, the GDS and the whole `signoff` run
-have not yet completed on any build.
+The first full build, signoff-01, runs `make signoff` from a clean clone of
+the frozen design (flow of commit 016fa74, with the ECO and finish scripts of
+commit ebe2fdc). At this commit it had passed synthesis, floorplan, power
+grid, scan, placement, clock trees with repair at SS and FF and global routing
+with repair, and was in detailed routing (2,859 violations after the third
+pass, 1,454 during the fourth). The ECO, fill, GDS, the `signoff` run and the
+project's own checks on its layout had not yet run, so no sign-off verdict
+exists yet.
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The frozen outline
@@ -37,8 +41,9 @@ Closed:
   99.79% of branches, with four FSM default branches excluded with reasons.
   Mutants: 28 of 30 caught and 16 of 20 in control logic; CI runs them. Six
   survivors remain, which look unobservable at the ports.
-- 40 destinations, which come nearest 50,000 placed instances (53,962
-  placed; 54,078 to 60,017 at 64), with STATUS reporting the built value.
+- 40 destinations, which come nearest 50,000 placed instances (53,890
+  placed in signoff-01; 54,078 to 60,017 at 64), with STATUS reporting the
+  built value.
 - Own launch and toggle flops per lane pin, a read-request skid register
   that keeps rdreq_ready off the request queue, and a timeline fix found by
   the testbench (a short tx reset during a build lost the slot restart).
@@ -47,6 +52,14 @@ Closed:
   clock trees with four lane taps, repair at SS and FF, global routing, and
   crossings and structure entries that pass those two sign-off checks on the
   clock-tree database.
+- Lane pin structure (run cts-03): each launch flop beside its pin's BUFx6f,
+  no synthesis buffer between them and every other load behind one buffer at
+  the flop. Made by the ECO stage on the routed database, it gave -11.4 to
+  +8.1 ps at SS and -2.8 to +3.2 ps at FF on signoff-01's global-route
+  database (placement estimates, before sign-off's 8 ps a side), against
+  -30.4 to +28.7 ps without it.
+- The finish stage and the GDS stream-out ran on a global-route database
+  (the fill needed both threshold voltages' fillers).
 - The project's own checks, each seen to fail on a bad input: scan shift,
   four-state simulation, slot_sync latency (tests/sim), clock skew and
   insertion, lane pin window, cells and outline (tests/timing), and the
@@ -54,45 +67,53 @@ Closed:
 
 Open:
 
-- Detailed routing, ECO, fill, GDS and `make signoff` to a verdict in both
-  modes: the run grt-02 was in its third detailed-routing pass (3,999
-  violations after the second) when this commit was made. The ECO, finish and
-  GDS scripts have not yet run on any layout.
-  The layout of grt-02 predates the timeline fix, so the next full run must
-  start from the frozen RTL.
-- clk_core insertion delay is 394.8 ps at SS (limit 350, estimate after global
-  route), set by the clock-gate branches to which CTS balances the registers.
-- The lane pin window is -29.4 to +18.7 ps at SS before sign-off's 8 ps of
-  uncertainty on each side (estimate after global route), so sign-off is
-  likely to miss it; a synthesis buffer sits between each launch flop and
-  its port buffer, and the tx_fclk edges differ by about 10 ps.
+- A sign-off verdict in both modes, with every miss listed in
+  signoff/pending: signoff-01 had not finished detailed routing at this
+  commit. The ECO's detailed routing and extraction have not yet run on a
+  routed layout.
+- clk_core insertion and skew: 420.8 ps and 91.5 ps at SS on signoff-01's
+  tree (placement estimates; limits 350 and 80). Grouping the clock gates
+  within 50 um gave 386.9 and 69.2 ps on the same placement (cts-03); it is
+  kept for the next build, since signoff-01's tree was already built.
+- Clock-pin slew at the typical corner: 289 clk_core pins above 60 ps (worst
+  103.4 ps, estimate), on cursor leaf nets up to 90 um long, and five staging
+  read clock pins at up to 70.4 ps. Moving those leaf drivers to the centre of
+  their sinks cleared clk_core at 8 ps more insertion (cts-03); not yet in the
+  flow.
+- Detailed routing is slow: 22,661 violations after the first pass, mostly
+  end-of-line keep-out, spacing and shorts on M2 and M3, with 58% of the wire
+  on M2 and M3 and 10% on M6 and M7.
+- clk_core setup at global route is -9.5 ps at SS on the rdrsp port
+  registers, left to the ECO on extracted parasitics.
 - IR drop, power, DRC, LVS, gate-level simulation and equivalence have not
   run on a routed layout.
 
 ## Targets
 
-The figures below come from run grt-02 (flow of commit 539238d, RTL of
-commit 42e7806, whose netlist differs from the frozen RTL only by the timeline
-fix), read after global route, and from the testbench at the frozen RTL. Every
-layout figure rests on estimated parasitics and on the SRAMs' abstract,
-typical-only views, so all of them are estimates.
+The layout figures below come from the full build signoff-01 after global
+route and repair (flow of commit 016fa74 on the frozen RTL), read by the
+flow's reports and the project's own scripts on placement or global-route
+estimates, and the testbench figures from the frozen RTL. Every layout figure
+rests on estimated parasitics and on the SRAMs' abstract, typical-only views,
+so all of them are estimates until the sign-off run reports.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, SS | 0 ps at sign-off | +2.6 ps | grt-02, global route |
-| clk_core hold, FF | 0 ps at sign-off | +4.2 ps | grt-02, global route |
-| tx_clk setup SS, hold FF | 0 ps | +206.9 ps, +10.1 ps | grt-02, global route |
-| hclk setup SS, hold FF | 0 ps | +806.2 ps, +10.2 ps | grt-02, global route |
-| Pin window per lane, SS and FF | ±30 ps | -29.4 to +18.7 ps (SS), -12.7 to +6.9 ps (FF) | grt-02, own script |
-| Lane-to-lane tx_fclk skew | 120 ps | 13.4 ps (SS) | grt-02, own script |
-| Skew per domain | 80 ps | 65.2 ps clk_core, 61.1 tx_clk, 7.5 hclk (SS) | grt-02, own script |
-| Insertion per domain | 350 ps | **394.8 ps clk_core**, 257.5 tx_clk, 91.4 hclk (SS) | grt-02, own script |
+| clk_core setup, SS | 0 ps at sign-off | -9.5 ps (30 endpoints, rdrsp port registers) | signoff-01, global route |
+| clk_core hold, FF | 0 ps at sign-off | +5.0 ps | signoff-01, global route |
+| tx_clk setup SS, hold FF | 0 ps | +245.7 ps, +10.0 ps | signoff-01, global route |
+| hclk setup SS, hold FF | 0 ps | +748.4 ps, +10.5 ps | signoff-01, global route |
+| Pin window per lane, SS and FF | ±30 ps (±22 ps after sign-off's uncertainty) | -11.4 to +8.1 ps (SS), -2.8 to +3.2 ps (FF) with the lane ECO; -30.4 to +28.7 ps (SS) without | signoff-01 global-route database, own script (cts-03) |
+| Lane-to-lane tx_fclk skew | 120 ps | 26.8 ps (SS) with the lane ECO | signoff-01 global-route database, own script |
+| Skew per domain | 80 ps | **91.5 ps clk_core**, 49.7 tx_clk, 6.1 hclk (SS); 75.3, 41.7, 5.6 (FF) | signoff-01, global route, own script |
+| Insertion per domain | 350 ps | **420.8 ps clk_core**, 261.1 tx_clk, 85.7 hclk (SS) | signoff-01, global route, own script |
+| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | **103.4 ps**, 289 clk_core pins above 60 ps | signoff-01, global route, probe at TT (cts-03) |
 | slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles, every run | testbench, 84a863e |
 | Slot period at full load | 36 tx_clk cycles | 36 | testbench, workload, 84a863e |
-| SLVT share | 28% | 0.2% (158 cells) | grt-02 |
-| Outline | 1.6:1 tall, 52% at start | 142.128 x 227.340 um core, 52.0% at start, 61.0% after global route | grt-02 |
-| Routing layers | M1 to M7 | M2 to M7, no overflow at global route | grt-02 |
-| Placed instances | about 50,000 | 53,962 | grt-02 |
+| SLVT share | 28% | 0.2% (113 cells) | signoff-01, global route |
+| Outline | 1.6:1 tall, 52% at start | 142.128 x 227.340 um core, 52.0% at start, 61.6% after global route | signoff-01 |
+| Routing layers | M1 to M7 | M2 to M7, no overflow at global route | signoff-01 |
+| Placed instances | about 50,000 | 53,890 | signoff-01 |
 | Static IR drop per rail | 3% | not measured | |
 | Coverage, lines and branches | 90% | 99.75% lines, 99.79% branches | `signoff --only coverage`, 841cb46 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 16 of 20 in control logic (80%) | `signoff --only mutants`, 841cb46 |
@@ -110,7 +131,7 @@ timing is the flat timing of the whole block.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/txseg |
-| `make cts`, `grt`, `route`, `eco` | clock trees and repair, global route, detailed route, timing ECO on the routed database |
+| `make cts`, `grt`, `route`, `eco` | clock trees and repair, global route, detailed route, lane and timing ECO on the routed database |
 | `make finish` | fill, final database, netlist, parasitics and GDS |
 | `make signoff` | every stage, then `signoff run` on the whole design and the project's own checks |
 | `make own` | the project's own checks on the final database (clock trees, lane pin window, cells and outline, scan shift, four-state, slot_sync latency) |
