@@ -78,4 +78,5 @@ export MAX_ROUTING_LAYER = M7
 
 # The clock of each chain's registers, in chain order, as the SDC times its scan ports
 export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_core clk_core hclk tx_clk
-export PLACE_DENSITY     = 0.65
+# At 0.65 the cells gathered in the middle of the core and left its corners empty
+export PLACE_DENSITY     = 0.60

@@ -81,29 +81,105 @@ proc centroid {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-# The scan path leaves each launch flop through a buffer of its own, so that
-# the flop's output net carries only the pin's buffer and one scan load, alike
-# on every bit, and hold repair on the scan path stays off that net.
-set scan_buffers 0
+# Synthesis left a buffer between each launch flop and its port buffer, which
+# added a stage, and its spread, to every lane pin. It goes, so that each pin
+# is one flop and one port buffer from its lane's tap.
+set unbuffered 0
 for {set lane 0} {$lane < 4} {incr lane} {
   foreach flop [lane_flops $lane] {
     set output [[$flop findITerm QN] getNet]
     foreach load [driven_loads $output] {
       set inst [$load getInst]
-      if {[[$load getMTerm] getName] eq "SI"} {
-        set name "lane_scan[incr scan_buffers]"
-        set scan_net [odb::dbNet_create $block ${name}_net]
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
-        $load disconnect
-        $load connect $scan_net
-        [$buffer findITerm A] connect $output
-        [$buffer findITerm Y] connect $scan_net
-        $buffer setLocation {*}[$inst getLocation]
-        $buffer setPlacementStatus PLACED
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm Y] getNet]
+      if {[llength [$next getBTerms]]} continue
+      set reaches_port 0
+      foreach far [driven_loads $next] {
+        if {[string match output* [[$far getInst] getName]]} { set reaches_port 1 }
       }
+      if {!$reaches_port} continue
+      foreach far [driven_loads $next] {
+        $far disconnect
+        $far connect $output
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $next
+      incr unbuffered
     }
   }
 }
+if {$unbuffered != 264} { error "$unbuffered synthesis buffers taken from the lane pins, not 264" }
+puts "cts: $unbuffered synthesis buffers taken from the lane pins"
+
+proc port_buffer {flop} {
+  foreach load [driven_loads [[$flop findITerm QN] getNet]] {
+    if {[string match output* [[$load getInst] getName]]} { return [$load getInst] }
+  }
+  error "[$flop getName] drives no port buffer"
+}
+
+# The toggle flop's feedback gate, which drives its D pin
+proc feedback_gate {flop} {
+  foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "[$flop getName] has no driver on D"
+}
+
+# Each launch flop sits beside its port buffer, which drives the pin through
+# a BUFx6f, so that every lane pin has the same short wire from flop to pin
+# and the edges at the pin are quicker. Placement had left some flops, the
+# toggle flop among them, up to 16 um from their pins, which put 20 ps between
+# a lane's tx_fclk and its data at SS. The toggle flop's feedback gate sits
+# beside it.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach flop [lane_flops $lane] {
+    set buffer [port_buffer $flop]
+    $buffer swapMaster [$db findMaster BUFx6f_ASAP7_75t_L]
+    lassign [$buffer getLocation] bx by
+    set x [expr {$bx - [[$flop getMaster] getWidth] - $site_width}]
+    $flop setLocation $x $by
+    $flop setPlacementStatus PLACED
+    if {[string match *toggle_flop* [$flop getName]]} {
+      set gate [feedback_gate $flop]
+      $gate setLocation [expr {$x - [[$gate getMaster] getWidth] - $site_width}] $by
+      $gate setPlacementStatus PLACED
+    }
+  }
+}
+
+# Every other load of a launch flop, the scan path and placement's buffers
+# towards it, moves behind one buffer of its own beside the flop, so that the
+# flop's output net carries only the pin's buffer and that one load, alike on
+# every bit, and hold repair on the scan path stays off that net.
+set scan_buffers 0
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach flop [lane_flops $lane] {
+    set output [[$flop findITerm QN] getNet]
+    set keep [list [port_buffer $flop]]
+    if {[string match *toggle_flop* [$flop getName]]} { lappend keep [feedback_gate $flop] }
+    set others {}
+    foreach load [driven_loads $output] {
+      if {[$load getInst] ni $keep} { lappend others $load }
+    }
+    if {![llength $others]} continue
+    set name "lane_scan[incr scan_buffers]"
+    set scan_net [odb::dbNet_create $block ${name}_net]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+    foreach load $others {
+      $load disconnect
+      $load connect $scan_net
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $scan_net
+    lassign [$flop getLocation] fx fy
+    $buffer setLocation [expr {$fx - [[$buffer getMaster] getWidth] - $site_width}] $fy
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "cts: $scan_buffers launch flops drive their other loads through a buffer beside them"
+detailed_placement
 
 # Each lane's 66 flops hang on a tap of their own, so that data, valid and
 # forwarded clock of one lane share every clock buffer.
@@ -146,9 +222,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off"
 
+# The builder takes the clock gates as macro sinks and, by default, grouped
+# them four at a time over up to 168 um, which set clk_core's insertion and
+# skew (420.8 and 91.5 ps at SS on placement estimates). Groups of up to ten
+# within 50 um gave 386.9 and 69.2 ps on the same placement.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  -macro_clustering_max_diameter 50 -macro_clustering_size 10 -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # The builder gives each lane tap a subtree of its own, which spread a lane's
 # pins by 29 to 42 ps at SS. The subtrees are taken out, so each tap drives

@@ -237,13 +237,13 @@ foreach net $touched {
 puts "eco: [llength $touched] nets to route again"
 
 detailed_route \
-  -output_drc $reports/eco_drc.rpt -output_maze $build/eco/maze.log -droute_end_iter 64 -verbose 1
+  -output_drc $reports/eco_drc.rpt -output_maze $build/eco/maze.log -droute_end_iter 10 -verbose 1
 
 # Antennas on the nets routed again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
   detailed_route \
-    -output_drc $reports/eco_drc.rpt -output_maze $build/eco/maze.log -droute_end_iter 64 -verbose 1
+    -output_drc $reports/eco_drc.rpt -output_maze $build/eco/maze.log -droute_end_iter 10 -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.txt
 

@@ -15,7 +15,10 @@ file mkdir $reports $build/grt
 # Global route
 # ------------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# Half of each layer's tracks are kept back for the detailed router. At a
+# quarter, M2 and M3 carried 58% of the wire and detailed routing began with
+# 22,661 violations on them.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.5
 pin_access
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing

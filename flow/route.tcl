@@ -12,15 +12,18 @@ file mkdir $reports $build/route
 
 if {![grt::have_routes]} { error "route: the database holds no global routes" }
 
+# Past the sixth pass the last few violations took 8 to 20 minutes a pass on
+# one thread, so routing stops after ten passes and what is left stands as a
+# listed miss
 detailed_route \
-  -output_drc $reports/route_drc.rpt -output_maze $build/route/maze.log -droute_end_iter 64 \
+  -output_drc $reports/route_drc.rpt -output_maze $build/route/maze.log -droute_end_iter 10 \
   -drc_report_iter_step 5 -verbose 1
 
 # Antenna repair after routing, rerouting only what it changed
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
   detailed_route \
-    -output_drc $reports/route_drc.rpt -output_maze $build/route/maze.log -droute_end_iter 64 -verbose 1
+    -output_drc $reports/route_drc.rpt -output_maze $build/route/maze.log -droute_end_iter 10 -verbose 1
 }
 check_antennas -report_file $reports/route_antennas.txt
 

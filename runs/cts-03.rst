@@ -107,8 +107,9 @@ leaf driver moved to the centre of its sinks       57.1        394.9    77.2
 =================================================  ==========  =======  =====
 
 Moving each such leaf driver to the centre of its sinks clears the clock-pin
-slews of clk_core for 8 ps more insertion, and is the change planned for the
-next build's tree. On the tree of signoff-01 (gates in groups of four) the
+slews of clk_core for 8 ps more insertion. Made inside the clock-tree stage
+it gave 399.7 ps and 82.1 ps of skew (before the SRAM clock pins are hung) or
+445.7 and 128.0 ps (after), so it is not in the flow. On the tree of signoff-01 (gates in groups of four) the
 same move gives 431.1 ps and 101.8 ps of skew at SS, against 420.8 and 91.5,
 so it was not made there by ECO.
 

@@ -79,9 +79,26 @@ registers:
 3 Detailed routing
 ==================
 
-The first pass took 51 minutes and left 22,661 violations, the second 68
-minutes and 3,985, the third 45 minutes and 2,859. Peak memory was 26.0 GB at
-8 threads. After the first pass the violations were, by type and layer:
+The passes of the detailed router are listed below.
+
+=====  ==========================  ===========  ==========
+Pass   Kind                        Time (min)   Violations
+=====  ==========================  ===========  ==========
+0      initial                     51           22,661
+1      optimization                68           3,985
+2      optimization                48           2,859
+3      optimization                24           142
+4      optimization                10           12
+5      guides tiles                7.7          5
+6      guides tiles                7.7          5
+7      stubborn tiles              over 20      5 at 80%
+=====  ==========================  ===========  ==========
+
+Peak memory was 26.0 GB at 8 threads. From pass 5 on the router ran on one
+thread, and with the limit of 64 passes and five violations left the stage
+would have needed several more hours, so the run could not reach its ECO,
+GDS and sign-off within the session. After the first pass the violations
+were, by type and layer:
 
 .. code-block:: text
 
@@ -93,11 +110,41 @@ minutes and 3,985, the third 45 minutes and 2,859. Peak memory was 26.0 GB at
    Short                0   1845     79    887     27    217     36    183      5     42      1      1
    eolKeepOut           0   5208      0   1055      0    725      0    332      0    135      0      6
 
-Of the 481 mm of wire, 58% lies on M2 and M3 and 10% on M6 and M7.
+Of the 481 mm of wire, 58% lies on M2 and M3 and 10% on M6 and M7. The
+global router had kept back only a quarter of each layer's tracks (ORFS
+keeps half), and placement at a density of 0.65 had packed the middle of the
+core.
 
-4 Not yet run
-=============
+4 Changes for the next build
+============================
 
-At this record's commit the run was in its fourth detailed-routing pass. The
-ECO, fill, GDS, the `signoff` run and the project's own checks on this layout
-had not run.
+The flow was changed at the commit that follows this record, without a
+routed run behind the changes yet:
+
+- global routing keeps half of each layer's tracks for the detailed router,
+- placement density 0.60, the platform's value,
+- detailed routing and the ECO's routing stop after ten passes, leaving any
+  last violations as a listed miss,
+- the clock-tree stage groups the clock gates within 50 um and builds the
+  lane pins as the ECO does, so the ECO finds nothing left to change
+  (run cts-03).
+
+Moving each register leaf buffer whose sinks lie over 40 um away to their
+centre cleared the clock-pin slews in cts-03, but inside the stage it gave
+399.7 ps of insertion and 82.1 ps of skew at SS (before the SRAM clock pins
+are hung) or 445.7 and 128.0 ps (after), against 386.9 and 69.2 without it,
+so it stays out of the flow.
+
+The placement at 0.60 gives clk_core -20.0 ps at SS with ideal clocks
+(-27.2 ps at 0.65, 47 endpoints failing in both), 53,882 instances, and
+passes the floorplan and scan check and ``signoff --early`` (5 of 5 checks).
+Its picture is place-04.png.
+
+.. image:: place-04.png
+   :width: 400
+
+5 Not run
+=========
+
+The ECO, fill, GDS, extraction, the `signoff` run and the project's own
+checks did not run on this layout. No sign-off verdict exists.

@@ -18,14 +18,17 @@ notes) and the run records in `runs/`.
 
 The design is **not signed off**.
 
-The first full build, signoff-01, runs `make signoff` from a clean clone of
+The first full build, signoff-01, ran `make signoff` from a clean clone of
 the frozen design (flow of commit 016fa74, with the ECO and finish scripts of
-commit ebe2fdc). At this commit it had passed synthesis, floorplan, power
-grid, scan, placement, clock trees with repair at SS and FF and global routing
-with repair, and was in detailed routing (2,859 violations after the third
-pass, 1,454 during the fourth). The ECO, fill, GDS, the `signoff` run and the
-project's own checks on its layout had not yet run, so no sign-off verdict
-exists yet.
+commit ebe2fdc). It passed synthesis, floorplan, power grid, scan,
+placement, clock trees with repair at SS and FF and global routing with
+repair, then spent the session in detailed routing: 22,661 violations after
+the first pass, 5 after the sixth, and passes of 8 to over 20 minutes on one
+thread after that. Its ECO, fill, GDS, `signoff` run and the project's own
+checks on its layout did not run, so no sign-off verdict exists. The flow was
+then changed for the next build (run record signoff-01, section 4). The new
+placement passes the floorplan and scan check and `signoff --early`; the new
+clock-tree stage has run only alone on the earlier placement (cts-03).
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The frozen outline
@@ -68,21 +71,21 @@ Closed:
 Open:
 
 - A sign-off verdict in both modes, with every miss listed in
-  signoff/pending: signoff-01 had not finished detailed routing at this
-  commit. The ECO's detailed routing and extraction have not yet run on a
-  routed layout.
+  signoff/pending: no build has finished detailed routing. The next build
+  keeps half of each layer's tracks back at global routing (a quarter
+  before), places at a density of 0.60 (0.65 before) and stops detailed
+  routing after ten passes. None of this has been routed yet.
+- The ECO's detailed routing and extraction, and the finish stage's
+  extraction, have not run on a routed layout.
 - clk_core insertion and skew: 420.8 ps and 91.5 ps at SS on signoff-01's
-  tree (placement estimates; limits 350 and 80). Grouping the clock gates
-  within 50 um gave 386.9 and 69.2 ps on the same placement (cts-03); it is
-  kept for the next build, since signoff-01's tree was already built.
-- Clock-pin slew at the typical corner: 289 clk_core pins above 60 ps (worst
-  103.4 ps, estimate), on cursor leaf nets up to 90 um long, and five staging
-  read clock pins at up to 70.4 ps. Moving those leaf drivers to the centre of
-  their sinks cleared clk_core at 8 ps more insertion (cts-03); not yet in the
-  flow.
-- Detailed routing is slow: 22,661 violations after the first pass, mostly
-  end-of-line keep-out, spacing and shorts on M2 and M3, with 58% of the wire
-  on M2 and M3 and 10% on M6 and M7.
+  tree (placement estimates; limits 350 and 80). The next build's tree groups
+  the clock gates within 50 um, which gave 386.9 ps and 69.2 ps on the same
+  placement (cts-03), still over 350 ps.
+- Clock-pin slew at the typical corner (sign-off limit 60 ps for ASAP7): 289
+  clk_core pins above 60 ps on signoff-01's tree (worst 103.4 ps, estimate),
+  on cursor leaf nets up to 90 um long. Centring those leaf buffers cleared
+  them in a probe but raised skew inside the stage, so it is not in the flow.
+  Five staging read clock pins, hung on a register leaf net 31 to 34 um away, stay at up to 70.4 ps.
 - clk_core setup at global route is -9.5 ps at SS on the rdrsp port
   registers, left to the ECO on extracted parasitics.
 - IR drop, power, DRC, LVS, gate-level simulation and equivalence have not
