@@ -5,7 +5,7 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-NUM_CORES ?= 8
+NUM_CORES ?= 14
 BUILD     ?= build/txseg
 FLOW_HOME ?= /opt/orfs/flow
 export NUM_CORES BUILD FLOW_HOME

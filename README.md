@@ -143,7 +143,7 @@ timing is the flat timing of the whole block.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 
 Each stage saves a database under build/txseg and is redone only when the
-content of its inputs changes. The thread count is pinned at 8
+content of its inputs changes. The thread count is pinned at 14
 (`NUM_CORES`). The test command, which CI runs, is:
 
     make ci
