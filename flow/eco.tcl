@@ -49,6 +49,57 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 
+# Each cell's place and master before the ECO: legalisation moves only the
+# cells that the ECO added, moved or resized, so that few nets lose their wires
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] "[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+}
+
+proc legalise_changed {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $::placed_before $name]
+        && [dict get $::placed_before $name] eq "[join [$inst getLocation] ,]/[[$inst getMaster] getName]"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set failed [catch detailed_placement err]
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  if {$failed} {
+    puts "eco: legalisation with [llength $held] unchanged cells held failed ($err); legalising all cells"
+    detailed_placement
+  } else {
+    puts "eco: [llength $held] unchanged cells held in place during legalisation"
+  }
+}
+
+# Detailed routing after the ECO. On a small routed test block, routing only
+# the nets that an ECO had changed, with the other wires kept, stopped after
+# its first pass with DRT-0206 (nets whose pins the new routes did not reach),
+# and a second attempt in the same session stalled at the first pass's
+# violations. With every signal wire removed beforehand, the block routed
+# clean along its kept global routes. So an ECO that changes anything routes
+# the whole block again.
+proc drop_wire {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set keep [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  odb::dbWire_destroy $wire
+  $net setDoNotTouch $keep
+  return 1
+}
+
+proc route_eco {} {
+  detailed_route -output_drc $::reports/eco_drc.rpt -output_maze $::build/eco/maze.log \
+    -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
+}
+
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -198,7 +249,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
   [$block findInst tx_lane_tap$lane] setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
 }
-detailed_placement
+legalise_changed
 
 # ------------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -223,27 +274,33 @@ read_spef -corner slow $build/eco/route.spef
 read_spef -corner fast $build/eco/route.spef
 stage_reports route
 
-repair_timing -setup -setup_margin 2 -repair_tns 100
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# An ECO with nothing to mend keeps the routed database as it is
+set setup_worst [worst_slack -max]
+set hold_worst [worst_slack -min]
+if {![llength $lane_touched] && $setup_worst >= 0 && $hold_worst >= 0} {
+  puts "eco: lane pins unchanged, worst setup slack $setup_worst ps, worst hold slack $hold_worst ps: nothing to repair"
+  global_route -end_incremental
+} else {
+  # Rebuffering reads the global routes of nets that the ECO has changed and
+  # stops (RSZ-0074) on a routed database, so setup repair here only sizes,
+  # swaps pins and changes threshold voltage
+  repair_timing -setup -setup_margin 2 -repair_tns 100 -sequence "sizeup,swap,vt_swap"
+  repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+  legalise_changed
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Nets with new, moved or resized pins lose their wires and are routed again
-set touched [touched_nets $before]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $touched] nets to route again"
+  set touched [touched_nets $before]
+  set dropped 0
+  foreach net [$block getNets] { incr dropped [drop_wire $net] }
+  puts "eco: [llength $touched] nets changed; all $dropped signal wires go and the block is routed again"
 
-detailed_route \
-  -output_drc $reports/eco_drc.rpt -output_maze $build/eco/maze.log -droute_end_iter 10 -verbose 1
+  route_eco
 
-# Antennas on the nets routed again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10
-  detailed_route \
-    -output_drc $reports/eco_drc.rpt -output_maze $build/eco/maze.log -droute_end_iter 10 -verbose 1
+  # Antennas on the nets routed again
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 10
+    route_eco
+  }
 }
 check_antennas -report_file $reports/eco_antennas.txt
 
