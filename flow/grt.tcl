@@ -15,10 +15,12 @@ file mkdir $reports $build/grt
 # Global route
 # ------------------------------------------------------------------------------
 
-# Half of each layer's tracks are kept back for the detailed router. At a
-# quarter, M2 and M3 carried 58% of the wire and detailed routing began with
-# 22,661 violations on them.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.5
+# Half of the M2 and M3 tracks are kept back for the detailed router, a
+# quarter above. With a quarter everywhere, M2 and M3 carried 58% of the wire
+# and detailed routing began with 22,661 violations on them; with half
+# everywhere, global routing still had overflow after 45 extra iterations.
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
 pin_access
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing

@@ -63,3 +63,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - not run
      - not judged
      - cts-03.rst
+   * - signoff-01
+     - 016fa74 (flow to global route), ebe2fdc (ECO and finish scripts)
+     - detailed route, pass 7 (stopped by the session's end)
+     - -9.5 (global route, after repair)
+     - -114.6
+     - +5.0 (FF)
+     - 0
+     - 5 after the sixth routing pass
+     - not judged
+     - signoff-01.rst
