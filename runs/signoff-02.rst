@@ -94,3 +94,49 @@ database (parasitics estimated from placement) gave:
 The lane pins built in the clock-tree stage hold each lane within -12.4 to
 +9.2 ps at SS. clk_core's latest pins are the cursor registers of entry 22
 (405.1 ps), its earliest the staging write-data registers (320.6 ps).
+
+3 Detailed routing
+==================
+
+The passes of the detailed router at 14 threads are listed below.
+
+=====  ==========================  ===========  ==========
+Pass   Kind                        Time (min)   Violations
+=====  ==========================  ===========  ==========
+0      initial                     21.9         17,464
+1      optimization                30.8         2,480
+2      optimization                19.1         1,694
+3      optimization                9.7          113
+4      optimization                3.3          76
+5      optimization                0.2          0
+=====  ==========================  ===========  ==========
+
+The stage took 91 minutes with pin access (5,476 s, peak 28.6 GB) and ended
+with no violation and no antenna violation. Of the 484 mm of wire, 48% lies
+on M2 and M3 (58% in signoff-01) and 12% on M6 and M7.
+
+4 ECO
+=====
+
+On the routed database the ECO found the lane pins' launch flops moved by
+global-route legalisation: it moved 264 launch flops back beside their port
+buffers and gave 158 of them a buffer for their other loads (819 nets
+changed). Extracted with the kit's rules, before repair, timing was:
+
+.. code-block:: text
+
+   corner clock        WNS (ps)     TNS (ps)  failing   WHS (ps)
+   slow   clk_core         -9.4        -51.8        9       17.9
+   slow   tx_clk          341.7          0.0        0       20.1
+   slow   hclk            830.8          0.0        0       29.1
+   fast   clk_core        103.4          0.0        0        0.4
+   fast   tx_clk          468.4          0.0        0        5.0
+   fast   hclk            991.1          0.0        0        9.1
+
+   slow  max  clk_core  -9.4  rdrsp_data[504]                               datapath.response_fill.response_data[504]$_DFF_P_/D
+   slow  max  clk_core  -8.6  scheduler.cursor_unit.issue_address[23]$_DFFE_PP_/QN  scheduler.issue_unit.queue[0][87]$_DFFE_PP_/D
+
+Repair resized 14 cells (setup +2.2 ps at SS after repair, by its own
+estimate) and inserted 3 hold buffers, with all other cells held in place.
+The ECO then routed the whole block again along its global routes (853 nets
+changed), as its script does after any change.
