@@ -73,3 +73,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 5 after the sixth routing pass
      - not judged
      - signoff-01.rst
+   * - signoff-02
+     - 999fa18 (flow), 84a863e (RTL)
+     - sign-off verdict (FAIL), final layout after the ECO
+     - -0.03 (sign-off, after the ECO)
+     - -0.03
+     - met in clk_core; lane pins -7.2 (output hold, SS)
+     - 0
+     - 0 after detailed routing and after the ECO
+     - 10,708 (global route)
+     - signoff-02.rst

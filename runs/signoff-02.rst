@@ -140,3 +140,107 @@ Repair resized 14 cells (setup +2.2 ps at SS after repair, by its own
 estimate) and inserted 3 hold buffers, with all other cells held in place.
 The ECO then routed the whole block again along its global routes (853 nets
 changed), as its script does after any change.
+
+5 Final layout and sign-off
+===========================
+
+After the ECO the flow's own final report, on the kit's extraction of the
+routed layout, gave the figures below (fill included in the instance count:
+149,597 instances, 67,461 of them logic, clock and repair cells before the
+ECO).
+
+.. code-block:: text
+
+   corner clock        WNS (ps)     TNS (ps)  failing   WHS (ps)
+   slow   clk_core          1.9          0.0        0       17.1
+   slow   tx_clk          344.5          0.0        0       24.1
+   slow   hclk            832.7          0.0        0       29.1
+   fast   clk_core        102.7          0.0        0        3.2
+   fast   tx_clk          465.9          0.0        0        6.8
+   fast   hclk            992.3          0.0        0        9.1
+
+The ECO took 120 minutes (peak 30.5 GB), nearly all of it in routing the
+block again; fill and GDS took 5.8 minutes.
+
+.. image:: signoff-02.png
+   :width: 400
+
+``signoff run signoff/txseg.toml`` ran on the final layout with -j 14 and
+--record. Its failing items are listed below; the other checks it had
+reported at the time of this record passed (lock, placement, size,
+structure, grid, design, crossings, lvs, parasitics, corners, equiv,
+coverage, bench).
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS, slew/shift/SS: 1 pin over; place1522/A 0.3236 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -2.9e-05 ns, rdrsp_data[483] to datapath.response_fill.response_data[483]$_DFF_P_/D; 1 of 30206 endpoints
+                      output_setup/func/SS: -0.006285 ns, g_lane[0].launch.g_data[9].data_flop.flop/QN to tx_data0[9]; 128 of 403 endpoints
+                      output_hold/func/SS: -0.007171 ns, g_lane[3].launch.g_data[30].data_flop.flop/QN to tx_data3[30]; 108 of 403 endpoints
+
+The worst lane-pin path at SS (sign-off's report, abridged, ns):
+
+.. code-block:: text
+
+   1.4147 ^ tx_lane_tap0/Y (BUFx24_ASAP7_75t_L)                 66 sinks, 33.7 fF
+   1.4229 ^ g_lane[0].launch.g_data[9].data_flop.flop/CLK        slew 0.0399
+   1.5019 v g_lane[0].launch.g_data[9].data_flop.flop/QN         0.0789
+   1.5324 v tx_data0[9] (out)                                    data arrival
+   1.3875 ^ g_lane[0].launch.toggle_flop.flop/CLK                slew 0.0276
+   1.4520 ^ g_lane[0].launch.toggle_flop.flop/QN                 0.0645
+   1.4758 ^ tx_fclk[0] (out)
+           -0.0080 uncertainty, +0.0284 reconvergence pessimism, +0.0300 output external delay
+   1.5261 required, slack -0.0063
+
+The data pin lags its forwarded clock by 28.3 ps once the common clock path's
+pessimism is removed: the falling QN of the launch flop is 14 ps slower than
+the rising QN of the toggle flop, the far data flops sit 8.2 ps of wire and
+12 ps of clock slew further from the tap than the toggle flop, and the late
+and early derates act on the unshared cells. The project's own pin-window
+script, which applies no OCV, read -12.4 to +9.2 ps on the global-route
+database.
+
+6 The routed layout without the ECO
+===================================
+
+The same ``signoff`` run (-j 4, --record) on the detailed-route database,
+finished and streamed without the ECO in a separate folder, failed:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.01015 ns, rdrsp_data[504]; 11 of 30206 endpoints
+                      output_setup/func/SS: -0.005596 ns; 118 of 403 endpoints
+                      output_hold/func/SS: -0.004701 ns; 117 of 403 endpoints
+   FAIL  clocks       slew/func/TT, slew/shift/TT: 60.207 ps (at most 60),
+                      scheduler.cursor_unit.g_entry[3].cursor.address[36]$_DFF_P_/CLK; 1 of 14478 pins
+   FAIL  gatesim      2 of 22 items passed: %Error: tb/txseg_scoreboard.sv:320: Null pointer dereferenced,
+                      after "completion ... names no live message" and "a slot header left with no
+                      slot_sync before it" at 1.2 ns, from seeds 1 and 3 (random start states)
+
+and passed placement, size, structure, grid, design, lvs, parasitics,
+electrical, corners, crossings, equiv, power, exceptions, constrained, sdc,
+coverage, routing, ir (1.01% on VDD and VSS, static, fed over the 13 M7 pin
+shapes of each rail), macros and bench. Its lock check was N/A, as the folder
+had no locked files beside it; the ECO run compared them and passed.
+
+The gate-level failures come from the testbench: from a random start state
+the netlists drive valid outputs in the first nanosecond, before reset has
+reached the registers, and the scoreboard judges them; Verilator then
+evaluates the owner's method on a null handle. The RTL runs never start from
+a random state, so the bench check does not show it.
+
+7 Next steps
+============
+
+- Testbench: ignore the outputs until reset has been low for the settle
+  time, as the scoreboard already does for its reset checks, and guard the
+  null owner; then gate-level simulation again.
+- Lane pins: a lane tap per half lane or a shorter, lower-slew tap net, and
+  the toggle flop's clock taken from the middle of the data flops rather than
+  beside the tap, judged with sign-off's derate.
+- clk_core insertion: clock buffers, taps and clock gates in SLVT. On the
+  global-route database of this run, swapping the 1,469 clock cells to their
+  SLVT twins gave clk_core 358.9 ps of insertion and 79.8 ps of skew at SS
+  (405.1 and 84.5 before; own script, placement estimates) and tx_clk 243.5
+  and 63.2 ps.
+- A slew repair after the ECO's routing.

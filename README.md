@@ -9,26 +9,26 @@ slot on four 64-bit DDR lanes with forwarded clocks. Acknowledgments retire the
 segments and one completion leaves per message. The block holds nine SRAM
 macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 
-![Layout after global route, run signoff-01](runs/signoff-01.png)
+![Final layout, run signoff-02](runs/signoff-02.png)
 
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**: no `signoff` run has ended in SIGNOFF PASS.
 
-The first full build, signoff-01, ran `make signoff` from a clean clone of
-the frozen design (flow of commit 016fa74, with the ECO and finish scripts of
-commit ebe2fdc). It passed synthesis, floorplan, power grid, scan,
-placement, clock trees with repair at SS and FF and global routing with
-repair, then spent the session in detailed routing: 22,661 violations after
-the first pass, 5 after the sixth, and passes of 8 to over 20 minutes on one
-thread after that. Its ECO, fill, GDS, `signoff` run and the project's own
-checks on its layout did not run, so no sign-off verdict exists. The flow was
-then changed for the next build (run record signoff-01, section 4). The new
-placement passes the floorplan and scan check and `signoff --early`; the new
-clock-tree stage has run only alone on the earlier placement (cts-03).
+The second full build, signoff-02, ran `make signoff RECORD=--record` from a
+clean clone of the frozen design (flow of commit 999fa18; its global-route
+step was run once in a separate folder with the same script, input and
+thread count, see the run record). It reached a sign-off verdict: detailed
+routing ended with no violation in 91 minutes, the ECO repaired timing on
+extracted parasitics and routed the block again, clean, and fill, GDS,
+`signoff run signoff/txseg.toml` (func and shift, SS and FF) and the
+project's own checks ran on the final layout. The same `signoff` run on the
+routed layout without the ECO is recorded beside it. The verdict is FAIL;
+every failing item stands in signoff/pending with its figure and cause and
+is listed under Open below.
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The frozen outline
@@ -39,85 +39,76 @@ Closed:
 
 - Specification, review table (L1 to L5, B1 to B5, O1 to O8, R2-1 to R2-5 and
   the later V1 to V3), reference model and testbench. All eleven bench runs
-  pass at commit 841cb46, including reset_tx, under a tx reset rate rule
-  (interface specification, section 9.1). Coverage is 99.75% of lines and
-  99.79% of branches, with four FSM default branches excluded with reasons.
-  Mutants: 28 of 30 caught and 16 of 20 in control logic; CI runs them. Six
-  survivors remain, which look unobservable at the ports.
-- 40 destinations, which come nearest 50,000 placed instances (53,890
-  placed in signoff-01; 54,078 to 60,017 at 64), with STATUS reporting the
-  built value.
-- Own launch and toggle flops per lane pin, a read-request skid register
-  that keeps rdreq_ready off the request queue, and a timeline fix found by
-  the testbench (a short tx reset during a build lost the slot restart).
-- Constraints for func and shift, floorplan on a 2.16 um macro grid, power
-  grid, scan with eight chains ending through a test_mode gate, placement,
-  clock trees with four lane taps, repair at SS and FF, global routing, and
-  crossings and structure entries that pass those two sign-off checks on the
-  clock-tree database.
-- Lane pin structure (run cts-03): each launch flop beside its pin's BUFx6f,
-  no synthesis buffer between them and every other load behind one buffer at
-  the flop. Made by the ECO stage on the routed database, it gave -11.4 to
-  +8.1 ps at SS and -2.8 to +3.2 ps at FF on signoff-01's global-route
-  database (placement estimates, before sign-off's 8 ps a side), against
-  -30.4 to +28.7 ps without it.
-- The finish stage and the GDS stream-out ran on a global-route database
-  (the fill needed both threshold voltages' fillers).
+  pass on the RTL (sign-off's bench check, 16 of 16 items, run signoff-02).
+  Coverage is 99.75% of lines and 99.79% of branches, with four FSM default
+  branches excluded with reasons. Mutants: 28 of 30 caught and 16 of 20 in
+  control logic; CI runs them. Six survivors remain, which look unobservable
+  at the ports.
+- 40 destinations, which come nearest 50,000 placed instances (53,961
+  placed and 67,461 after the clock trees and repair in signoff-02).
+- The whole flow from a clean checkout to GDS: synthesis, floorplan, power
+  grid, scan with eight chains, placement, clock trees with four lane taps,
+  repair at SS and FF, global routing without overflow, detailed routing with
+  no violation and no antenna violation, the ECO on extracted parasitics,
+  fill and GDS (run signoff-02).
+- Sign-off checks that pass on the final layout of signoff-02: lock,
+  placement, size, structure, grid, design, crossings, lvs (metal traced to
+  the cells' pins; the kit has no LVS deck), parasitics, corners, equiv,
+  coverage and bench, with the further checks listed in the run record.
+- Static IR drop: 1.01% on VDD and VSS from the block's M7 pins (sign-off,
+  on the routed layout without the ECO; an estimate on the SRAMs' abstract
+  power), within the block's 1.2% share of the specification's 3% (doc
+  integration notes, section 2).
 - The project's own checks, each seen to fail on a bad input: scan shift,
   four-state simulation, slot_sync latency (tests/sim), clock skew and
   insertion, lane pin window, cells and outline (tests/timing), and the
   floorplan and scan check (tests/check_floorplan.tcl).
 
-Open:
+Open (each a row in signoff/pending):
 
-- A sign-off verdict in both modes, with every miss listed in
-  signoff/pending: no build has finished detailed routing. The next build
-  keeps half of each layer's tracks back at global routing (a quarter
-  before), places at a density of 0.60 (0.65 before) and stops detailed
-  routing after ten passes. None of this has been routed yet.
-- The ECO's detailed routing and extraction, and the finish stage's
-  extraction, have not run on a routed layout.
-- clk_core insertion and skew: 420.8 ps and 91.5 ps at SS on signoff-01's
-  tree (placement estimates; limits 350 and 80). The next build's tree groups
-  the clock gates within 50 um, which gave 386.9 ps and 69.2 ps on the same
-  placement (cts-03), still over 350 ps.
-- Clock-pin slew at the typical corner (sign-off limit 60 ps for ASAP7): 289
-  clk_core pins above 60 ps on signoff-01's tree (worst 103.4 ps, estimate),
-  on cursor leaf nets up to 90 um long. Centring those leaf buffers cleared
-  them in a probe but raised skew inside the stage, so it is not in the flow.
-  Five staging read clock pins, hung on a register leaf net 31 to 34 um away, stay at up to 70.4 ps.
-- clk_core setup at global route is -9.5 ps at SS on the rdrsp port
-  registers, left to the ECO on extracted parasitics.
-- IR drop, power, DRC, LVS, gate-level simulation and equivalence have not
-  run on a routed layout.
+- clk_core setup at SS: -0.03 ps on one rdrsp input-port register after the
+  ECO (-10.2 ps on 11 endpoints without it).
+- Lane pin window under sign-off's derate: output setup -6.3 ps (128 of 403
+  pins) and output hold -7.2 ps (108) at SS. The launch flop's falling output
+  is 14 ps slower than the toggle flop's rising one, and the lane tap's
+  66-sink net adds 8 ps of wire and 40 ps of slew at the far data flops. The
+  own pin-window script, which applies no OCV, gives -12.4 to +9.2 ps and
+  passes; sign-off's figure is the one that counts.
+- One net over the slew limit at SS (323.6 ps against 320 ps): the ECO
+  repairs setup and hold only.
+- Clock-pin slew at the typical corner: one clk_core register pin at 60.2 ps
+  against 60 ps (on the layout without the ECO).
+- Gate-level simulation: 20 of 22 items fail in the testbench, which judges
+  the netlists' outputs from a random start state before reset has reached
+  the registers, and then stops on a null handle. The bench needs to ignore
+  outputs until reset has settled.
+- clk_core insertion of about 405 ps and skew of 84.5 ps at SS against the
+  specification's 350 ps and 80 ps (own script, global-route estimate;
+  final figures in the run record). Clock cells in SLVT gave 358.9 ps and
+  79.8 ps in a probe on the same database, not yet in the flow.
 
 ## Targets
 
-The layout figures below come from the full build signoff-01 after global
-route and repair (flow of commit 016fa74 on the frozen RTL), read by the
-flow's reports and the project's own scripts on placement or global-route
-estimates, and the testbench figures from the frozen RTL. Every layout figure
-rests on estimated parasitics and on the SRAMs' abstract, typical-only views,
-so all of them are estimates until the sign-off run reports.
+The figures below come from run signoff-02 (flow of commit 999fa18 on the RTL
+of commit 84a863e) unless the source says otherwise. Timing, power and IR
+figures rest on the SRAMs' abstract, typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, SS | 0 ps at sign-off | -9.5 ps (30 endpoints, rdrsp port registers) | signoff-01, global route |
-| clk_core hold, FF | 0 ps at sign-off | +5.0 ps | signoff-01, global route |
-| tx_clk setup SS, hold FF | 0 ps | +245.7 ps, +10.0 ps | signoff-01, global route |
-| hclk setup SS, hold FF | 0 ps | +748.4 ps, +10.5 ps | signoff-01, global route |
-| Pin window per lane, SS and FF | ±30 ps (±22 ps after sign-off's uncertainty) | -11.4 to +8.1 ps (SS), -2.8 to +3.2 ps (FF) with the lane ECO; -30.4 to +28.7 ps (SS) without | signoff-01 global-route database, own script (cts-03) |
-| Lane-to-lane tx_fclk skew | 120 ps | 26.8 ps (SS) with the lane ECO | signoff-01 global-route database, own script |
-| Skew per domain | 80 ps | **91.5 ps clk_core**, 49.7 tx_clk, 6.1 hclk (SS); 75.3, 41.7, 5.6 (FF) | signoff-01, global route, own script |
-| Insertion per domain | 350 ps | **420.8 ps clk_core**, 261.1 tx_clk, 85.7 hclk (SS) | signoff-01, global route, own script |
-| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | **103.4 ps**, 289 clk_core pins above 60 ps | signoff-01, global route, probe at TT (cts-03) |
+| clk_core setup, SS | 0 ps at sign-off | **-0.03 ps** (1 endpoint, rdrsp port register) | signoff-02, sign-off |
+| Other setup and hold, SS and FF | 0 ps at sign-off | met, except the lane pins below | signoff-02, sign-off |
+| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | **output setup -6.3 ps, output hold -7.2 ps at SS** | signoff-02, sign-off |
+| Lane-to-lane tx_fclk skew | 120 ps | see run record | signoff-02, own script |
+| Skew per domain | 80 ps | **84.5 ps clk_core**, 53.1 tx_clk, 7.3 hclk (SS, estimate) | signoff-02 global route, own script |
+| Insertion per domain | 350 ps | **405.1 ps clk_core**, 263.5 tx_clk, 91.9 hclk (SS, estimate) | signoff-02 global route, own script |
+| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | **60.2 ps**, one pin | signoff-02 without the ECO, sign-off |
 | slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles, every run | testbench, 84a863e |
 | Slot period at full load | 36 tx_clk cycles | 36 | testbench, workload, 84a863e |
-| SLVT share | 28% | 0.2% (113 cells) | signoff-01, global route |
-| Outline | 1.6:1 tall, 52% at start | 142.128 x 227.340 um core, 52.0% at start, 61.6% after global route | signoff-01 |
-| Routing layers | M1 to M7 | M2 to M7, no overflow at global route | signoff-01 |
-| Placed instances | about 50,000 | 53,890 | signoff-01 |
-| Static IR drop per rail | 3% | not measured | |
+| SLVT share | 28% | 0.2% | signoff-02, final report |
+| Outline | 1.6:1 tall, 52% at start | 142.128 x 227.340 um core, 61.5% after global route | signoff-02 |
+| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-02 |
+| Placed instances | about 50,000 | 53,961 at placement, 67,461 with clock trees and repair | signoff-02 |
+| Static IR drop per rail | 3% (block share 1.2%) | 1.01% VDD, 1.01% VSS | signoff-02 without the ECO, sign-off |
 | Coverage, lines and branches | 90% | 99.75% lines, 99.79% branches | `signoff --only coverage`, 841cb46 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 16 of 20 in control logic (80%) | `signoff --only mutants`, 841cb46 |
 
