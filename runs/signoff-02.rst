@@ -166,10 +166,13 @@ block again; fill and GDS took 5.8 minutes.
    :width: 400
 
 ``signoff run signoff/txseg.toml`` ran on the final layout with -j 14 and
---record. Its failing items are listed below; the other checks it had
-reported at the time of this record passed (lock, placement, size,
-structure, grid, design, crossings, lvs, parasitics, corners, equiv,
-coverage, bench).
+--record (runs/signoff.csv) in 36 minutes and ended in SIGNOFF FAIL: 23
+checks passed (lock, placement, size, structure, grid, design, crossings,
+lvs, parasitics, corners, equiv, coverage, bench, macros, drc, power,
+routing, ir, exceptions, constrained, sdc, goals and one more), and gatesim,
+rtl, slack, clocks and electrical failed. Sign-off's figures: power 74.0 mW
+at the typical corner, static IR drop 1.01% on VDD (7.08 mV) and VSS
+(7.04 mV), 484.4 mm of wire, cell area 10,584.9 um2. Its failing items:
 
 .. code-block:: text
 
@@ -177,6 +180,18 @@ coverage, bench).
    FAIL  slack        setup/func/SS: -2.9e-05 ns, rdrsp_data[483] to datapath.response_fill.response_data[483]$_DFF_P_/D; 1 of 30206 endpoints
                       output_setup/func/SS: -0.006285 ns, g_lane[0].launch.g_data[9].data_flop.flop/QN to tx_data0[9]; 128 of 403 endpoints
                       output_hold/func/SS: -0.007171 ns, g_lane[3].launch.g_data[30].data_flop.flop/QN to tx_data3[30]; 108 of 403 endpoints
+
+   FAIL  clocks       slew/func/TT, slew/shift/TT: 63.174 ps (at most 60),
+                      scheduler.cursor_unit.g_entry[3].cursor.address[36]$_DFF_P_/CLK; 2 of 14478 pins over
+   FAIL  rtl          registers: 5257 of 14288 registers' next states differ from the RTL
+                      (points: 119 differ, 53 undecided, 5138 unmatched); macros: 34 of 1375 inputs differ
+   FAIL  gatesim      2 of 22 items passed; every other item stops in the testbench (section 6)
+
+The rtl check's differing registers lie in the tracker (73), the AHB slave
+(22), the destination rings (12), the slot-sync and write synchronizers and
+the transmitter; its random-cycle comparison wrote no counterexample, and
+equiv (synthesis netlist against final netlist) passes. The cause has not
+been found.
 
 The worst lane-pin path at SS (sign-off's report, abridged, ns):
 

@@ -26,7 +26,8 @@ routing ended with no violation in 91 minutes, the ECO repaired timing on
 extracted parasitics and routed the block again, clean, and fill, GDS,
 `signoff run signoff/txseg.toml` (func and shift, SS and FF) and the
 project's own checks ran on the final layout. The same `signoff` run on the
-routed layout without the ECO is recorded beside it. The verdict is FAIL;
+routed layout without the ECO is recorded beside it. The verdict is SIGNOFF
+FAIL (23 checks passed; gatesim, rtl, slack, clocks and electrical failed);
 every failing item stands in signoff/pending with its figure and cause and
 is listed under Open below.
 
@@ -54,10 +55,10 @@ Closed:
 - Sign-off checks that pass on the final layout of signoff-02: lock,
   placement, size, structure, grid, design, crossings, lvs (metal traced to
   the cells' pins; the kit has no LVS deck), parasitics, corners, equiv,
-  coverage and bench, with the further checks listed in the run record.
-- Static IR drop: 1.01% on VDD and VSS from the block's M7 pins (sign-off,
-  on the routed layout without the ECO; an estimate on the SRAMs' abstract
-  power), within the block's 1.2% share of the specification's 3% (doc
+  coverage, bench, macros, drc (69 of 345 windows, as the check draws them),
+  power, routing, ir, exceptions, constrained, sdc and goals.
+- Static IR drop: 1.01% on VDD and VSS from the block's M7 pins (sign-off;
+  an estimate on the SRAMs' abstract power), within the block's 1.2% share of the specification's 3% (doc
   integration notes, section 2).
 - The project's own checks, each seen to fail on a bad input: scan shift,
   four-state simulation, slot_sync latency (tests/sim), clock skew and
@@ -76,12 +77,17 @@ Open (each a row in signoff/pending):
   passes; sign-off's figure is the one that counts.
 - One net over the slew limit at SS (323.6 ps against 320 ps): the ECO
   repairs setup and hold only.
-- Clock-pin slew at the typical corner: one clk_core register pin at 60.2 ps
-  against 60 ps (on the layout without the ECO).
+- Clock-pin slew at the typical corner: two clk_core register pins over
+  60 ps, the worst at 63.2 ps (60.2 ps on one pin before the ECO).
 - Gate-level simulation: 20 of 22 items fail in the testbench, which judges
   the netlists' outputs from a random start state before reset has reached
   the registers, and then stops on a null handle. The bench needs to ignore
   outputs until reset has settled.
+- RTL against the final netlist (sign-off's rtl check): 119 registers'
+  next states differ, 53 are undecided and 5,138 unmatched of 14,288, and 34
+  macro inputs differ, in the tracker, the AHB slave, the destination rings
+  and a few synchronizers. Synthesis to final netlist (equiv) passes. The
+  cause is not found yet.
 - clk_core insertion of about 405 ps and skew of 84.5 ps at SS against the
   specification's 350 ps and 80 ps (own script, global-route estimate;
   final figures in the run record). Clock cells in SLVT gave 358.9 ps and
@@ -101,14 +107,15 @@ figures rest on the SRAMs' abstract, typical-only views and are estimates.
 | Lane-to-lane tx_fclk skew | 120 ps | see run record | signoff-02, own script |
 | Skew per domain | 80 ps | **84.5 ps clk_core**, 53.1 tx_clk, 7.3 hclk (SS, estimate) | signoff-02 global route, own script |
 | Insertion per domain | 350 ps | **405.1 ps clk_core**, 263.5 tx_clk, 91.9 hclk (SS, estimate) | signoff-02 global route, own script |
-| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | **60.2 ps**, one pin | signoff-02 without the ECO, sign-off |
+| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | **63.2 ps**, two clk_core pins | signoff-02, sign-off |
 | slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles, every run | testbench, 84a863e |
 | Slot period at full load | 36 tx_clk cycles | 36 | testbench, workload, 84a863e |
 | SLVT share | 28% | 0.2% | signoff-02, final report |
 | Outline | 1.6:1 tall, 52% at start | 142.128 x 227.340 um core, 61.5% after global route | signoff-02 |
 | Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-02 |
 | Placed instances | about 50,000 | 53,961 at placement, 67,461 with clock trees and repair | signoff-02 |
-| Static IR drop per rail | 3% (block share 1.2%) | 1.01% VDD, 1.01% VSS | signoff-02 without the ECO, sign-off |
+| Static IR drop per rail | 3% (block share 1.2%) | 1.01% VDD, 1.01% VSS (estimate) | signoff-02, sign-off |
+| Power, typical corner | none set | 74.0 mW (estimate) | signoff-02, sign-off |
 | Coverage, lines and branches | 90% | 99.75% lines, 99.79% branches | `signoff --only coverage`, 841cb46 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 16 of 20 in control logic (80%) | `signoff --only mutants`, 841cb46 |
 
