@@ -42,6 +42,10 @@ module lane_receiver (
   longint       last_pulse_cycle  = 0;
   real          edge_time         = -1.0;
   int           reset_cycles      = 0;
+  // The lane outputs are undefined until the power-up reset has been low for
+  // TX_SETTLE_CYCLES: a gate netlist started from a random state may drive
+  // anything before then, so nothing is judged until it has settled
+  bit           powered_up        = 0;
   int           release_cycles    = 0;
   bit           in_reset          = 0;
   pulse_t       pulses [$];
@@ -78,6 +82,9 @@ module lane_receiver (
     if (!tx_rst_n) begin
       reset_cycles++;
       release_cycles = 0;
+      if (reset_cycles > TX_SETTLE_CYCLES) begin
+        powered_up = 1;
+      end
       // The pin reaches the transmitter through its reset synchronizer, so a
       // slot of the old count can still leave for TX_SETTLE_CYCLES. Queued
       // pulses keep their slot numbers until then.
@@ -163,6 +170,8 @@ module lane_receiver (
     samples++;
     recent_reset = !tx_rst_n || ($realtime - tx_reset_time < 64 * TX_PERIOD_NS)
                    || ($realtime - core_reset_time < LOST_WINDOW_NS);
+
+    if (powered_up) begin
 
     // Forwarded clocks
     if (!tx_rst_n) begin
@@ -266,6 +275,8 @@ module lane_receiver (
       end
 
     endcase
+
+    end
 
     if (!tx_rst_n && reset_cycles > TX_SETTLE_CYCLES) begin
       pulses.delete();

@@ -294,6 +294,13 @@ package txseg_scoreboard;
     reads_outstanding = 0;
   endfunction
 
+  // The core's outputs are undefined until the power-up reset has been low for
+  // CORE_SETTLE_CYCLES: a gate netlist started from a random state may hand
+  // over anything before then, so nothing it hands over is judged
+  function automatic bit powering_up();
+    return core_in_reset && core_reset_time == 0.0 && $realtime <= CORE_SETTLE_CYCLES * core_period_ns;
+  endfunction
+
   // A read request accepted at the port
   function automatic void read_requested(logic [63:0] data, real first_cycle);
     read_request_t request;
@@ -305,6 +312,9 @@ package txseg_scoreboard;
     tag     = int'(request.tag);
     owner   = null;
     segment = -1;
+    if (powering_up()) begin
+      return;
+    end
     if (core_in_reset && $realtime - core_reset_time > CORE_SETTLE_CYCLES * core_period_ns) begin
       error("read request accepted while rst_core_n is low");
     end
@@ -913,6 +923,9 @@ package txseg_scoreboard;
     string       problem;
     fields = completion_t'(data);
     result = fields.status == STATUS_ABORTED ? OUTCOME_ABORTED : OUTCOME_OK;
+    if (powering_up()) begin
+      return;
+    end
     if (core_in_reset && $realtime - core_reset_time > CORE_SETTLE_CYCLES * core_period_ns) begin
       error("completion handed over while rst_core_n is low");
     end
