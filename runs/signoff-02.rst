@@ -169,7 +169,7 @@ block again; fill and GDS took 5.8 minutes.
 --record (runs/signoff.csv) in 36 minutes and ended in SIGNOFF FAIL: 23
 checks passed (lock, placement, size, structure, grid, design, crossings,
 lvs, parasitics, corners, equiv, coverage, bench, macros, drc, power,
-routing, ir, exceptions, constrained, sdc, goals and one more), and gatesim,
+mutants, routing, ir, exceptions, constrained, sdc and goals), and gatesim,
 rtl, slack, clocks and electrical failed. Sign-off's figures: power 74.0 mW
 at the typical corner, static IR drop 1.01% on VDD (7.08 mV) and VSS
 (7.04 mV), 484.4 mm of wire, cell area 10,584.9 um2. Its failing items:
@@ -212,8 +212,23 @@ pessimism is removed: the falling QN of the launch flop is 14 ps slower than
 the rising QN of the toggle flop, the far data flops sit 8.2 ps of wire and
 12 ps of clock slew further from the tap than the toggle flop, and the late
 and early derates act on the unshared cells. The project's own pin-window
-script, which applies no OCV, read -12.4 to +9.2 ps on the global-route
-database.
+script reads the same path on the same layout as +13.9 ps (lane spreads
+-14.7 to +13.9 ps at SS, -5.7 to +7.8 ps at FF, all passing); the cause of
+the 14 ps between the two readings is not found yet, and sign-off's figure
+stands.
+
+The project's own checks on the final layout (``make own``):
+
+.. code-block:: text
+
+   Domain      Pins   Min (ps)  Mean (ps)   Max (ps)  Skew (ps)  Result   (SS)
+   clk_core   13407      293.2      343.3      384.4       91.1  FAIL
+   tx_clk       986      202.6      214.6      247.5       45.0  PASS
+   hclk          98       77.6       80.5       84.2        6.5  PASS
+   clk_core   13407      186.1      218.2      249.9       63.7  PASS     (FF)
+
+   lane-to-lane tx_fclk skew: 7.2 ps (SS), 6.7 ps (FF)
+   CLOCK TREE FAILED, PIN WINDOW PASSED, CELL AREA PASSED, SCAN TRACE PASS
 
 6 The routed layout without the ECO
 ===================================

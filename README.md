@@ -56,7 +56,7 @@ Closed:
   placement, size, structure, grid, design, crossings, lvs (metal traced to
   the cells' pins; the kit has no LVS deck), parasitics, corners, equiv,
   coverage, bench, macros, drc (69 of 345 windows, as the check draws them),
-  power, routing, ir, exceptions, constrained, sdc and goals.
+  power, mutants, routing, ir, exceptions, constrained, sdc and goals.
 - Static IR drop: 1.01% on VDD and VSS from the block's M7 pins (sign-off;
   an estimate on the SRAMs' abstract power), within the block's 1.2% share of the specification's 3% (doc
   integration notes, section 2).
@@ -73,8 +73,9 @@ Open (each a row in signoff/pending):
   pins) and output hold -7.2 ps (108) at SS. The launch flop's falling output
   is 14 ps slower than the toggle flop's rising one, and the lane tap's
   66-sink net adds 8 ps of wire and 40 ps of slew at the far data flops. The
-  own pin-window script, which applies no OCV, gives -12.4 to +9.2 ps and
-  passes; sign-off's figure is the one that counts.
+  own pin-window script reads -14.7 to +13.9 ps at SS on the same layout and
+  passes; why it reads the same path about 14 ps shorter than sign-off is
+  not found yet, and sign-off's figure is the one that counts.
 - One net over the slew limit at SS (323.6 ps against 320 ps): the ECO
   repairs setup and hold only.
 - Clock-pin slew at the typical corner: two clk_core register pins over
@@ -88,10 +89,10 @@ Open (each a row in signoff/pending):
   macro inputs differ, in the tracker, the AHB slave, the destination rings
   and a few synchronizers. Synthesis to final netlist (equiv) passes. The
   cause is not found yet.
-- clk_core insertion of about 405 ps and skew of 84.5 ps at SS against the
-  specification's 350 ps and 80 ps (own script, global-route estimate;
-  final figures in the run record). Clock cells in SLVT gave 358.9 ps and
-  79.8 ps in a probe on the same database, not yet in the flow.
+- clk_core insertion of 384.4 ps and skew of 91.1 ps at SS against the
+  specification's 350 ps and 80 ps (own script on the final layout). Clock
+  cells in SLVT gave 358.9 ps and 79.8 ps against 405.1 and 84.5 in a probe
+  on the global-route database, not yet in the flow.
 
 ## Targets
 
@@ -104,9 +105,9 @@ figures rest on the SRAMs' abstract, typical-only views and are estimates.
 | clk_core setup, SS | 0 ps at sign-off | **-0.03 ps** (1 endpoint, rdrsp port register) | signoff-02, sign-off |
 | Other setup and hold, SS and FF | 0 ps at sign-off | met, except the lane pins below | signoff-02, sign-off |
 | Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | **output setup -6.3 ps, output hold -7.2 ps at SS** | signoff-02, sign-off |
-| Lane-to-lane tx_fclk skew | 120 ps | see run record | signoff-02, own script |
-| Skew per domain | 80 ps | **84.5 ps clk_core**, 53.1 tx_clk, 7.3 hclk (SS, estimate) | signoff-02 global route, own script |
-| Insertion per domain | 350 ps | **405.1 ps clk_core**, 263.5 tx_clk, 91.9 hclk (SS, estimate) | signoff-02 global route, own script |
+| Lane-to-lane tx_fclk skew | 120 ps | 7.2 ps (SS), 6.7 ps (FF) | signoff-02, own script |
+| Skew per domain | 80 ps | **91.1 ps clk_core**, 45.0 tx_clk, 6.5 hclk (SS); 63.7, 38.9, 6.2 (FF) | signoff-02, own script |
+| Insertion per domain | 350 ps | **384.4 ps clk_core**, 247.5 tx_clk, 84.2 hclk (SS) | signoff-02, own script |
 | Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | **63.2 ps**, two clk_core pins | signoff-02, sign-off |
 | slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles, every run | testbench, 84a863e |
 | Slot period at full load | 36 tx_clk cycles | 36 | testbench, workload, 84a863e |
