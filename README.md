@@ -80,10 +80,12 @@ Open (each a row in signoff/pending):
   repairs setup and hold only.
 - Clock-pin slew at the typical corner: two clk_core register pins over
   60 ps, the worst at 63.2 ps (60.2 ps on one pin before the ECO).
-- Gate-level simulation: 20 of 22 items fail in the testbench, which judges
-  the netlists' outputs from a random start state before reset has reached
-  the registers, and then stops on a null handle. The bench needs to ignore
-  outputs until reset has settled.
+- Gate-level simulation: in signoff-02, 20 of 22 items failed in the
+  testbench, which judged the netlists' outputs from a random start state
+  before reset had reached the registers. The bench now waits for the
+  power-up reset to settle; sign-off's gatesim then passed 22 of 22 on the
+  synthesis netlist and the final netlist without the ECO, and bench 16 of
+  16. The run on the final netlist with the ECO is the one still to land.
 - RTL against the final netlist (sign-off's rtl check): 119 registers'
   next states differ, 53 are undecided and 5,138 unmatched of 14,288, and 34
   macro inputs differ, in the tracker, the AHB slave, the destination rings
