@@ -228,7 +228,13 @@ The project's own checks on the final layout (``make own``):
    clk_core   13407      186.1      218.2      249.9       63.7  PASS     (FF)
 
    lane-to-lane tx_fclk skew: 7.2 ps (SS), 6.7 ps (FF)
-   CLOCK TREE FAILED, PIN WINDOW PASSED, CELL AREA PASSED, SCAN TRACE PASS
+   CLOCK TREE FAILED (clk_core at SS), PIN WINDOW PASSED, CELL AREA PASSED,
+   SCAN TRACE PASS (eight chains of 2,233 flops shifted at 200 MHz),
+   FOUR-STATE PASS (final netlist and RTL, 4000 ns after power-up),
+   SLOT LATENCY PASS (3 tx_clk cycles, final netlist and RTL)
+
+``make signoff`` therefore ended with an error status, as it does when the
+sign-off run or any own check fails.
 
 6 The routed layout without the ECO
 ===================================
