@@ -229,7 +229,8 @@ The project's own checks on the final layout (``make own``):
 
    lane-to-lane tx_fclk skew: 7.2 ps (SS), 6.7 ps (FF)
    CLOCK TREE FAILED (clk_core at SS), PIN WINDOW PASSED, CELL AREA PASSED,
-   SCAN TRACE PASS (eight chains of 2,233 flops shifted at 200 MHz),
+   SCAN SHIFT PASS (eight chains: six of 2,233 clk_core flops, 98 hclk,
+   982 tx_clk; 2,297 shift cycles at 5.0 ns),
    FOUR-STATE PASS (final netlist and RTL, 4000 ns after power-up),
    SLOT LATENCY PASS (3 tx_clk cycles, final netlist and RTL)
 
