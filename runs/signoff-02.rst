@@ -273,7 +273,8 @@ a random state, so the bench check does not show it.
   lanes hand over is judged until the power-up reset has been low for its
   settle time. With it, ``signoff run --only bench,gatesim`` on the layout
   without the ECO passed bench 16 of 16 and gatesim 22 of 22 (synthesis and
-  final netlists, every start state).
+  final netlists, every start state), and ``signoff run --only gatesim`` on
+  this run's final layout, with the ECO, passed 22 of 22.
 - Lane pins: a lane tap per half lane or a shorter, lower-slew tap net, and
   the toggle flop's clock taken from the middle of the data flops rather than
   beside the tap, judged with sign-off's derate.
