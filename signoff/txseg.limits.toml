@@ -148,3 +148,14 @@ max    = 36.0
 [[goal]]
 figure = "bench_max_slot_sync_latency_cycles"
 max    = 4.0
+
+# Outline fixed at RTL freeze: die of 144.288 x 229.500 um, 1.6:1 tall
+[[goal]]
+figure = "die_area_um2"
+max    = 33114.1
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_height_um / die_width_um"
+min    = 1.58
+max    = 1.62
