@@ -35,7 +35,7 @@ all: finish
 # A stage reruns only when the contents of its inputs or its settings change,
 # so a fresh checkout rebuilds nothing that is already in build/.
 $(BUILD)/synth/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(RTL_FILES) -- $(RTL_FILES) $(MACROS) $(CORNER) \
+	@scripts/stamp.sh $@ $(RTL_FILES) flow/synth_names.tcl -- $(RTL_FILES) $(MACROS) $(CORNER) \
 	  $(ASAP7_USE_VT) $(SYNTH_ARGS) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS) $(SYNTH_DONT_USE) $(FLOW_HOME)
 
 $(BUILD)/floorplan/inputs.sha: FORCE

@@ -158,10 +158,13 @@ if {$txseg_mode eq "func"} {
 # ------------------------------------------------------------------------------
 
 # The three clocks are asynchronous. Every crossing is a synchronizer, a Gray
-# pointer or a request and acknowledge pair, so its delay is bounded by one
-# period of the capturing clock and its hold check is cut.
+# pointer or a request and acknowledge pair, so its hold check is cut and its
+# delay is bounded by the shorter of the two periods. A Gray pointer's bits
+# must arrive within one launch period, or a later step could overtake an
+# earlier one at the capturing flops and break the one-bit change.
 foreach {launch capture} {clk_core tx_clk  tx_clk clk_core  clk_core hclk  hclk clk_core} {
-  set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $period($capture)
+  set bound [expr {min($period($launch), $period($capture))}]
+  set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $bound
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 

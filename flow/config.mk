@@ -38,7 +38,11 @@ export CORNER                 = WC
 export ASAP7_USE_VT           = LVT SLVT
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nofsm
+
+# State machines keep their encoding and arrays their word names, so that
+# the netlist's registers pair with the RTL's by name
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/synth_names.tcl)
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 888.889
 
