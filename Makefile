@@ -204,3 +204,4 @@ ci: function check early
 
 clean:
 	rm -rf $(BUILD)
+include flow/handoff.mk
