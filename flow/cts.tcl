@@ -128,7 +128,12 @@ proc feedback_gate {flop} {
 
 # Each launch flop sits beside its port buffer, which drives the pin through
 # a BUFx6f, so that every lane pin has the same short wire from flop to pin
-# and the edges at the pin are quicker. Placement had left some flops, the
+# and the edges at the pin are quicker. An SLVT SDFHx4 into an SLVT BUFx6f at
+# the 5 fF pin load is the pair whose rise and fall delays match best at both
+# corners (0.0 ps apart at SS, 1.5 ps at FF, from the Liberty tables), which
+# matters because a data pin switches either way at either tx_fclk edge. It
+# is also the quickest such pair (64 ps at SS against 94 ps in LVT), and the
+# 5% derate acts on that delay on both sides of the window. Placement had left some flops, the
 # toggle flop among them, up to 16 um from their pins, which put 20 ps between
 # a lane's tx_fclk and its data at SS. The toggle flop's feedback gate sits
 # beside it.
@@ -136,7 +141,8 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 for {set lane 0} {$lane < 4} {incr lane} {
   foreach flop [lane_flops $lane] {
     set buffer [port_buffer $flop]
-    $buffer swapMaster [$db findMaster BUFx6f_ASAP7_75t_L]
+    $buffer swapMaster [$db findMaster BUFx6f_ASAP7_75t_SL]
+    $flop swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
     lassign [$buffer getLocation] bx by
     set x [expr {$bx - [[$flop getMaster] getWidth] - $site_width}]
     $flop setLocation $x $by
@@ -145,6 +151,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
       set gate [feedback_gate $flop]
       $gate setLocation [expr {$x - [[$gate getMaster] getWidth] - $site_width}] $by
       $gate setPlacementStatus PLACED
+
+      # The feedback is taken after the port buffer, so that the toggle
+      # flop carries the same load as every data flop. On its output it
+      # put tx_fclk 2 to 3 ps behind the data at SS.
+      set output [[$flop findITerm QN] getNet]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $output} {
+          $iterm disconnect
+          $iterm connect [[$buffer findITerm Y] getNet]
+        }
+      }
     }
   }
 }
@@ -204,6 +221,169 @@ global_connect
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Placement spreads the registers behind one clock gate over up to 150 um (a
+# cursor entry's 98 registers), so the builder hung three buffer levels below
+# each gate, and the gated sinks came up to 90 ps after the free ones. The
+# gates become leaf cells instead: each is cloned, one clone for each group
+# of up to 16 nearby registers within 25 um, placed among them and sized to
+# drive them directly like a leaf buffer (an SLVT ICGx8DC, 23 ps into 15 fF at
+# SS). Every clone shares the original's clock, enable and test inputs, so
+# the gating is unchanged. A gate that clocks other gates (a frame store's)
+# is not cloned, and the gates below it are ICGx4, so that its load stays
+# small. The builder then builds only the root trees, whose sinks are the
+# registers and the gates alike.
+proc cluster_sinks {sinks count} {
+  set points {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set points [lsort -integer -index 1 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    set point [lindex $points [expr {int(($k + 0.5) * [llength $points] / $count)}]]
+    lappend centres [lrange $point 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centres {}
+    foreach group $groups {
+      if {![llength $group]} { lappend centres {0 0}; continue }
+      set sx 0
+      set sy 0
+      foreach point $group { incr sx [lindex $point 0]; incr sy [lindex $point 1] }
+      lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+  set result {}
+  foreach group $groups centre $centres {
+    if {![llength $group]} continue
+    set iterms {}
+    foreach point $group { lappend iterms [lindex $point 2] }
+    lappend result [list $centre $iterms]
+  }
+  return $result
+}
+
+set micron [$block getDefUnits]
+set gate_sinks_per_clone 16
+set gate_span_limit [expr {25 * $micron}]
+set clones 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+proc is_gate {inst} { return [string match ICG* [[$inst getMaster] getName]] }
+proc drives_gates {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} { return 1 }
+  }
+  return 0
+}
+set parents {}
+foreach gate $gates {
+  if {[drives_gates $gate]} { lappend parents $gate }
+}
+foreach gate $gates {
+  if {$gate in $parents} {
+    $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_SL]
+    continue
+  }
+  set child 0
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [is_gate [$iterm getInst]]} { set child 1 }
+  }
+  if {$child} {
+    $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  } else {
+    $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_SL]
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $sinks]} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {max(int(ceil([llength $sinks] / double($gate_sinks_per_clone))), int(ceil($span / double($gate_span_limit))))}]
+  set count [expr {min($count, [llength $sinks])}]
+  set groups [cluster_sinks $sinks $count]
+  set master [$gate getMaster]
+  set first 1
+  set index 0
+  foreach entry $groups {
+    lassign $entry centre iterms
+    if {$first} {
+      set clone $gate
+      set clone_net $gated_net
+      set first 0
+    } else {
+      set clone [odb::dbInst_create $block $master "[$gate getName]_clone[incr index]"]
+      set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      $clone_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $clone_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      incr clones
+    }
+    $clone setLocation {*}$centre
+    $clone setPlacementStatus PLACED
+  }
+}
+puts "cts: [llength $gates] clock gates, $clones clones added among their registers"
+
+
+# The port's own driver reached the builder's root buffer, 130 um away in
+# the middle of the block, through an unbuffered wire (100 ps at SS). A
+# buffer at the pin drives that wire instead.
+foreach clock {clk_core} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] "${clock}_port_buffer"]
+  set root_net [odb::dbNet_create $block "${clock}_port"]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  set box [[$block findBTerm $clock] getBBox]
+  set die [$block getCoreArea]
+  $root setLocation [$box xMin] [expr {min([$box yMin], [$die yMax] - 2 * [[$root getMaster] getHeight])}]
+  $root setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -222,13 +402,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off"
 
-# The builder takes the clock gates as macro sinks and, by default, grouped
-# them four at a time over up to 168 um, which set clk_core's insertion and
-# skew (420.8 and 91.5 ps at SS on placement estimates). Groups of up to ten
-# within 50 um gave 386.9 and 69.2 ps on the same placement.
+# Only the root nets get trees: a gate's own net is its leaf. The builder
+# takes the gates as macro sinks, in groups of up to ten within 50 um. Its
+# buffers are SLVT, within the threshold mix's share, because the insertion
+# delay and the skew that comes with it are set by the clock cells. Smaller
+# register clusters keep each leaf near a gate's delay.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -macro_clustering_max_diameter 50 -macro_clustering_size 10 -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+unset_dont_use {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets {clk_core_port tx_clk hclk} -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -macro_clustering_max_diameter 50 -macro_clustering_size 10 -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set_dont_use {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # The builder gives each lane tap a subtree of its own, which spread a lane's
 # pins by 29 to 42 ps at SS. The subtrees are taken out, so each tap drives
@@ -265,6 +450,50 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
   puts "cts: lane $lane tap drives its flops directly, [llength $subtree] subtree buffers removed"
 }
+
+# A single 66-sink net put the far flops of a lane 8 ps of wire and 12 ps of
+# slew behind its toggle flop at SS. Each tap now drives six equal leaf
+# buffers beside the column, each clocking the eleven flops next to it, the
+# toggle flop among them like any data flop. The tap output is the lanes'
+# last common point, so only a leaf buffer and a few um of wire stay unshared.
+set leaves_per_lane 6
+for {set lane 0} {$lane < 4} {incr lane} {
+  set tap [$block findInst tx_lane_tap$lane]
+  $tap swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set tap_net [[$tap findITerm Y] getNet]
+  set column {}
+  foreach flop [lane_flops $lane] {
+    lappend column [list [lindex [$flop getLocation] 1] $flop]
+  }
+  set column [lsort -integer -index 0 $column]
+  set share [expr {[llength $column] / $leaves_per_lane}]
+  for {set leaf 0} {$leaf < $leaves_per_lane} {incr leaf} {
+    set group {}
+    foreach entry [lrange $column [expr {$leaf * $share}] [expr {($leaf + 1) * $share - 1}]] {
+      lappend group [lindex $entry 1]
+    }
+    set leaf_net [odb::dbNet_create $block "tx_lane_clk${lane}_$leaf"]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] "tx_lane_leaf${lane}_$leaf"]
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach flop $group {
+      set pin [$flop findITerm CLK]
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    lassign [centroid $group] x y
+    set x [expr {$x - 4 * [[$buffer getMaster] getWidth]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  lassign [centroid [lane_flops $lane]] x y
+  $tap setLocation [expr {$x - 3 * [[$tap getMaster] getWidth]}] $y
+  $tap setPlacementStatus PLACED
+  puts "cts: lane $lane tap drives $leaves_per_lane leaf buffers of $share flops each"
+}
+global_connect
+detailed_placement
 
 # Leaf nets below a root through the tree's buffers, never through a clock
 # gate: nets whose loads are register clock pins
@@ -312,8 +541,24 @@ foreach entry $macro_clocks {
     }
   }
   # A clock that served only this SRAM got no tree
-  if {$best eq "NULL"} { set best $root }
-  $pin connect $best
+  if {$best eq "NULL"} {
+    $pin connect $root
+    continue
+  }
+
+  # An SRAM's clock pin on a leaf net slowed that leaf by up to 40 ps at SS.
+  # It gets a leaf buffer of its own at its pin, fed from the nearest leaf's
+  # input net, so that it is clocked at the leaves' level. Beside the leaf
+  # buffer instead, the wire to the pin gave 64 ps of slew at TT.
+  set leaf_driver [net_driver $best]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "[[$pin getInst] getName]_[[$pin getMTerm] getName]_buffer"]
+  set buffer_net [odb::dbNet_create $block "[[$pin getInst] getName]_[[$pin getMTerm] getName]_clock"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  $buffer setLocation [expr {$px - 2 * [[$buffer getMaster] getWidth]}] $py
+  $buffer setPlacementStatus PLACED
   puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
     [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }

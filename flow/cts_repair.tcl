@@ -19,6 +19,7 @@ stage_reports tree
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+restore_launch_flops
 detailed_placement
 check_placement -verbose
 

@@ -59,3 +59,21 @@ foreach bterm [$block getBTerms] {
 foreach net [$block getNets] {
   if {[string match tx_lane_clk* [$net getName]]} { $net setDoNotTouch 1 }
 }
+foreach inst [$block getInsts] {
+  if {[regexp {^tx_lane_(tap|leaf)} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
+# The launch flops stay free, since hold repair on their inputs fails
+# (RSZ-3009) when their pins are untouchable. A repair that resized one is
+# undone here, because the lane window rests on their kind.
+proc restore_launch_flops {} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^transmitter\.g_lane\\?\[\d\\?\]\.launch\.} [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "SDFHx4_ASAP7_75t_SL"} {
+      $inst swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+      incr restored
+    }
+  }
+  puts "session: $restored lane launch flops restored to SDFHx4_ASAP7_75t_SL"
+}
