@@ -58,7 +58,6 @@ module ahb_master (
   int        reset_cycles   = 0;
   int        transfers      = 0;
   int        error_replies  = 0;
-  bit        held_write     = 0;
 
   assign hready = hreadyout;
 
@@ -95,7 +94,6 @@ module ahb_master (
         done.wait_cycles = 0;
         responses[address_phase.number] = done;
       end
-      held_write   = held_write || (data_busy && data_phase.write);
       data_busy    = 0;
       address_busy = 0;
       error_first  = 0;
@@ -164,14 +162,18 @@ module ahb_master (
       hwrite = address_phase.write;
       hsize  = address_phase.size;
     end
-    // hwdata holds through a reset so that a slave still finishing the
-    // dropped transfer writes its data, not noise
-    if (data_busy && data_phase.write) begin
+    if (hresetn && data_busy && data_phase.write) begin
       hwdata = data_phase.data;
-    end else if (hresetn && reset_cycles == 0 && !held_write) begin
+    end else if (hresetn) begin
       hwdata = $urandom;
     end
-    held_write = !hresetn && held_write;
+  end
+
+  // The write data register clears as soon as hresetn falls, as in a master
+  // with asynchronous reset flops. A slave must not take hwdata after its
+  // data phase, since a write cut by hresetn would then carry these zeros.
+  always @(negedge hresetn) begin
+    hwdata = 32'h0;
   end
 
   // ---------------------------------------------------------------------------

@@ -267,6 +267,25 @@ module txseg_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // Last clk_core edge, for runs that step through the phases of hclk
+  real core_edge_ns = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edge_ns = $realtime;
+  end
+
+  // Waits for an hclk edge whose delay after the last clk_core edge falls in
+  // the given sixteenth of the clk_core period
+  task automatic hclk_phase(input int sixteenth);
+    for (int cycle = 0; cycle < 64 && !stop_now; cycle++) begin
+      @(posedge hclk);
+      if (int'($floor(16.0 * ($realtime - core_edge_ns) / period_ns)) == sixteenth) begin
+        return;
+      end
+    end
+    error($sformatf("no hclk edge in phase %0d/16 of clk_core", sixteenth));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Waits sized from the calendar
   // ---------------------------------------------------------------------------
@@ -835,6 +854,7 @@ module txseg_tb;
     logic [2:0]  size;
     logic [11:0] address;
     int          number;
+    int          taken;
     ahb_result_t result;
     start_traffic(PATTERN_ALL);
     full_slots_from(16);
@@ -879,6 +899,38 @@ module txseg_tb;
       ahb.expect_register(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL after hresetn");
       wait_slots(2);
     end
+
+    // hresetn falls just before the fourth hclk edge of a word write, after
+    // the slave's data phase but while the core can still take the request,
+    // and the master's hwdata clears with it. The write starts once in each
+    // phase of hclk against clk_core.
+    taken = 0;
+    for (int phase = 0; phase < 16 && !stop_now; phase++) begin
+      address = 12'(4 * (32 + phase));
+      ahb.read_register(address, old_word);
+      for (int entry = 0; entry < 4; entry++) begin
+        value[8*entry +: 8] = calendar_entry(1, int'($urandom % destinations));
+      end
+      repeat (4) @(posedge hclk);
+      hclk_phase(phase);
+      number = ahb.queue_transfer(1'b1, address, 3'd2, value);
+      repeat (2) @(posedge hclk);
+      #(HCLK_PERIOD_NS - 0.1);
+      hresetn = 1'b0;
+      #(HOST_RESET_NS);
+      @(posedge hclk);
+      #(uniform(0.1, 0.3) * HCLK_PERIOD_NS);
+      hresetn = 1'b1;
+      ahb.wait_response(number, result, new_word);
+      ahb.read_register(address, new_word);
+      if (new_word != old_word && new_word != value) begin
+        error($sformatf("calendar word 0x%03h reads 0x%08h after hresetn in its write's wait state, neither 0x%08h nor 0x%08h",
+                        address, new_word, old_word, value));
+      end
+      calendar_written(address, 3'd2, new_word, $realtime - 200.0);
+      taken += new_word == value && new_word != old_word;
+    end
+    note($sformatf("hresetn in the wait state: %0d of 16 word writes taken by the core", taken));
     drain(10000.0);
     counters_check(0);
   endtask
