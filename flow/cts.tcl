@@ -602,6 +602,75 @@ for {set step 0} {$step < 12} {incr step} {
 }
 global_connect
 
+# ------------------------------------------------------------------------------
+# Input port registers
+# ------------------------------------------------------------------------------
+
+# The west interface's inputs are budgeted from the mean clk_core arrival at
+# the registers, and the registers that capture rdreq_ready sat on an early
+# branch, 27 ps before that mean at SS, which the 5% derate widened to 52 ps
+# against the budget (-15.3 ps at global route). Every register that takes
+# a west input and is clocked more than 5 ps before the mean moves one level
+# down, behind a buffer of its own on its leaf net.
+estimate_parasitics -placement
+set core_pins [all_registers -clock clk_core -edge_triggered -clock_pins]
+set mean_core [mean_arrival $core_pins]
+
+# The registers are found by walking the inputs' combinational fanout
+set early_pins {}
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [regexp {^(rdreq|rdrsp)_} [$bterm getName]]} {
+    lappend frontier [$bterm getNet]
+  }
+}
+set seen [dict create]
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$master isSequential]} {
+      set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+      if {$arrival < $mean_core - 5.0} { lappend early_pins [$inst findITerm CLK] }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
+    }
+  }
+}
+set early_pins [lsort -unique $early_pins]
+set by_leaf [dict create]
+foreach pin $early_pins {
+  dict lappend by_leaf [[$pin getNet] getName] $pin
+}
+set index 0
+dict for {leaf pins} $by_leaf {
+  set leaf_net [$block findNet $leaf]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] "port_capture_clock[incr index]"]
+  set buffer_net [odb::dbNet_create $block "port_capture_clock${index}_net"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $buffer_net
+  set insts {}
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $buffer_net
+    lappend insts [$pin getInst]
+  }
+  $buffer setLocation {*}[centroid $insts]
+  $buffer setPlacementStatus PLACED
+}
+puts [format "cts: %d west input registers clocked over 5 ps before the mean (%.1f ps) moved behind %d buffers" \
+  [llength $early_pins] $mean_core $index]
+global_connect
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
