@@ -39,7 +39,7 @@ $(BUILD)/synth/inputs.sha: FORCE
 	  $(ASAP7_USE_VT) $(SYNTH_ARGS) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS) $(SYNTH_DONT_USE) $(FLOW_HOME)
 
 $(BUILD)/floorplan/inputs.sha: FORCE
-	@scripts/stamp.sh $@ flow/floorplan.tcl -- $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) \
+	@scripts/stamp.sh $@ flow/floorplan.tcl -- $(CORE_SIZE) $(CORE_MARGIN) \
 	  $(MACRO_GAP_MIN) $(TAP_DISTANCE)
 
 $(BUILD)/pdn/inputs.sha: FORCE
@@ -183,9 +183,9 @@ own-xcheck:
 own-xcheck_rtl:
 	tests/sim/xcheck.sh rtl
 own-slot_latency:
-	tests/sim/slot_latency.sh $(FINAL_ODB)
+	tests/sim/slot_latency.sh $(FINAL_ODB) $(OWN)/slot_latency
 own-slot_latency_rtl:
-	tests/sim/slot_latency.sh rtl
+	tests/sim/slot_latency.sh rtl $(OWN)/slot_latency_rtl
 
 # ------------------------------------------------------------------------------
 # Checks

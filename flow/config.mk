@@ -68,6 +68,9 @@ FAST_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Core of the outline frozen with the RTL, which was sized for the starting
+# utilization and aspect below; the floorplan check holds the design to them
+export CORE_SIZE         = 142.128 227.340
 export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN       = 1.08

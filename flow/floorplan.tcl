@@ -34,13 +34,15 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# Core at the starting utilization, taller than wide, on whole sites and rows
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT_RATIO)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area / $aspect) * $dbu / $site_width) * $site_width}]
-set core_height [expr {round([um $core_width] * $aspect * $dbu / $row_height) * $row_height}]
+# The core is the outline frozen with the RTL, on whole sites and rows. It
+# was sized at freeze for the starting utilization, and a later synthesis
+# must not move it (a netlist 14 um2 larger grew the die by 51 um2).
+lassign $::env(CORE_SIZE) frozen_width frozen_height
+set core_width  [expr {round($frozen_width * $dbu / $site_width) * $site_width}]
+set core_height [expr {round($frozen_height * $dbu / $row_height) * $row_height}]
 set margin      [dbu $::env(CORE_MARGIN)]
+puts [format "floorplan: starting utilization %.1f%%" \
+  [expr {100.0 * ($cell_area + $macro_area) / ([um $core_width] * [um $core_height])}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 [um [expr {$core_width + 2 * $margin}]] [um [expr {$core_height + 2 * $margin}]]] \

@@ -24,6 +24,9 @@ set core   [$block getCoreArea]
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
 set aspect [expr {$core_h / $core_w}]
+lassign $::env(CORE_SIZE) frozen_w frozen_h
+judge outline [expr {abs($core_w - $frozen_w) < 0.001 && abs($core_h - $frozen_h) < 0.001}] \
+  [format "core %.3f x %.3f um (frozen %.3f x %.3f um)" $core_w $core_h $frozen_w $frozen_h]
 judge aspect [expr {abs($aspect - $::env(CORE_ASPECT_RATIO)) < 0.01}] \
   [format "core %.3f x %.3f um, height over width %.3f" $core_w $core_h $aspect]
 
