@@ -5,94 +5,436 @@ JAMBU-TXSEG integration notes
 1 Block
 =======
 
-JAMBU-TXSEG is one flat hard block, ``txseg``, whose outline is given in the
-plan, section 7.1. The NIC carries four, one per fabric port. Its host read ports are
-on the west edge, descriptors, acknowledgments, completions and AHB-Lite on
-the north edge, the four lanes on the east edge and the test ports on the
-south edge. Its own routing uses M1 to M7, and M8 and M9 are left free over the
-whole block for the chip.
+JAMBU-TXSEG is one flat hard block, ``txseg``, built in ASAP7 for a core
+clock of 1.125 GHz. The NIC carries four, one per fabric port. The block
+holds nine SRAM macros and three asynchronous clocks. Its own routing and
+supply use M1 to M7, and M8 and M9 are left free over the whole outline for
+the chip. The block is not signed off, and its open items are listed in
+section 11.
 
-The block's ports, formats, registers and host contract are given in the
-interface specification, and its floorplan and clocking in the plan.
+The outline below was fixed at RTL freeze and is derived in the plan,
+section 7.1.
 
-2 Power
-=======
+=========================  =====================================================
+Figure                     Value
+=========================  =====================================================
+Die                        144.288 x 229.500 um (33,114.1 um2)
+Core                       142.128 x 227.340 um, 1.08 um inside the die
+Height to width            1.591
+Routing and supply layers  M1 to M7
+Free for the chip          M8 and M9 over the whole outline
+=========================  =====================================================
 
-The block's supply pins are its VDD and VSS straps on M7, which run
-north-south over the full height of the core at the pitch given in the plan,
-section 9.1. The chip joins them from its own M8 and M9 grid, which the block
-does not contain.
+Figures marked as estimates rest on the SRAMs' abstract, typical-only views.
+Figures of run signoff-03 that were read before its final layout existed are
+placement estimates and name the stage they come from.
 
-The chip is expected to join the block from an M8 grid of one VDD and VSS
-pair every 20 um, running east-west, across the block's M7 straps. Sign-off's
-analysis feeds each rail over the whole length of its M7 pin shapes, which
-stands for such a grid; a chip grid that is coarser over the block must be
-checked with the block's own drop added.
+2 Pins
+======
 
-The specification allows a static drop of 3% per rail, shared between the
-levels. The block takes 1.2% from its M7 pins to its cells, and the chip has
-1.8% from its bumps to the block's M7 pins. Sign-off's static analysis of the
-routed layout, fed over the block's 13 M7 pin shapes per rail at the typical
-corner (0.70 V), read a worst drop of 7.08 mV (1.01%) on VDD and 7.04 mV
-(1.01%) on VSS in run signoff-02, which leaves the block's share 0.2 points
-of margin. That figure is an estimate: the SRAMs' power is only what their
-abstract, typical-only views state, and the SRAM power taken for the block's
-analysis is listed in the plan, section 9.2.
+Pins are placed by interface, each group facing the logic that it serves.
+Every pin touches the die edge. Pins on the west and east edges are
+0.120 x 0.032 um, and pins on the north and south edges 0.032 x 0.120 um. The
+table gives each group with its edge, layer and span along the edge, in um
+from the die's lower-left corner (y on the west and east edges, x on the
+north and south edges).
 
-3 Lanes and the PHY
+=====  ===============================================  ====  =====  ===================
+Edge   Ports                                            Pins  Layer  Span (um)
+=====  ===============================================  ====  =====  ===================
+West   rdreq_valid, rdreq_ready, rdreq_data[63:0]       66    M4     8.460 to 27.468
+West   rdrsp_valid, rdrsp_tag[5:0], rdrsp_last          8     M4     27.756 to 29.772
+West   rdrsp_data[127:0]                                128   M6     69.968 to 88.272
+West   rdrsp_data[383:256]                              128   M6     88.400 to 106.704
+West   rdrsp_data[255:128]                              128   M6     154.256 to 172.496
+West   rdrsp_data[511:384]                              128   M6     172.688 to 190.928
+North  desc_data[127:0], desc_ready, desc_valid         130   M5     46.908 to 71.868
+North  clk_core                                         1     M5     75.900
+North  rst_core_n                                       1     M5     77.868
+North  hclk, hresetn and the AHB-Lite slave             96    M5     80.988 to 99.420
+North  ack_data, ack_ready, ack_valid, cpl_data,        100   M5     124.140 to 143.340
+       cpl_ready, cpl_valid
+East   lane 0: tx_data0[63:0], tx_valid[0], tx_fclk[0]  66    M4     18.972 to 49.212
+East   lane 1: tx_data1[63:0], tx_valid[1], tx_fclk[1]  66    M4     53.532 to 83.772
+East   slot_sync, tx_clk, tx_rst_n                      3     M4     84.444 to 86.460
+East   lane 2: tx_data2[63:0], tx_valid[2], tx_fclk[2]  66    M4     88.092 to 118.332
+East   lane 3: tx_data3[63:0], tx_valid[3], tx_fclk[3]  66    M4     122.652 to 152.892
+South  scan_in[i], scan_out[i], side by side            16    M5     9.468 to 134.892
+South  scan_en, test_mode                               2     M5     71.676 to 72.684
+=====  ===============================================  ====  =====  ===================
+
+Each response bit lies level with the payload SRAM write-data pin that takes
+it. Within a lane the pins run from bit 0 at the south end through bit 31,
+then tx_fclk and tx_valid, then bits 32 to 63, so the forwarded clock sits in
+the middle of its data. slot_sync lies at 84.444, tx_clk at 85.452 and
+tx_rst_n at 86.460. scan_in[i] lies near x = 9.47 + 17.77 i, with
+scan_out[i] about 1 um east of it.
+
+The offsets above were read from the global-route database of run
+signoff-03. Pins do not move after the floorplan. That database has a
+slightly larger outline (section 11), and against the floorplan of the
+frozen outline in run signoff-02 its pins differ by at most 0.288 um along
+the edge, on the west edge's request and response control pins. The lane
+pins and rdrsp_data do not differ.
+
+3 Supply
+========
+
+3.1 Supply pins
+---------------
+
+The block's supply pins are its M7 straps. They run north-south over the
+full height of the core, as listed below. The block contains no M8 or M9
+shape and no supply ring.
+
+=============  =====================================================
+Figure         Value
+=============  =====================================================
+VDD pins       13 straps on M7, centres at x = 4.168 + 10.8 k um
+VSS pins       13 straps on M7, centres at x = 3.080 + 10.8 k um
+k              0 to 12
+Strap width    0.544 um
+Pair pitch     10.8 um
+=============  =====================================================
+
+3.2 Chip grid and IR drop
+-------------------------
+
+The chip joins the M7 pins from its own M8 and M9 grid. The block assumes an
+M8 grid of one VDD and VSS pair every 20 um, running east-west across its M7
+straps. Sign-off's static analysis feeds each rail over the whole length of
+its 13 M7 pin shapes, which stands for such a grid. A chip grid that is
+coarser over the block must be checked with the block's own drop added.
+
+The specification allows a static drop of 3% per rail, and the drops of the
+two levels add. The split below holds for each rail.
+
+======================================  ======  ========================================
+Path                                    Share   Figure
+======================================  ======  ========================================
+Block, from its M7 pins to its cells    1.2%    1.01% VDD (7.08 mV), 1.01% VSS (7.04 mV)
+Chip, from its bumps to the M7 pins     1.8%    not known to the block
+Total                                   3.0%
+======================================  ======  ========================================
+
+The block's figures come from sign-off's static analysis of the final layout
+of run signoff-02 at the typical corner (0.70 V), and are estimates. The
+SRAM power taken for the analysis is listed in the plan, section 9.2. The
+same analysis gives 74.0 mW for the whole block at the typical corner
+(estimate), about 106 mA per rail.
+
+4 Clocks
+========
+
+The three clocks are asynchronous to each other. The table gives each clock
+with its source, its pin and the uncertainty that the block's timing assumes.
+The jitter of each clock at its pin must fit within that uncertainty.
+
+=========  ===========================  =========  ===========  =================  ================
+Clock      Source                       Pin        Period (ps)  Setup uncertainty  Hold uncertainty
+=========  ===========================  =========  ===========  =================  ================
+clk_core   core PLL, 1.125 GHz          north, M5  888.889      26.667 ps (3%)     8 ps
+hclk       fabric clock, 400 MHz        north, M5  2500.000     75.000 ps (3%)     8 ps
+tx_clk     PHY, 830.08 MHz              east, M4   1204.703     36.141 ps (3%)     8 ps
+tx_fclk    tx_clk divided by 2 in the   east, M4   2409.406     8 ps               8 ps
+           block, one a lane, output
+=========  ===========================  =========  ===========  =================  ================
+
+The insertion delays below run from each clock pin to the register and SRAM
+clock pins of its domain, as the late arrival that the project's clock-tree
+script reads. The chip must account for them when it balances its own
+interface registers against the block. They were read on the global-route
+database of run signoff-03 with parasitics estimated from placement, so they
+are estimates and will be replaced by the final layout's.
+
+=========  =====  =====================  =====================
+Clock      Sinks  SS min, mean, max      FF min, mean, max
+=========  =====  =====================  =====================
+clk_core   13387  237.2, 274.0, 303.2    165.0, 189.9, 215.5
+tx_clk     986    131.7, 152.5, 179.5    85.6, 103.5, 124.2
+hclk       98     69.5, 70.8, 71.9       45.0, 46.3, 47.2
+=========  =====  =====================  =====================
+
+All figures are in ps. The latest clk_core sinks are the SRAM clock pins
+(303.2 ps at the tracker SRAM at SS). The Liberty models of section 10 carry
+each clock's insertion as its minimum and maximum clock tree path.
+
+5 Port budgets
+==============
+
+Each port group's budget is the share of the clock period that is taken
+outside the block. It is set as the maximum input or output delay, and every
+minimum delay is 0. The delays count from the clock edge at the block's
+registers, at the mean register clock arrival of the domain (the constraints
+name the register nearest that mean as the reference pin at every corner).
+With its own interface registers clocked at that arrival, the chip has the
+delay below from its launching edge to the block's input pin, or from the
+block's output pin to its capturing register, setup included.
+
+=================================  ======  =========  =====  ==========
+Ports                              Edge    Clock      Share  Delay (ps)
+=================================  ======  =========  =====  ==========
+rdreq_*, rdrsp_*                   west    clk_core   65%    577.8
+desc_*                             north   clk_core   45%    400.0
+ack_*, cpl_*                       north   clk_core   40%    355.6
+AHB-Lite (hsel to hrdata)          north   hclk       50%    1250.0
+slot_sync                          east    tx_clk     45%    542.1
+scan_en, test_mode                 south   clk_core   50%    444.4
+scan_in[5:0], scan_out[5:0]        south   clk_core   50%    444.4
+scan_in[6], scan_out[6]            south   hclk       50%    1250.0
+scan_in[7], scan_out[7]            south   tx_clk     50%    602.4
+=================================  ======  =========  =====  ==========
+
+The lane pins have no budget of this kind and are held to their window
+(section 6). In the shift mode every port group above, and the lanes, has 50%
+of the 5 ns period, 2500 ps. The block's timing assumes a BUFx4_ASAP7_75t_L
+driving every input and a load of 5 fF on every output, so the chip must
+buffer each output close to the pin. Reset pins carry no budget (section 7).
+
+The mean register clock arrivals from which the delays count are listed
+below, in ps. They were read with the functional constraints on the
+global-route database of run signoff-03, with parasitics estimated from
+placement. The integration constraints of section 10 give the final
+figures in their header.
+
+=========  ======  ======
+Clock      SS      FF
+=========  ======  ======
+clk_core   253.2   175.5
+hclk       65.7    43.1
+tx_clk     139.7   94.9
+=========  ======  ======
+
+6 Lanes and the PHY
 ===================
 
-Each lane leaves as 64 data pins, a valid pin and a forwarded clock, all
-launched by flops on tx_clk. Data is double data rate and edge-aligned, so it
+Each lane leaves as 64 data pins, a valid pin and a forwarded clock. The data
+and valid pins are launched by scan flops on tx_clk, and the forwarded clock
+by a toggle flop of the same cell (SLVT SDFHx4) beside them, each through its
+own SLVT BUFx6f at the pin. Data is double data rate and edge-aligned, so it
 changes together with each rising and falling edge of the lane's tx_fclk, as
-the PHY's receiver expects. The block holds the window below at its pins at the
-slow and fast corners.
+the PHY's receiver expects. tx_fclk is tx_clk divided by 2 (415.04 MHz in
+operation, 10 ns in the shift mode) and is low while tx_rst_n holds the tx
+domain in reset.
 
-- Each data and valid pin switches within ±30 ps of its lane's tx_fclk edge.
-- The lane-to-lane skew of the four tx_fclk is at most 120 ps, which is the
-  PHY's deskew range.
+Each data and valid pin must switch within ±30 ps of its lane's tx_fclk edge
+at the pins, at the slow and fast corners. Sign-off takes 8 ps of uncertainty
+from each side, so the block's own paths must stay within ±22 ps. The
+lane-to-lane skew of the four tx_fclk is at most 120 ps, which is the PHY's
+deskew range. The table gives the offsets of every data and valid pin
+against its tx_fclk at the pins, the least margin inside the window, the
+lane-to-lane tx_fclk skew and the tx_fclk delay from the tx_clk pin.
 
-The chip's routing from the block to the PHY must keep each lane's 66 nets
-matched, so that the window still holds at the PHY, and may differ from lane
-to lane only within what remains of the deskew range. The block reports each
-lane's pin-window spread at both corners with its hand-off.
+======  ===================  ===========  ====================  ==================
+Corner  Offsets (ps)         Margin (ps)  Lane-to-lane tx_fclk  tx_clk to tx_fclk
+                                          skew (ps)             pins (ps)
+======  ===================  ===========  ====================  ==================
+SS      -13.6 to +11.9       +8.4         37.8                  193.2 to 246.5
+FF      -9.1 to +8.4         +12.9        32.5                  120.6 to 163.5
+======  ===================  ===========  ====================  ==================
 
-slot_sync comes from the PHY in the tx_clk domain, with an input delay of 45%
-of the tx_clk period. The first word of a slot is at the pins at most 4 tx_clk
-cycles after slot_sync at its pin.
+These figures come from the project's pin-window script, which reads the
+window as sign-off does (5% OCV, common clock path pessimism removed, the
+8 ps kept apart), on the global-route database of run signoff-03 with
+parasitics estimated from placement. They are estimates and will be replaced
+by the final layout's. Margin is 30 ps less the 8 ps less the worse offset.
+The four lanes are within 0.3 ps of each other, and lane 1's tx_fclk is the
+earliest and lane 0's the latest.
 
-4 Host
+The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 37.8 ps
+at SS, and whatever difference the chip's routing adds between lanes, all
+within its 120 ps. That leaves about 82 ps for the chip's routing from the
+block to the PHY. Within a lane the chip must keep the 66 nets matched,
+because any mismatch adds directly to the offsets above at the PHY.
+
+slot_sync comes from the PHY in the tx_clk domain. The first word of a slot
+is at the pins at most 4 tx_clk cycles after slot_sync at its pin, and the
+project's slot-latency simulation measured 3 on the RTL and on the final
+netlist of run signoff-02.
+
+7 Resets
+========
+
+The three resets are asynchronous and active low. They may be asserted and
+released in any order, and each is synchronized inside the block, so the
+chip needs only a glitch-free level at each pin. Every clock that a reset
+reaches must run for the whole of its minimum length. The lengths below are
+derived in the interface specification, section 9.3, and the time to leave
+reset in its section 9.4.
+
+==========  ======================  ========================  =================================
+Pin         Clocks it reaches       Minimum length            Domain out of reset after the
+                                                              pin rises, at most
+==========  ======================  ========================  =================================
+rst_core_n  clk_core, tx_clk, hclk  5 hclk cycles, 12.5 ns    12 clk_core cycles
+tx_rst_n    tx_clk, clk_core        7 tx_clk cycles, 8.43 ns  6 tx_clk cycles
+hresetn     hclk, clk_core          5 hclk cycles, 12.5 ns    5 hclk cycles
+==========  ======================  ========================  =================================
+
+The following rules apply to the chip and the host.
+
+- At power-up all three resets must be asserted together with every clock
+  running. The host must then write the whole calendar and set
+  CONTROL.ENABLE.
+- After every rst_core_n the host must set ENABLE again. The calendar keeps
+  its contents through that reset.
+- tx_rst_n must stay high for at least 2,880 tx_clk cycles between two
+  assertions.
+- The host must have returned every outstanding read before it releases
+  rst_core_n, and must not reuse a message ID while an acknowledgment for it
+  can still arrive, across rst_core_n too.
+
+8 Host read bound
+=================
+
+The response port has no ready and returns no credit, so the block cannot
+hold fill back. The host must keep to the joint bound of the interface
+specification, section 7.1, whose figures are listed below.
+
+============================================  ======================================
+Figure                                        Value
+============================================  ======================================
+Latency, request to the last beat of a read   T = 440 ns (495 clk_core cycles)
+Fill beats in any window of W cycles          B = 50
+Window                                        W = 146 clk_core cycles
+============================================  ======================================
+
+Latency counts from the first cycle in which rdreq_valid is high with the
+read. The bound assumes that rdreq_ready is high whenever rdreq_valid is, and
+a host that holds rdreq_ready low must return its reads that much sooner.
+Every read must return in full, and no beat may come for a tag with no read
+outstanding. Beyond the bound a late frame is dropped or discarded, its slot
+leaves empty and its messages complete ABORTED.
+
+9 Test
 ======
 
-The host interface sits across the die, so the host read ports carry an
-input and output delay of 65% of the clk_core period, and inside the block
-they reach their registers through a buffer only. The chip must deliver them
-within that budget through its own repeaters.
+The block is full scan with eight chains, each within one clock domain, so
+no chain needs a lockup latch. scan_en and test_mode are held low in
+operation. In the shift mode both are high, every clock gate passes its
+clock, each domain takes its reset straight from its pin, and all three
+clocks run at 5 ns (200 MHz). The chains of run signoff-03 are listed below.
 
-The response port has no ready. The host must keep to the joint bound of the
-interface specification, section 7, in which every read returns its last beat
-within the latency bound T of its request and fill beats are at most B in any
-window of W cycles. Beyond the bound frames are aborted, and their messages
-complete ABORTED.
+=====  ========  ======
+Chain  Clock     Length
+=====  ========  ======
+0      clk_core  2229
+1      clk_core  2230
+2      clk_core  2230
+3      clk_core  2229
+4      clk_core  2230
+5      clk_core  2230
+6      hclk      98
+7      tx_clk    982
+=====  ========  ======
 
-The host must have returned every outstanding read before it releases
-rst_core_n, because the payload frames that the reads were tagged with no
-longer exist after the reset. It must not reuse a message ID while an
-acknowledgment for it can still arrive, across rst_core_n too.
+A full load takes 2,230 shift cycles, 11.15 us at 200 MHz. Note that the scan
+flops have only an inverting output, so the data inverts at every stage of a
+chain. The project's shift simulation passed through all eight chains on the
+final netlist of run signoff-02 at 5 ns.
 
-5 Resets and start-up
-=====================
+10 Hand-off views
+=================
 
-The three resets are asynchronous, active low and may be asserted and released
-in any order. Each must last at least the minimum length of the interface
-specification, section 9.3, with every clock that it reaches running. After
-power-up the host must write the whole calendar and then set CONTROL.ENABLE.
-After every rst_core_n it must set ENABLE again, and the calendar keeps its
-contents through that reset.
+``make handoff`` builds the views below from the final database into
+build/txseg/handoff and reads each back once. The read-back fails on a
+missing or empty view or on any warning or error from a reader.
 
-6 Test
-======
+==================  ================================================  ==============================================
+View                Produced by                                       Read back by
+==================  ================================================  ==============================================
+txseg.gds           streamed in the final stage with the kit's cells  KLayout: top cell txseg alone, its box equal
+                                                                      to the abstract's size
+txseg.lef           write_abstract_lef -bloat_occupied_layers         placed in a test top under an M8 and M9 grid
+                                                                      of 20 um pitch, vias found onto both rails'
+                                                                      M7 pins
+txseg.v             write_verilog, without fill, decap and tap cells  linked in OpenSTA and timed with the SPEF
+                                                                      and each SDC at SS and FF
+txseg_physical.v    write_verilog with supplies, every cell           linked against the LEF, no supply pin open,
+                                                                      the same number of function cells as
+                                                                      txseg.v
+txseg.spef          the final stage's extraction, kit's rules         every driver with a load annotated
+txseg_SS.lib,       write_timing_model on the final database with     every port a pin, with setup, hold,
+txseg_FF.lib        its SPEF and the functional constraints, one      clock-to-output and insertion arcs
+                    corner a session
+txseg_func.sdc,     the block's constraints read on the final         the timing read-back above, in each mode
+txseg_shift.sdc     database at SS and FF, written by write_sdc
+==================  ================================================  ==============================================
 
-The block has eight scan chains, each within one clock domain, on scan_in[7:0]
-and scan_out[7:0]. Shift runs at 200 MHz on all three clocks with scan_en and
-test_mode high. Both are held low in operation.
+On the final layout of run signoff-02 the views were built and read back in
+8 minutes. The abstract was 144.288 x 229.500 um with 1,201 pins and 13 M7
+shapes on each rail, and the test top's grid reached each rail with 156 vias.
+The netlists held 62,987 function cells, and the physical one 86,785 fill,
+decap and tap cells more. Timed from the views, func at SS gave the same
+lane pin slacks as sign-off. The views of run signoff-03 are not built yet.
+
+The views have the following limits.
+
+- The abstract blocks every layer that the block uses, M1 to M7, over the
+  whole outline. The M7 supply straps are pins inside that blockage.
+- The GDS holds the SRAM cells empty, because the kit ships its SRAMs as
+  abstracts only.
+- The kit has one set of extraction rules, so one SPEF serves both corners.
+- The Liberty models describe the functional mode only. scan_out and the
+  constant outputs of the completion and request formats have no arc.
+- write_timing_model adds the clock pin's driving cell to every arc, so the
+  models are built with the driving cell left out. They hold no derate and
+  no port delay.
+- The models keep no tx_fclk clocks. Each tx_fclk pin has an arc from tx_clk,
+  and the chip must declare the forwarded clocks on the block's pins, as the
+  integration constraints do. The models also keep no common clock path
+  between a data pin and its tx_fclk, so the lane window should be timed on
+  the netlist and SPEF with the integration constraints, as the read-back
+  does, rather than on the models.
+- The integration constraints give every port delay as a fixed figure in ps
+  on a reference register, chosen at both corners on the final layout.
+- In the shift mode the kit's clock-gate view passes no rising edge with
+  scan_en high. The shift constraints' mean arrival therefore leaves out the
+  registers behind clock gates, and a timer that reads the kit's views leaves
+  those registers untimed. Sign-off reads a view without that condition and
+  times them.
+
+11 Open items
+=============
+
+No sign-off run has ended in SIGNOFF PASS. The misses below stand in
+signoff/pending or in the README's open list. Each is given with its figure
+on the final layout of run signoff-02 and, where one exists, the latest
+figure of run signoff-03 before its final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Run signoff-02, final layout
+     - Run signoff-03 so far
+   * - clk_core setup at SS (sign-off)
+     - -0.03 ps on one endpoint, rdrsp_data[483] to its port register
+     - -6.3 ps on 11 paths from rdreq_ready, flow's global-route report
+       before the ECO stage
+   * - Lane pin window under sign-off's derate
+     - output setup -6.3 ps (128 of 403 pins) and output hold -7.2 ps (108)
+       at SS
+     - margin +8.4 ps at SS and +12.9 ps at FF, project's pin-window script,
+       global-route database (estimate)
+   * - Slew at SS (sign-off)
+     - one net at 323.6 ps against 320 ps
+     - no violation in the flow's global-route report after its repair
+       (estimate)
+   * - Clock-pin slew at the typical corner (sign-off)
+     - two clk_core register pins over 60 ps, the worst at 63.2 ps
+     - at most 38.6 ps on clk_core, clock-tree stage of the run record
+       (estimate)
+   * - RTL against the final netlist (sign-off's rtl check)
+     - 5,257 of 14,288 registers unproved and 34 macro inputs differing
+     - passes on the synthesis netlist of the current flow (33 points rest
+       on random cycles), final netlist not yet checked
+   * - clk_core insertion and skew at SS (project's clock-tree script)
+     - 384.4 ps and 91.1 ps against 350 ps and 80 ps
+     - 303.2 ps and 66.1 ps, global-route database (estimate)
+   * - Outline of the database
+     - the frozen die, 144.288 x 229.500 um
+     - a die of 144.342 x 229.770 um (33,165.5 um2 against the frozen
+       33,114.1 um2), because the floorplan takes the core from the cell
+       area of its own synthesis (7,653.3 um2)
