@@ -109,8 +109,8 @@ reason = "the tx reset pin enters its own reset synchronizer and the flag synchr
 scheme = "reset"
 modes  = ["func"]
 from   = ["hresetn"]
-to     = ["hclk_flag_core.stage", "hclk_release_sync.stage"]
-reason = "the AHB reset pin enters its release synchronizer and the flag synchronizer of the core domain"
+to     = ["hclk_flag_core.stage", "hclk_release_sync.stage", "hclk_reset_sync.sync.stage"]
+reason = "the AHB reset pin enters its release synchronizer, the hclk domain's reset synchronizer and the flag synchronizer of the core domain"
 
 [[crossing]]
 scheme = "qualified"
