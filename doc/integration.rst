@@ -107,21 +107,25 @@ its 13 M7 pin shapes, which stands for such a grid. A chip grid that is
 coarser over the block must be checked with the block's own drop added.
 
 The specification allows a static drop of 3% per rail, and the drops of the
-two levels add. The split below holds for each rail.
+two levels add. The split below, from the plan (section 9.2), holds for each
+rail.
 
 ======================================  ======  ========================================
 Path                                    Share   Figure
 ======================================  ======  ========================================
-Block, from its M7 pins to its cells    1.2%    1.01% VDD (7.08 mV), 1.01% VSS (7.04 mV)
-Chip, from its bumps to the M7 pins     1.8%    not known to the block
+Block, from its M7 pins to its cells    1.0%    1.25% per rail (8.77 mV), over its share
+Chip, from its bumps to the M7 pins     2.0%    not known to the block
 Total                                   3.0%
 ======================================  ======  ========================================
 
-The block's figures come from sign-off's static analysis of the final layout
-of run signoff-02 at the typical corner (0.70 V), and are estimates. The
-SRAM power taken for the analysis is listed in the plan, section 9.2. The
-same analysis gives 74.0 mW for the whole block at the typical corner
-(estimate), about 106 mA per rail.
+The block's figure comes from sign-off's static analysis of the final layout
+of run signoff-03 at the typical corner (0.70 V), and is an estimate; run
+signoff-02 read 1.01%. The block exceeds its 1.0% share by 0.25 points, so
+until the block's grid is strengthened the chip must hold its own path to
+1.75%. The SRAM power taken for the analysis is listed in the plan, section
+9.2. The same analysis gives 81.4 mW for the whole block at the typical
+corner (estimate, 12.8 mW of it in the clock network), about 116 mA per
+rail.
 
 4 Clocks
 ========
@@ -143,16 +147,16 @@ tx_fclk    tx_clk divided by 2 in the   east, M4   2409.406     8 ps            
 The insertion delays below run from each clock pin to the register and SRAM
 clock pins of its domain, as the late arrival that the project's clock-tree
 script reads. The chip must account for them when it balances its own
-interface registers against the block. They were read on the global-route
-database of run signoff-03 with parasitics estimated from placement, so they
-are estimates and will be replaced by the final layout's.
+interface registers against the block. They were read on the final layout of
+run signoff-03 (no ECO) with its extracted parasitics, and rest on the
+SRAMs' typical-only views, so they are estimates.
 
 =========  =====  =====================  =====================
 Clock      Sinks  SS min, mean, max      FF min, mean, max
 =========  =====  =====================  =====================
-clk_core   13387  237.2, 274.0, 303.2    165.0, 189.9, 215.5
-tx_clk     986    131.7, 152.5, 179.5    85.6, 103.5, 124.2
-hclk       98     69.5, 70.8, 71.9       45.0, 46.3, 47.2
+clk_core   13387  212.4, 252.6, 283.3    147.7, 175.0, 205.0
+tx_clk     986    124.8, 145.2, 173.4    81.3, 100.0, 123.2
+hclk       98     65.7, 67.2, 68.7       42.9, 44.5, 45.9
 =========  =====  =====================  =====================
 
 All figures are in ps. The latest clk_core sinks are the SRAM clock pins
@@ -229,21 +233,22 @@ lane-to-lane tx_fclk skew and the tx_fclk delay from the tx_clk pin.
 Corner  Offsets (ps)         Margin (ps)  Lane-to-lane tx_fclk  tx_clk to tx_fclk
                                           skew (ps)             pins (ps)
 ======  ===================  ===========  ====================  ==================
-SS      -13.6 to +11.9       +8.4         37.8                  193.2 to 246.5
-FF      -9.1 to +8.4         +12.9        32.5                  120.6 to 163.5
+SS      -13.9 to +12.7       +8.1         44.7                  193.2 to 246.5
+FF      -9.6 to +9.0         +12.4        40.0                  120.6 to 163.5
 ======  ===================  ===========  ====================  ==================
 
 These figures come from the project's pin-window script, which reads the
 window as sign-off does (5% OCV, common clock path pessimism removed, the
-8 ps kept apart), on the global-route database of run signoff-03 with
-parasitics estimated from placement. They are estimates and will be replaced
-by the final layout's. Margin is 30 ps less the 8 ps less the worse offset.
+8 ps kept apart), on the final layout of run signoff-03 with its extracted
+parasitics; sign-off's output setup and hold checks pass on the same layout.
+The offsets, margins and skews are final-layout figures, while the tx_clk to
+tx_fclk delays are still those of its global-route database. Margin is 30 ps less the 8 ps less the worse offset.
 The four lanes are within 0.3 ps of each other, and lane 1's tx_fclk is the
 earliest and lane 0's the latest.
 
-The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 37.8 ps
+The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 44.7 ps
 at SS, and whatever difference the chip's routing adds between lanes, all
-within its 120 ps. That leaves about 82 ps for the chip's routing from the
+within its 120 ps. That leaves about 75 ps for the chip's routing from the
 block to the PHY. Within a lane the chip must keep the 66 nets matched,
 because any mismatch adds directly to the offsets above at the PHY.
 
@@ -397,44 +402,28 @@ The views have the following limits.
 11 Open items
 =============
 
-No sign-off run has ended in SIGNOFF PASS. The misses below stand in
-signoff/pending or in the README's open list. Each is given with its figure
-on the final layout of run signoff-02 and, where one exists, the latest
-figure of run signoff-03 before its final layout.
+No sign-off run has ended in SIGNOFF PASS. The items below stand in
+signoff/pending or in the README's open list, each with its figure on the
+final layout of run signoff-03 (no ECO).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 30 70
 
    * - Item
-     - Run signoff-02, final layout
-     - Run signoff-03 so far
-   * - clk_core setup at SS (sign-off)
-     - -0.03 ps on one endpoint, rdrsp_data[483] to its port register
-     - -6.3 ps on 11 paths from rdreq_ready, flow's global-route report
-       before the ECO stage
-   * - Lane pin window under sign-off's derate
-     - output setup -6.3 ps (128 of 403 pins) and output hold -7.2 ps (108)
-       at SS
-     - margin +8.4 ps at SS and +12.9 ps at FF, project's pin-window script,
-       global-route database (estimate)
-   * - Slew at SS (sign-off)
-     - one net at 323.6 ps against 320 ps
-     - no violation in the flow's global-route report after its repair
-       (estimate)
-   * - Clock-pin slew at the typical corner (sign-off)
-     - two clk_core register pins over 60 ps, the worst at 63.2 ps
-     - at most 38.6 ps on clk_core, clock-tree stage of the run record
-       (estimate)
-   * - RTL against the final netlist (sign-off's rtl check)
-     - 5,257 of 14,288 registers unproved and 34 macro inputs differing
-     - passes on the synthesis netlist of the current flow (33 points rest
-       on random cycles), final netlist not yet checked
-   * - clk_core insertion and skew at SS (project's clock-tree script)
-     - 384.4 ps and 91.1 ps against 350 ps and 80 ps
-     - 303.2 ps and 66.1 ps, global-route database (estimate)
+     - Run signoff-03, final layout
+   * - Signal slew (sign-off)
+     - 66 scan-enable pins of cursor registers over 320 ps at SS, the worst
+       at 408.3 ps; the ECO that repairs slew after routing did not run
+   * - Hold at FF (sign-off)
+     - -3.96 ps on one scan path; the same cause
    * - Outline of the database
-     - the frozen die, 144.288 x 229.500 um
      - a die of 144.342 x 229.770 um (33,165.5 um2 against the frozen
-       33,114.1 um2), because the floorplan takes the core from the cell
-       area of its own synthesis (7,653.3 um2)
+       33,114.1 um2); the floorplan now takes the frozen core as fixed, and
+       no full build has run with it yet
+   * - Static IR drop against the block's 1.0% share
+     - 1.25% per rail (within the specification's 3%)
+   * - slot_sync latency simulation of the netlist (project's own)
+     - fails without delays and with SS and FF delays (a frame in an empty
+       slot and tx_valid unknown about 3.87 us into each run); the RTL
+       passes at 3 tx_clk cycles; cause not found

@@ -83,3 +83,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO
      - 10,708 (global route)
      - signoff-02.rst
+   * - signoff-03
+     - 3655490 (flow), 84a863e (RTL)
+     - sign-off verdict (FAIL), final layout without the ECO (stopped)
+     - +9.3 (sign-off)
+     - 0
+     - -4.0 (FF, one scan path); lane pins met
+     - 0
+     - 0 after detailed routing
+     - 10,383 (sign-off)
+     - signoff-03.rst

@@ -9,7 +9,7 @@ slot on four 64-bit DDR lanes with forwarded clocks. Acknowledgments retire the
 segments and one completion leaves per message. The block holds nine SRAM
 macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 
-![Final layout, run signoff-02](runs/signoff-02.png)
+![Final layout, run signoff-03](runs/signoff-03.png)
 
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
@@ -18,108 +18,109 @@ notes) and the run records in `runs/`.
 
 The design is **not signed off**: no `signoff` run has ended in SIGNOFF PASS.
 
-The second full build, signoff-02, ran `make signoff RECORD=--record` from a
-clean clone of the frozen design (flow of commit 999fa18; its global-route
-step was run once in a separate folder with the same script, input and
-thread count, see the run record). It reached a sign-off verdict: detailed
-routing ended with no violation in 91 minutes, the ECO repaired timing on
-extracted parasitics and routed the block again, clean, and fill, GDS,
-`signoff run signoff/txseg.toml` (func and shift, SS and FF) and the
-project's own checks ran on the final layout. The same `signoff` run on the
-routed layout without the ECO is recorded beside it. The verdict is SIGNOFF
-FAIL (23 checks passed; gatesim, rtl, slack, clocks and electrical failed);
-every failing item stands in signoff/pending with its figure and cause and
-is listed under Open below.
+The latest full build, signoff-03 (flow of commit 3655490 on the frozen RTL
+of commit 84a863e), ran `make signoff RECORD=--record` through detailed
+routing (no violation, 60 minutes). Its ECO repaired 14 cells but its
+incremental detailed routing reported 1.66 million violations in the first
+pass and was stopped, so fill, GDS, `signoff run signoff/txseg.toml` (func
+and shift, SS, TT and FF) and `make own` ran by hand on the routed database
+without the ECO. The verdict is SIGNOFF FAIL: 23 checks passed, and
+crossings, slack, clocks, electrical and goals failed. The crossing was an
+unlisted entry of the configuration, since fixed and passing on the same
+layout, and the clocks failure was a pending row from signoff-02 under which
+nothing failed any more. What still fails stands in signoff/pending and is
+listed under Open below. The build also had the wrong outline (see Open), so
+its figures are not those of the frozen outline.
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The frozen outline
 is a die of 144.288 x 229.500 um (33,114.1 um2) around a core of
-142.128 x 227.340 um.
+142.128 x 227.340 um, which the floorplan now takes as a fixed figure.
 
 Closed:
 
-- Specification, review table (L1 to L5, B1 to B5, O1 to O8, R2-1 to R2-5 and
-  the later V1 to V3), reference model and testbench. All eleven bench runs
-  pass on the RTL (sign-off's bench check, 16 of 16 items, run signoff-02).
-  Coverage is 99.75% of lines and 99.79% of branches, with four FSM default
-  branches excluded with reasons. Mutants: 28 of 30 caught and 16 of 20 in
-  control logic; CI runs them. Six survivors remain, which look unobservable
-  at the ports.
-- 40 destinations, which come nearest 50,000 placed instances (53,961
-  placed and 67,461 after the clock trees and repair in signoff-02).
-- The whole flow from a clean checkout to GDS: synthesis, floorplan, power
-  grid, scan with eight chains, placement, clock trees with four lane taps,
-  repair at SS and FF, global routing without overflow, detailed routing with
-  no violation and no antenna violation, the ECO on extracted parasitics,
-  fill and GDS (run signoff-02).
-- Sign-off checks that pass on the final layout of signoff-02: lock,
-  placement, size, structure, grid, design, crossings, lvs (metal traced to
-  the cells' pins; the kit has no LVS deck), parasitics, corners, equiv,
-  coverage, bench, macros, drc (69 of 345 windows, as the check draws them),
-  power, mutants, routing, ir, exceptions, constrained, sdc and goals.
-- Gate-level simulation: signoff-02's run failed 20 of 22 items in the
-  testbench, which judged the netlists' outputs from a random start state
-  before reset had reached the registers. The bench now waits for the
-  power-up reset to settle (commit 8dae545); sign-off's gatesim then passed
-  22 of 22 on signoff-02's synthesis and final netlists, and bench 16 of 16.
-- Static IR drop: 1.01% on VDD and VSS from the block's M7 pins (sign-off;
-  an estimate on the SRAMs' abstract power), within the block's 1.2% share of the specification's 3% (doc
-  integration notes, section 2).
+- Specification, review table, reference model and testbench. Sign-off's
+  bench check passes 16 of 16 items and gatesim passes on the synthesis and
+  final netlists (signoff-03). Coverage is 99.50% of lines and 99.58% of
+  branches. Mutants: 28 of 30 caught and 17 of 20 in control logic; of the
+  five survivors, four have a written argument that no input sequence makes
+  them visible at the ports (tb/mutants.rst), and mutant 96 has neither a
+  test nor a strict argument (listed under Open).
+- RTL against the final netlist (sign-off's rtl check) passes, with 33 of
+  45,398 compare points resting on random cycles (the segment CRC).
+  Synthesis keeps the RTL's register names (flow/synth_names.tcl, -nofsm).
+- clk_core setup at SS: +9.3 ps at sign-off; every other setup and hold
+  check passes but one hold path (Open).
+- Lane pin window under sign-off's 5% OCV: output setup and output hold pass
+  at SS and FF. The own pin-window script now reads the window as sign-off
+  does (late data against the early tx_fclk edge) and agreed with sign-off's
+  slack within 0.001 ps on every lane pin of signoff-02.
+- Clock trees: insertion and skew within the specification in every domain
+  at SS and FF (own script), and clock-pin slew at TT 44.7 ps (sign-off).
+- 40 destinations, which come nearest 50,000 placed instances (60,762 placed
+  cells at sign-off in signoff-03).
+- Static IR drop 1.25% per rail from the block's M7 pins against the
+  specification's 3% (sign-off; an estimate on the SRAMs' abstract power).
 - The project's own checks, each seen to fail on a bad input: scan shift,
-  four-state simulation, slot_sync latency (tests/sim), clock skew and
-  insertion, lane pin window, cells and outline (tests/timing), and the
-  floorplan and scan check (tests/check_floorplan.tcl).
+  four-state simulation, slot_sync latency on the RTL and the final netlist
+  with SS and FF layout delays (tests/sim), clock skew and insertion, lane
+  pin window, cells and outline (tests/timing), and the floorplan and scan
+  check (tests/check_floorplan.tcl). All passed on signoff-03's final layout
+  except the slot_sync latency simulation of the netlist (Open).
+- Hand-off views: `make handoff` builds and reads back every view; it was
+  run on signoff-02's final layout, not yet on a signed-off one.
 
-Open (each a row in signoff/pending):
+Open (each failing sign-off item a row in signoff/pending):
 
-- clk_core setup at SS: -0.03 ps on one rdrsp input-port register after the
-  ECO (-10.2 ps on 11 endpoints without it).
-- Lane pin window under sign-off's derate: output setup -6.3 ps (128 of 403
-  pins) and output hold -7.2 ps (108) at SS. The launch flop's falling output
-  is 14 ps slower than the toggle flop's rising one, and the lane tap's
-  66-sink net adds 8 ps of wire and 40 ps of slew at the far data flops. The
-  own pin-window script reads -14.7 to +13.9 ps at SS on the same layout and
-  passes; why it reads the same path about 14 ps shorter than sign-off is
-  not found yet, and sign-off's figure is the one that counts.
-- One net over the slew limit at SS (323.6 ps against 320 ps): the ECO
-  repairs setup and hold only.
-- Clock-pin slew at the typical corner: two clk_core register pins over
-  60 ps, the worst at 63.2 ps (60.2 ps on one pin before the ECO).
-- RTL against the final netlist (sign-off's rtl check): 119 registers'
-  next states differ, 53 are undecided and 5,138 unmatched of 14,288, and 34
-  macro inputs differ, in the tracker, the AHB slave, the destination rings
-  and a few synchronizers. Synthesis to final netlist (equiv) passes. The
-  cause is not found yet.
-- clk_core insertion of 384.4 ps and skew of 91.1 ps at SS against the
-  specification's 350 ps and 80 ps (own script on the final layout). Clock
-  cells in SLVT gave 358.9 ps and 79.8 ps against 405.1 and 84.5 in a probe
-  on the global-route database, not yet in the flow.
+- Slew over 320 ps on 66 scan-enable pins of cursor registers at SS (worst
+  408.3 ps; 45 at TT, 46 at FF) and hold -3.96 ps on one scan path at FF.
+  Both are what the ECO repairs after routing, and the ECO's routing does
+  not yet work on the full block (cause not found, runs/signoff-03.rst).
+- Die area of signoff-03: 33,165.5 um2 against the goal of 33,114.1 um2. The
+  floorplan sized the core from the new synthesis; it now takes the frozen
+  core as fixed, and the floorplan check fails on signoff-03's placement and
+  passes on the new floorplan, but no full build has run with it.
+- No hands-free build from a clean checkout: signoff-03 ran its last stages
+  by hand after the ECO was stopped, in a build folder whose early stages a
+  `make check` had rebuilt meanwhile (the run record says how).
+- The plan gives the block 1.0% of the IR-drop budget; signoff-03 reads
+  1.25% per rail (signoff-02 1.01%), within the specification's 3%.
+- The slot_sync latency simulation fails on signoff-03's final netlist,
+  without delays as well as with SS and FF delays: about 3.87 us into each
+  run a frame appears in a slot with nothing staged and tx_valid goes
+  unknown. The RTL passes with every latency at 3 tx_clk cycles, and so did
+  signoff-02's netlist. The cause is not found; sign-off's gatesim and the
+  four-state check pass on the same netlist.
+- Mutant 96 (tx_transmitter.sv:148) survives: it moves the discard of a late
+  frame by one tx_clk cycle, which the specification leaves free.
 
 ## Targets
 
-The figures below come from run signoff-02 (flow of commit 999fa18 on the RTL
-of commit 84a863e) unless the source says otherwise. Timing, power and IR
-figures rest on the SRAMs' abstract, typical-only views and are estimates.
+The figures below come from run signoff-03 (flow of commit 3655490 on the RTL
+of commit 84a863e, final layout without the ECO, outline 144.342 x 229.770
+um) unless the source says otherwise. Timing, power and IR figures rest on
+the SRAMs' abstract, typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, SS | 0 ps at sign-off | **-0.03 ps** (1 endpoint, rdrsp port register) | signoff-02, sign-off |
-| Other setup and hold, SS and FF | 0 ps at sign-off | met, except the lane pins below | signoff-02, sign-off |
-| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | **output setup -6.3 ps, output hold -7.2 ps at SS** | signoff-02, sign-off |
-| Lane-to-lane tx_fclk skew | 120 ps | 7.2 ps (SS), 6.7 ps (FF) | signoff-02, own script |
-| Skew per domain | 80 ps | **91.1 ps clk_core**, 45.0 tx_clk, 6.5 hclk (SS); 63.7, 38.9, 6.2 (FF) | signoff-02, own script |
-| Insertion per domain | 350 ps | **384.4 ps clk_core**, 247.5 tx_clk, 84.2 hclk (SS) | signoff-02, own script |
-| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | **63.2 ps**, two clk_core pins | signoff-02, sign-off |
-| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles, every run | testbench, 84a863e |
-| Slot period at full load | 36 tx_clk cycles | 36 | testbench, workload, 84a863e |
-| SLVT share | 28% | 0.2% | signoff-02, final report |
-| Outline | 1.6:1 tall, 52% at start | 142.128 x 227.340 um core, 61.5% after global route | signoff-02 |
-| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-02 |
-| Placed instances | about 50,000 | 53,961 at placement, 67,461 with clock trees and repair | signoff-02 |
-| Static IR drop per rail | 3% (block share 1.2%) | 1.01% VDD, 1.01% VSS (estimate) | signoff-02, sign-off |
-| Power, typical corner | none set | 74.0 mW (estimate) | signoff-02, sign-off |
-| Coverage, lines and branches | 90% | 99.75% lines, 99.79% branches | `signoff --only coverage`, 841cb46 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 16 of 20 in control logic (80%) | `signoff --only mutants`, 841cb46 |
+| clk_core setup, SS | 0 ps at sign-off | +9.3 ps | signoff-03, sign-off |
+| Hold, FF | 0 ps at sign-off | **-3.96 ps** (1 scan path) | signoff-03, sign-off |
+| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.9 to +12.7 ps (margin +8.1), FF -9.6 to +9.0 ps (margin +12.4) | signoff-03, own script; sign-off passes |
+| Lane-to-lane tx_fclk skew | 120 ps | 44.7 ps (SS), 40.0 ps (FF) | signoff-03, own script |
+| Skew per domain | 80 ps | 70.9 ps clk_core, 48.6 tx_clk, 3.1 hclk (SS); 57.3, 41.8, 2.9 (FF) | signoff-03, own script |
+| Insertion per domain | 350 ps | 283.3 ps clk_core, 173.4 tx_clk, 68.7 hclk (SS) | signoff-03, own script |
+| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 44.7 ps | signoff-03, sign-off |
+| Signal slew | 320 ps (sign-off) | **408.3 ps, 66 pins at SS** | signoff-03, sign-off |
+| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL; **the netlist runs fail** (Open) | signoff-03, own script; 3 cycles on signoff-02's netlist with SS and FF delays |
+| Slot period at full load | 36 tx_clk cycles | 36 | signoff-03, bench |
+| SLVT share | 28% | 2.5% of all cells | signoff-03, final report |
+| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | **33,165.5 um2**, 1.592 | signoff-03, sign-off |
+| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-03 |
+| Placed instances | about 50,000 | 60,762 placed cells at sign-off | signoff-03, sign-off |
+| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.25% (8.77 mV) | signoff-03, sign-off |
+| Power, typical corner | none set | 81.4 mW, 12.8 mW of it in the clock network | signoff-03, sign-off |
+| Coverage, lines and branches | 90% | 99.50% lines, 99.58% branches | signoff-03, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 in control logic (85%) | signoff-03, sign-off |
 
 ## Tools
 
@@ -134,13 +135,14 @@ timing is the flat timing of the whole block.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/txseg |
-| `make cts`, `grt`, `route`, `eco` | clock trees and repair, global route, detailed route, lane and timing ECO on the routed database |
+| `make cts`, `grt`, `route`, `eco` | clock trees and repair, global route, detailed route, timing and slew ECO on the routed database |
 | `make finish` | fill, final database, netlist, parasitics and GDS |
 | `make signoff` | every stage, then `signoff run` on the whole design and the project's own checks |
 | `make own` | the project's own checks on the final database (clock trees, lane pin window, cells and outline, scan shift, four-state, slot_sync latency) |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make handoff` | hand-off views from the final database into build/txseg/handoff, each read back once |
 
 Each stage saves a database under build/txseg and is redone only when the
 content of its inputs changes. The thread count is pinned at 14
