@@ -63,10 +63,11 @@ $(BUILD)/route/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/route.tcl flow/session.tcl
 
 $(BUILD)/eco/inputs.sha: FORCE
-	@scripts/stamp.sh $@ flow/eco.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
+	@scripts/stamp.sh $@ flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl \
+	  constraints/*.sdc
 
 $(BUILD)/final/inputs.sha: FORCE
-	@scripts/stamp.sh $@ flow/finish.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
+	@scripts/stamp.sh $@ flow/finish.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -129,6 +130,7 @@ $(BUILD)/route/8_route.odb: $(BUILD)/grt/7_grt.odb $(BUILD)/route/inputs.sha
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/8_route.odb $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 # The kit's stream-out merges the cell and macro layouts into the final DEF,

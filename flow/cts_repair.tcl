@@ -16,7 +16,7 @@ stage_reports tree
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 restore_launch_flops

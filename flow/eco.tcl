@@ -84,18 +84,13 @@ foreach inst [$block getInsts] {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, read for each corner
-proc extract_corners {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $spef
-  }
+# The routed database's parasitics come from a session of its own
+# (eco_extract.tcl), with the cut layers' resistance set as in extract.tcl
+source flow/extract.tcl
+foreach corner $::flow_corners {
+  read_spef -corner $corner $build/eco/route.spef
 }
-
-extract_corners $build/eco/route.spef
-step_time extraction
+step_time "parasitics read"
 stage_reports route
 set slews_before [clock_pin_slews]
 step_time "reports before repair"
@@ -254,7 +249,10 @@ step_time antennas
 foreach net $held_nets { $net setDoNotTouch 0 }
 write_db $build/eco/8_eco.odb
 
-extract_corners $build/eco/8_eco.spef
+extract_to_spef $build/eco/8_eco.spef
+foreach corner $::flow_corners {
+  read_spef -corner $corner $build/eco/8_eco.spef
+}
 stage_reports eco
 puts "eco: routed and extracted: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

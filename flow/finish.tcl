@@ -50,9 +50,8 @@ write_verilog $build/final/8_final.v -remove_cells $physical
 # Extraction and reports
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/final/8_final.spef
+source flow/extract.tcl
+extract_to_spef $build/final/8_final.spef
 read_spef -corner slow $build/final/8_final.spef
 read_spef -corner fast $build/final/8_final.spef
 stage_reports final

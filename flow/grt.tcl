@@ -30,14 +30,17 @@ stage_reports grt_initial
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# Hold is repaired to the tree stage's 6 ps. At 10 ps, signoff-03 spent 25
+# minutes here on 2,564 endpoints and added 5 buffers; the ECO repairs what
+# routing takes away.
+repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

@@ -57,8 +57,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Slew is repaired to 80% of its limit. Routed, the scan-enable buffers of
+# signoff-03 drove chains of 50 to 84 loads each and reached 408 ps at SS
+# against 320, where the global-route estimates had shown none.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
