@@ -43,6 +43,7 @@ done
   echo "limit       $limit tx_clk cycles"
   echo "runs        3 a configuration, tx_clk started 0, 296.3 and 592.6 ps after clk_core"
   echo "            run 1 with a tx reset in traffic"
+  echo "memories    calendar, descriptor, tracker and payload SRAMs power up pseudo-random, seeded by the run"
   echo
 } > $report
 
@@ -144,7 +145,7 @@ for run in 1 2 3; do
       running=$((running - 1))
     fi
     program=$([ $run = 1 ] || echo +phase_run)
-    timeout -k 30 $SIM_TIMEOUT vvp -n $out/$configuration/slot_latency.vvp +seed=$run $program \
+    timeout -k 30 $SIM_TIMEOUT vvp -n $out/$configuration/slot_latency.vvp +seed=$run +sram_fill_seed=$run $program \
       +tx_offset_ps=${offsets[$((run - 1))]} +limit=$limit ${REFERENCE_OF[$configuration]} \
       > $out/$configuration/run$run.log 2>&1 &
     running=$((running + 1))

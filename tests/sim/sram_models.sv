@@ -5,7 +5,7 @@
 // The kit's own views do not compile in Icarus, and they merge a write into
 // the stored word by OR, so these take their place in simulation. Contents
 // power up unknown, and a cycle without an enable leaves rd_out unknown, as in
-// the kit's views.
+// the kit's views. With +sram_fill_seed=N they power up pseudo-random instead.
 
 module fakeram_single_port #(
   parameter int BITS  = 32,
@@ -20,6 +20,23 @@ module fakeram_single_port #(
 );
 
   logic [BITS-1:0] memory [DEPTH];
+
+  // Power-up contents
+  // An unknown word can reach a gate netlist's registers through logic that
+  // cancels it, which Icarus cannot see. +sram_fill_seed therefore gives every
+  // word not yet loaded a pseudo-random value, as a real array holds.
+  initial begin
+    integer           seed;
+    logic [BITS+31:0] word;
+    if ($value$plusargs("sram_fill_seed=%d", seed)) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int bit_index = 0; bit_index < BITS; bit_index += 32) begin
+          word[bit_index +: 32] = $random(seed);
+        end
+        if ($isunknown(memory[i])) memory[i] = word[BITS-1:0];
+      end
+    end
+  end
 
   // An unknown write enable or address spoils the whole array
   always @(posedge clk) begin
