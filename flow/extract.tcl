@@ -2,19 +2,15 @@
 # extract.tcl : parasitic extraction of the routed txseg
 # ==============================================================================
 
-# The kit's technology LEF gives its cut layers no resistance, so OpenRCX
-# alone leaves every via at 0 ohm. The platform's wire model (setRC.tcl)
-# gives V1 to V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2 and V8 6.3; V9 takes
-# V8's figure. Without them the extraction of signoff-03's routed database
-# found 4 slew misses where sign-off's found 66 (up to 408 ps on scan-enable
-# pins of 84-load nets), so the cut layers get these values before every
-# extraction.
+# Cut layers take the platform's via resistances (setRC.tcl), with V9 at
+# V8's figure, as sign-off's extraction sets them
 set ::via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
-# The kit has one set of extraction rules, read for each corner. The ECO
-# routes in a session that has not extracted, since signoff-03's ECO, which
-# extracted in the same session first, met 1.66 million violations in its
-# first detailed-routing pass.
+# The kit has one set of extraction rules, read for each corner. A session
+# that has extracted doesn't route afterwards. On signoff-03's routed
+# database, the ECO's first detailed-routing pass met 754,885 violations at
+# 30% of the block after extracting in the same session, and 54 with the
+# parasitics read from a session of its own.
 proc extract_to_spef {spef} {
   set tech [ord::get_db_tech]
   dict for {name ohms} $::via_ohms {
