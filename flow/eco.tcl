@@ -158,14 +158,15 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-set changed_cells 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed_before $name]
       || [dict get $placed_before $name] ne "[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"} {
-    incr changed_cells
+    lappend changed $inst
   }
 }
+set changed_cells [llength $changed]
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -188,7 +189,33 @@ foreach net [$block getNets] {
   lappend touched $net
   drop_wire $net
 }
-puts "eco: $changed_cells cells added, moved or resized, [llength $touched] nets to route again"
+
+# A pin beside a new cell can lose the access point that its kept wire
+# lands on, and the router then stops with DRT-1231 in its third pass and
+# starts again with pin access (signoff-03's trial: 40 minutes lost). The
+# signal nets of every cell within two sites of a changed one lose their
+# wires as well.
+set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
+        || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[drop_wire $net]} {
+        lappend touched $net
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: $changed_cells cells added, moved or resized, [llength $touched] nets to route again ($neighbours beside them)"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 step_time "legalisation and global route"
@@ -206,38 +233,42 @@ proc route_eco {} {
 # run with DRT-1231: those nets lose their wires and routing runs once more.
 # If it still fails, every signal wire goes and the whole block is routed
 # along its global routes.
-set route_path incremental
-utl::teeStringBegin
-set failed [catch route_eco message]
-set log [utl::teeStringEnd]
-if {$failed} {
-  puts "eco: incremental routing stopped: $message"
-  set retouched 0
-  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL"} { incr retouched [drop_wire [$iterm getNet]] }
+if {[llength $touched] == 0} {
+  puts "eco: repair changed nothing, so nothing is routed"
+} else {
+  set route_path incremental
+  utl::teeStringBegin
+  set failed [catch route_eco message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    puts "eco: incremental routing stopped: $message"
+    set retouched 0
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL"} { incr retouched [drop_wire [$iterm getNet]] }
+    }
+    if {$retouched} {
+      puts "eco: $retouched more nets lose their wires and are routed again"
+      set route_path "incremental, second pass"
+      set failed [catch route_eco message]
+    }
   }
-  if {$retouched} {
-    puts "eco: $retouched more nets lose their wires and are routed again"
-    set route_path "incremental, second pass"
-    set failed [catch route_eco message]
+  if {$failed} {
+    puts "eco: incremental routing failed ($message); all signal wires go"
+    set route_path "whole block"
+    set dropped 0
+    foreach net [$block getNets] { incr dropped [drop_wire $net] }
+    puts "eco: $dropped signal wires removed"
+    route_eco
   }
-}
-if {$failed} {
-  puts "eco: incremental routing failed ($message); all signal wires go"
-  set route_path "whole block"
-  set dropped 0
-  foreach net [$block getNets] { incr dropped [drop_wire $net] }
-  puts "eco: $dropped signal wires removed"
-  route_eco
-}
-puts "eco: routing path taken: $route_path, [drt::detailed_route_num_drvs] violations left"
-step_time "detailed route"
+  puts "eco: routing path taken: $route_path, [drt::detailed_route_num_drvs] violations left"
+  step_time "detailed route"
 
-# Antennas on the nets routed again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10
-  route_eco
+  # Antennas on the nets routed again
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 10
+    route_eco
+  }
 }
 check_antennas -report_file $reports/eco_antennas.txt
 step_time antennas
