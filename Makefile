@@ -25,7 +25,7 @@ define run_stage
 	/usr/bin/time -a -o $(BUILD)/reports/stage_times.txt -f "$(1) %e s %M kB" $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route eco finish gds run signoff own check early function ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route eco finish gds run signoff own pin_window_report check early function ci clean FORCE
 all: finish
 
 # ------------------------------------------------------------------------------
@@ -188,6 +188,11 @@ own-slot_latency:
 	tests/sim/slot_latency.sh $(FINAL_ODB) $(OWN)/slot_latency
 own-slot_latency_rtl:
 	tests/sim/slot_latency.sh rtl $(OWN)/slot_latency_rtl
+
+# Lane pin-window report of a run for runs/, from the own checks and sign-off
+pin_window_report:
+	python3 scripts/pin_window_report.py --own $(OWN)/timing --signoff $(BUILD)/signoff/full/timing/func \
+	  --run $(RUN) --commit $(COMMIT) --out runs/$(RUN)-pin-window.rst
 
 # ------------------------------------------------------------------------------
 # Checks
