@@ -93,3 +93,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing
      - 10,383 (sign-off)
      - signoff-03.rst
+   * - eco-01
+     - 5215132 (ECO), 3655490 (signoff-03's routed database)
+     - ECO routing, second attempt (ended by the out-of-memory killer)
+     - +9.7 (ECO estimate, after repair)
+     - 0
+     - +4.4 (FF, ECO estimate, after repair)
+     - not run
+     - 29 after the second pass of the first attempt
+     - not judged
+     - eco-01.rst
