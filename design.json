@@ -97,7 +97,8 @@
       "+test=backpressure",
       "+test=calendar",
       "+test=drops",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=late"
     ],
     "timescale": "1ns/1ps"
   },

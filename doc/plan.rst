@@ -109,7 +109,11 @@ modules, one module per file.
      - tx_clk
      - staging files (read)
      - Sends the slot on slot_sync, counts slots started and frames finished,
-       and drives each lane's launch flops and forwarded clock.
+       and drives each lane's launch flops and forwarded clock. It judges the
+       head staged frame in every cycle except the one in which it registers
+       slot_sync, and with no other tracker update waiting, cpl_valid rises for
+       a discarded frame's ABORTED completion at the first clk_core edge more
+       than 3 tx_clk cycles plus 17 clk_core cycles after the discard.
    * - tracker
      - clk_core
      - tracker SRAM

@@ -136,7 +136,9 @@ module host_memory (
     rdreq_ready = ($realtime >= host_ready_hold_ns && chance(host_ready_percent)) || !rst_core_n;
     draining    = core_in_reset;
     tag         = -1;
-    if (window_count(FILL_WINDOW_CYCLES - 1) < host_window_beats) begin
+    if (host_script.size() > 0 && $realtime >= host_script_from_ns && !draining) begin
+      tag = host_script.pop_front();
+    end else if (window_count(FILL_WINDOW_CYCLES - 1) < host_window_beats) begin
       if (host_within_contract && !draining) begin
         tag = urgent_tag();
       end

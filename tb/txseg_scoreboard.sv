@@ -59,6 +59,11 @@ package txseg_scoreboard;
   real   host_hold_until_ns    = 0.0;
   bit    host_within_contract  = 1;
 
+  // Tags of beats sent one a cycle from the given time, ahead of every other
+  // setting
+  int    host_script [$];
+  real   host_script_from_ns   = 0.0;
+
   // Receiver acknowledgments
   real   ack_delay_min_ns      = 30.0;
   real   ack_delay_max_ns      = 80.0;

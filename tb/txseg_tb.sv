@@ -1585,6 +1585,175 @@ module txseg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Late frame at the read-ahead point
+  // ---------------------------------------------------------------------------
+
+  // With no other tracker update waiting, a discard's completion is sampled
+  // REPORT_CORE_CYCLES clk_core edges after the first one that follows the
+  // move of the finished count, which comes REPORT_TX_CYCLES after the decision.
+  localparam int  REPORT_TX_CYCLES   = 3;
+  localparam int  REPORT_CORE_CYCLES = 18;
+  localparam real EDGE_MARGIN_NS     = 0.1;
+
+  real    sync_edge_ns [$];
+  message late_item;
+  real    late_seen_ns = 0.0;
+  real    late_sync_ns [$];
+
+  always @(posedge tx_clk) begin
+    if (slot_sync) begin
+      sync_edge_ns.push_back($realtime);
+      if (sync_edge_ns.size() > 4) begin
+        void'(sync_edge_ns.pop_front());
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    completion_t fields;
+    fields = completion_t'(cpl_data);
+    if (cpl_valid && cpl_ready && late_item != null && fields.id == late_item.id) begin
+      late_seen_ns = $realtime;
+      late_sync_ns = sync_edge_ns;
+    end
+  end
+
+  // With no other tracker update waiting, a discard's completion places its
+  // decision within one clk_core period, k tx_clk edges after the last
+  // slot_sync sample. The transmitter judges no staged frame in the cycle in
+  // which it registers slot_sync, so k is never 1.
+  task automatic decision_check(input message item, input real seen_ns, output int edges);
+    real decided_ns;
+    real sync_ns;
+    real after;
+    real rest;
+    decided_ns = seen_ns - REPORT_TX_CYCLES * TX_PERIOD_NS - REPORT_CORE_CYCLES * period_ns;
+    sync_ns    = -1.0;
+    foreach (late_sync_ns[position]) begin
+      if (late_sync_ns[position] < decided_ns + EDGE_MARGIN_NS) begin
+        sync_ns = late_sync_ns[position];
+      end
+    end
+    after = decided_ns - sync_ns;
+    edges = int'($floor((after + EDGE_MARGIN_NS) / TX_PERIOD_NS));
+    rest  = after - real'(edges) * TX_PERIOD_NS;
+    if (sync_ns < 0.0 || rest > period_ns + EDGE_MARGIN_NS) begin
+      error($sformatf("ABORTED completion of %s at %0.3f ns left later than its discard allows", item.describe(),
+                      seen_ns));
+    end else if (edges == 1) begin
+      error($sformatf("%s discarded in the cycle of the slot_sync sampled at %0.3f ns (ABORTED at %0.3f ns)",
+                      item.describe(), sync_ns, seen_ns));
+    end
+  endtask
+
+  // Each round stages one late frame, whose last read returns just before its
+  // slot starts and whose move then waits behind fill beats of a later frame.
+  // The fill grows by one beat a round, so the frame reaches the transmitter
+  // up to one clk_core cycle later each time and meets the next slot_sync.
+  task automatic run_late();
+    message      filler;
+    int          slot;
+    real         sync_ns;
+    real         deadline;
+    logic [31:0] data;
+    int          discarded;
+    int          dropped;
+    int          checked;
+    int          reached;
+    int          edges;
+    settings_normal();
+    ack_duplicate_percent = 0;
+    ack_drop_percent      = 0;
+    cpl_ready_percent     = 100;
+    frames_lost_allowed   = 1;
+    power_up();
+    destinations_read();
+    map_check();
+    calendar_load(PATTERN_NONE);
+    enable();
+    sync_enable = 1;
+    discarded   = 0;
+    dropped     = 0;
+    checked     = 0;
+    reached     = 0;
+
+    for (int fill = 0; fill < 16 && !stop_now; fill++) begin
+      slot = slot_now() + LEAD_MAX + 8;
+      ahb.write_register(12'(slot % CALENDAR_SLOTS), 32'(calendar_entry(1, 0)), 3'd0);
+      ahb.write_register(12'((slot + 6) % CALENDAR_SLOTS), 32'(calendar_entry(1, 1)), 3'd0);
+      host_within_contract = 0;
+      host_hold_until_ns   = 1.0e18;
+      late_seen_ns         = 0.0;
+      late_sync_ns         = {};
+      late_item            = make_message(0, 1024);
+      post(late_item);
+      filler = make_message(1, 1024);
+      post(filler);
+      deadline = $realtime + real'(LEAD_MAX + 8) * SLOT_WORDS * TX_PERIOD_NS;
+      while ((late_item.reads < 4 || filler.reads < 4) && $realtime < deadline && !stop_now) begin
+        @(posedge clk_core);
+      end
+      if (late_item.reads < 4 || filler.reads < 4) begin
+        error($sformatf("round %0d: reads of slots %0d and %0d not issued", fill, slot, slot + 6));
+        break;
+      end
+
+      // Last beat two to three clk_core cycles before the slot's slot_sync sample
+      wait_slot(slot - 1);
+      do begin
+        @(posedge tx_clk);
+      end while (!slot_sync && !stop_now);
+      sync_ns = $realtime + SLOT_WORDS * TX_PERIOD_NS;
+      while ($realtime + 19.0 * period_ns <= sync_ns && !stop_now) begin
+        @(posedge clk_core);
+      end
+      for (int segment = 0; segment < 4; segment++) begin
+        repeat (tag_beats[tag_of_read[late_item.serial * 256 + segment]]) begin
+          host_script.push_back(tag_of_read[late_item.serial * 256 + segment]);
+        end
+      end
+      for (int beat = 0; beat < fill; beat++) begin
+        host_script.push_back(tag_of_read[filler.serial * 256 + beat / 4]);
+      end
+      host_script_from_ns = $realtime;
+      while (host_script.size() > 0 && !stop_now) begin
+        @(posedge clk_core);
+      end
+      host_hold_until_ns = $realtime + 80.0 * period_ns;
+
+      deadline = $realtime + 12.0 * SLOT_WORDS * TX_PERIOD_NS + COMPLETION_ALLOWANCE_NS;
+      while ((late_item.outcome == OUTCOME_NONE || filler.outcome == OUTCOME_NONE) && $realtime < deadline
+             && !stop_now) begin
+        @(posedge clk_core);
+      end
+      if (late_item.outcome != OUTCOME_ABORTED) begin
+        error($sformatf("round %0d: %s did not end ABORTED", fill, late_item.describe()));
+        break;
+      end
+      ahb.read_register(ADDR_FRAMES_DISCARDED, data);
+      if (int'(data) == discarded + 1) begin
+        decision_check(late_item, late_seen_ns, edges);
+        checked++;
+        reached += int'(edges == 2);
+      end
+      discarded = int'(data);
+      ahb.read_register(ADDR_FRAMES_DROPPED, data);
+      dropped = int'(data);
+    end
+    late_item            = null;
+    host_within_contract = 1;
+    host_hold_until_ns   = 0.0;
+    drain(10000.0);
+    counters_check(1);
+    if (checked < 16) begin
+      error($sformatf("only %0d of 16 late frames were discarded, %0d dropped", checked, dropped));
+    end
+    if (reached == 0) begin
+      error("no late frame was decided two tx_clk edges after a slot_sync sample");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Seeded mix
   // ---------------------------------------------------------------------------
 
@@ -1680,6 +1849,7 @@ module txseg_tb;
       "calendar":     run_calendar();
       "drops":        run_drops();
       "random":       run_random();
+      "late":         run_late();
       default:        error($sformatf("unknown run %s", test_name));
     endcase
     finish_run("");
