@@ -191,10 +191,10 @@ foreach net [$block getNets] {
 }
 
 # A pin beside a new cell can lose the access point that its kept wire
-# lands on, and the router then stops with DRT-1231 in its third pass and
-# starts again with pin access (signoff-03's trial: 40 minutes lost). The
-# signal nets of every cell within two sites of a changed one lose their
-# wires as well.
+# lands on. The router then stops in its third pass, with DRT-1231 (eco-01,
+# a scan input) or DRT-0206 (signoff-04, the hclk root net), and starts
+# again. The nets of every cell within two sites of a changed one, clock
+# nets too, lose their wires as well.
 set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
 set neighbours 0
 foreach inst $changed {
@@ -207,7 +207,7 @@ foreach inst $changed {
         || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {[drop_wire $net]} {
         lappend touched $net
         incr neighbours
@@ -230,7 +230,8 @@ proc route_eco {} {
 # wire that misses a moved pin then stops the run with DRT-0206, which is why
 # every net whose pins, cells' place or master changed has lost its wire
 # above. A kept pin that lost its access point among new neighbours stops the
-# run with DRT-1231: those nets lose their wires and routing runs once more.
+# run with DRT-1231, which names the pin: those nets lose their wires and
+# routing runs once more.
 # If it still fails, every signal wire goes and the whole block is routed
 # along its global routes.
 if {[llength $touched] == 0} {
