@@ -66,6 +66,9 @@ $(BUILD)/eco/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl \
 	  constraints/*.sdc
 
+$(BUILD)/eco_vt/inputs.sha: FORCE
+	@scripts/stamp.sh $@ flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
+
 $(BUILD)/final/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/finish.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
 
@@ -135,7 +138,11 @@ $(BUILD)/eco/8_eco.odb: $(BUILD)/route/8_route.odb $(BUILD)/eco/inputs.sha
 
 # The kit's stream-out merges the cell and macro layouts into the final DEF,
 # which must lie in the flow's results folder for its LEF paths to resolve.
-$(BUILD)/final/8_final.gds: $(BUILD)/eco/8_eco.odb $(BUILD)/final/inputs.sha
+$(BUILD)/eco/8_eco_vt.odb: $(BUILD)/eco/8_eco.odb $(BUILD)/eco_vt/inputs.sha
+	$(call run_stage,eco_vt,$(OPENROAD) flow/eco_vt.tcl)
+	$(call run_stage,eco_vt_apply,$(OPENROAD) flow/eco_vt_apply.tcl)
+
+$(BUILD)/final/8_final.gds: $(BUILD)/eco/8_eco_vt.odb $(BUILD)/final/inputs.sha
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 	python3 scripts/layout_image.py $(BUILD)/final/final.boxes $(BUILD)/reports/final.png
 	$(call run_stage,gds,$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

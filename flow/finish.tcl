@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set build $::env(BUILD)
-read_db $build/eco/8_eco.odb
+read_db $build/eco/8_eco_vt.odb
 set_thread_count $::env(NUM_CORES)
 source flow/session.tcl
 source flow/reports.tcl

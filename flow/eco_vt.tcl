@@ -1,0 +1,69 @@
+# ==============================================================================
+# eco_vt.tcl : threshold-voltage swaps on the routed txseg
+# ==============================================================================
+
+# Setup misses that the ECO's routing leaves are mended by swapping cells on
+# their paths to their SLVT twins, which need no routing. In signoff-04 the
+# ECO's hold buffer on rdreq_ready, an HB4xp67 chosen before its net was
+# routed, left -17.4 ps of setup at SS and +71.1 ps of hold at FF.
+set build $::env(BUILD)
+read_db $build/eco/8_eco.odb
+set_thread_count $::env(NUM_CORES)
+source flow/session.tcl
+source flow/reports.tcl
+
+set block   [ord::get_db_block]
+set reports $build/reports
+
+foreach corner $::flow_corners {
+  read_spef -corner $corner $build/eco/8_eco.spef
+}
+
+# ------------------------------------------------------------------------------
+# Swaps
+# ------------------------------------------------------------------------------
+
+# Clocked cells and clock drivers stay as they are, so that the trees keep
+# their delays
+set clocked [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] { dict set clocked [[$iterm getInst] getName] 1 }
+}
+
+puts "eco_vt: before: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
+
+# Every LVT cell on a path with less than 5 ps of setup slack at SS takes
+# its SLVT twin, which has the same layout but for the implant, so nothing
+# is routed again. The swaps are made in a session of their own
+# (eco_vt_apply.tcl): here a swap runs through the global router's database
+# callback, which crashes, or with an incremental global route open takes
+# the wires off the cell's nets.
+set swaps [dict create]
+foreach path [find_timing_paths -corner slow -path_delay max -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {[dict exists $clocked $name] || [dict exists $swaps $name]} continue
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master - stem]} continue
+    set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [[$block findInst $name] isDoNotTouch]} continue
+    dict set swaps $name [$twin getName]
+  }
+}
+set list [open $build/eco/vt_swaps.txt w]
+dict for {name twin} $swaps {
+  puts "eco_vt: $name takes $twin"
+  puts $list "$name $twin"
+}
+close $list
+puts "eco_vt: [dict size $swaps] cells to swap"
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+stage_reports eco_vt
