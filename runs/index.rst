@@ -103,3 +103,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 29 after the second pass of the first attempt
      - not judged
      - eco-01.rst
+   * - signoff-04
+     - 5215132 (clean build to the ECO), bed324b (eco_vt, fill, GDS, sign-off), 84a863e (RTL)
+     - sign-off verdict (OPEN: drc), final layout after the ECO and eco_vt
+     - +9.8 (sign-off)
+     - 0
+     - +1.99 (FF); lane pins met
+     - 0
+     - 10 'Recheck' markers on tx_clk after the ECO's routing; 1 V1.S.2 marker at sign-off
+     - 10,188 (sign-off)
+     - signoff-04.rst
