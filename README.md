@@ -64,8 +64,9 @@ Closed:
 Open:
 
 - DRC: one V1.S.2 marker (corner spacing of two V1 cuts) at (82.79, 20.69)
-  um in the windows that the deck ran, left by the ECO's whole-block
-  rerouting; listed in signoff/pending.
+  um in the windows that the deck ran, on the wiring that the ECO's
+  whole-block rerouting produced. The detailed router does not check this
+  rule. It is listed in signoff/pending.
 - The ECO's incremental routing stopped in its third pass (DRT-0206 on the
   hclk root net) and rerouted the whole block, 83 minutes. It now also takes
   the wires off the nets beside every changed cell, which is on trial on
