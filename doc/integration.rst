@@ -26,8 +26,11 @@ Free for the chip          M8 and M9 over the whole outline
 =========================  =====================================================
 
 Figures marked as estimates rest on the SRAMs' abstract, typical-only views.
-Figures of run signoff-03 that were read before its final layout existed are
-placement estimates and name the stage they come from.
+Run signoff-04 was built at this outline, and sign-off ran twice on its
+routed database, first after the ECO stage and again after the eco_vt stage,
+which swapped two cells to their SLVT twins without routing again. Its
+figures below are those of the final layout after eco_vt, and figures of
+earlier runs name the run.
 
 2 Pins
 ======
@@ -42,8 +45,8 @@ north and south edges).
 =====  ===============================================  ====  =====  ===================
 Edge   Ports                                            Pins  Layer  Span (um)
 =====  ===============================================  ====  =====  ===================
-West   rdreq_valid, rdreq_ready, rdreq_data[63:0]       66    M4     8.460 to 27.468
-West   rdrsp_valid, rdrsp_tag[5:0], rdrsp_last          8     M4     27.756 to 29.772
+West   rdreq_valid, rdreq_ready, rdreq_data[63:0]       66    M4     8.220 to 27.180
+West   rdrsp_valid, rdrsp_tag[5:0], rdrsp_last          8     M4     27.468 to 29.532
 West   rdrsp_data[127:0]                                128   M6     69.968 to 88.272
 West   rdrsp_data[383:256]                              128   M6     88.400 to 106.704
 West   rdrsp_data[255:128]                              128   M6     154.256 to 172.496
@@ -52,15 +55,15 @@ North  desc_data[127:0], desc_ready, desc_valid         130   M5     46.908 to 7
 North  clk_core                                         1     M5     75.900
 North  rst_core_n                                       1     M5     77.868
 North  hclk, hresetn and the AHB-Lite slave             96    M5     80.988 to 99.420
-North  ack_data, ack_ready, ack_valid, cpl_data,        100   M5     124.140 to 143.340
+North  ack_data, ack_ready, ack_valid, cpl_data,        100   M5     124.092 to 143.292
        cpl_ready, cpl_valid
 East   lane 0: tx_data0[63:0], tx_valid[0], tx_fclk[0]  66    M4     18.972 to 49.212
 East   lane 1: tx_data1[63:0], tx_valid[1], tx_fclk[1]  66    M4     53.532 to 83.772
 East   slot_sync, tx_clk, tx_rst_n                      3     M4     84.444 to 86.460
 East   lane 2: tx_data2[63:0], tx_valid[2], tx_fclk[2]  66    M4     88.092 to 118.332
 East   lane 3: tx_data3[63:0], tx_valid[3], tx_fclk[3]  66    M4     122.652 to 152.892
-South  scan_in[i], scan_out[i], side by side            16    M5     9.468 to 134.892
-South  scan_en, test_mode                               2     M5     71.676 to 72.684
+South  scan_in[i], scan_out[i], side by side            16    M5     9.468 to 134.844
+South  scan_en, test_mode                               2     M5     71.628 to 72.636
 =====  ===============================================  ====  =====  ===================
 
 Each response bit lies level with the payload SRAM write-data pin that takes
@@ -70,12 +73,14 @@ the middle of its data. slot_sync lies at 84.444, tx_clk at 85.452 and
 tx_rst_n at 86.460. scan_in[i] lies near x = 9.47 + 17.77 i, with
 scan_out[i] about 1 um east of it.
 
-The offsets above were read from the global-route database of run
-signoff-03. Pins do not move after the floorplan. That database has a
-slightly larger outline (section 11), and against the floorplan of the
-frozen outline in run signoff-02 its pins differ by at most 0.288 um along
-the edge, on the west edge's request and response control pins. The lane
-pins and rdrsp_data do not differ.
+The offsets above were read from the final database of run signoff-04.
+Pins do not move after the floorplan, and every pin lies exactly where the
+floorplan of the frozen outline in run signoff-02 put it. Run signoff-03 was
+built on a slightly larger outline, and the offsets that it gave differ from
+these by at most 0.288 um along the edge, on the west edge's request and
+response control pins, and by at most 0.096 um on the north acknowledgment
+and completion pins and the south pins. The lane pins and rdrsp_data do not
+differ.
 
 3 Supply
 ========
@@ -84,8 +89,8 @@ pins and rdrsp_data do not differ.
 ---------------
 
 The block's supply pins are its M7 straps. They run north-south over the
-full height of the core, as listed below. The block contains no M8 or M9
-shape and no supply ring.
+full height of the core, as listed below from the final database of run
+signoff-04. The block contains no M8 or M9 shape and no supply ring.
 
 =============  =====================================================
 Figure         Value
@@ -113,17 +118,18 @@ rail.
 ======================================  ======  ========================================
 Path                                    Share   Figure
 ======================================  ======  ========================================
-Block, from its M7 pins to its cells    1.0%    1.25% per rail (8.77 mV), over its share
+Block, from its M7 pins to its cells    1.0%    1.09% VDD (7.62 mV), 1.10% VSS (7.68 mV)
 Chip, from its bumps to the M7 pins     2.0%    not known to the block
 Total                                   3.0%
 ======================================  ======  ========================================
 
-The block's figure comes from sign-off's static analysis of the final layout
-of run signoff-03 at the typical corner (0.70 V), and is an estimate; run
-signoff-02 read 1.01%. The block exceeds its 1.0% share by 0.25 points, so
+The block's figures come from sign-off's static analysis of the final
+layout of run signoff-04 at the typical corner (0.70 V), and are estimates.
+The analysis before eco_vt read the same, and runs signoff-03 and signoff-02
+read 1.25% and 1.01%. The block exceeds its 1.0% share by 0.10 points, so
 until the block's grid is strengthened the chip must hold its own path to
-1.75%. The SRAM power taken for the analysis is listed in the plan, section
-9.2. The same analysis gives 81.4 mW for the whole block at the typical
+1.90%. The SRAM power taken for the analysis is listed in the plan, section
+9.2. The same analysis gives 81.3 mW for the whole block at the typical
 corner (estimate, 12.8 mW of it in the clock network), about 116 mA per
 rail.
 
@@ -148,20 +154,21 @@ The insertion delays below run from each clock pin to the register and SRAM
 clock pins of its domain, as the late arrival that the project's clock-tree
 script reads. The chip must account for them when it balances its own
 interface registers against the block. They were read on the final layout of
-run signoff-03 (no ECO) with its extracted parasitics, and rest on the
-SRAMs' typical-only views, so they are estimates.
+run signoff-04 with its extracted parasitics, and rest on the SRAMs'
+typical-only views, so they are estimates.
 
 =========  =====  =====================  =====================
 Clock      Sinks  SS min, mean, max      FF min, mean, max
 =========  =====  =====================  =====================
-clk_core   13387  212.4, 252.6, 283.3    147.7, 175.0, 205.0
-tx_clk     986    124.8, 145.2, 173.4    81.3, 100.0, 123.2
-hclk       98     65.7, 67.2, 68.7       42.9, 44.5, 45.9
+clk_core   13387  221.2, 255.4, 286.8    142.7, 176.6, 207.6
+tx_clk     986    133.2, 152.0, 172.0    87.5, 103.5, 126.1
+hclk       98     67.7, 70.7, 73.4       43.9, 47.0, 49.6
 =========  =====  =====================  =====================
 
-All figures are in ps. The latest clk_core sinks are the SRAM clock pins
-(303.2 ps at the tracker SRAM at SS). The Liberty models of section 10 carry
-each clock's insertion as its minimum and maximum clock tree path.
+All figures are in ps. The latest sink of clk_core is the tracker SRAM's
+clock pin, and that of tx_clk the read clock pin of a staging SRAM, at both
+corners. The Liberty models of section 10 carry each clock's insertion as
+its minimum and maximum clock tree path.
 
 5 Port budgets
 ==============
@@ -196,17 +203,17 @@ driving every input and a load of 5 fF on every output, so the chip must
 buffer each output close to the pin. Reset pins carry no budget (section 7).
 
 The mean register clock arrivals from which the delays count are listed
-below, in ps. They were read with the functional constraints on the
-global-route database of run signoff-03, with parasitics estimated from
-placement. The integration constraints of section 10 give the final
-figures in their header.
+below, in ps. They were read with the functional constraints on the final
+layout of run signoff-04 with its extracted parasitics, and the integration
+constraints of section 10 carry the same figures in their header. They rest
+on the SRAMs' typical-only views, so they are estimates.
 
 =========  ======  ======
 Clock      SS      FF
 =========  ======  ======
-clk_core   253.2   175.5
-hclk       65.7    43.1
-tx_clk     139.7   94.9
+clk_core   235.4   162.8
+hclk       65.5    43.6
+tx_clk     139.1   94.8
 =========  ======  ======
 
 6 Lanes and the PHY
@@ -233,29 +240,29 @@ lane-to-lane tx_fclk skew and the tx_fclk delay from the tx_clk pin.
 Corner  Offsets (ps)         Margin (ps)  Lane-to-lane tx_fclk  tx_clk to tx_fclk
                                           skew (ps)             pins (ps)
 ======  ===================  ===========  ====================  ==================
-SS      -13.9 to +12.7       +8.1         44.7                  193.2 to 246.5
-FF      -9.6 to +9.0         +12.4        40.0                  120.6 to 163.5
+SS      -13.7 to +12.2       +8.3         38.7                  188.6 to 238.3
+FF      -9.3 to +8.7         +12.7        28.8                  117.8 to 156.2
 ======  ===================  ===========  ====================  ==================
 
 These figures come from the project's pin-window script, which reads the
 window as sign-off does (5% OCV, common clock path pessimism removed, the
-8 ps kept apart), on the final layout of run signoff-03 with its extracted
-parasitics; sign-off's output setup and hold checks pass on the same layout.
-The offsets, margins and skews are final-layout figures, while the tx_clk to
-tx_fclk delays are still those of its global-route database. Margin is 30 ps less the 8 ps less the worse offset.
-The four lanes are within 0.3 ps of each other, and lane 1's tx_fclk is the
-earliest and lane 0's the latest.
+8 ps kept apart), on the final layout of run signoff-04 with its extracted
+parasitics. Sign-off's output setup and hold checks pass on the same
+layout. Margin is 30 ps less the 8 ps less the worse offset. The margins of
+the four lanes lie within 0.8 ps of each other at SS and 0.6 ps at FF. With
+the pessimism of the shared tree removed, the largest skew lies between
+lane 3's tx_fclk, the later, and lane 0's.
 
-The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 44.7 ps
+The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 38.7 ps
 at SS, and whatever difference the chip's routing adds between lanes, all
-within its 120 ps. That leaves about 75 ps for the chip's routing from the
+within its 120 ps. That leaves about 81 ps for the chip's routing from the
 block to the PHY. Within a lane the chip must keep the 66 nets matched,
 because any mismatch adds directly to the offsets above at the PHY.
 
 slot_sync comes from the PHY in the tx_clk domain. The first word of a slot
-is at the pins at most 4 tx_clk cycles after slot_sync at its pin, and the
+is at the pins at most 4 tx_clk cycles after slot_sync at its pin. The
 project's slot-latency simulation measured 3 on the RTL and on the final
-netlist of run signoff-02.
+netlist of run signoff-04, without delays and with its SS and FF delays.
 
 7 Resets
 ========
@@ -318,7 +325,7 @@ The block is full scan with eight chains, each within one clock domain, so
 no chain needs a lockup latch. scan_en and test_mode are held low in
 operation. In the shift mode both are high, every clock gate passes its
 clock, each domain takes its reset straight from its pin, and all three
-clocks run at 5 ns (200 MHz). The chains of run signoff-03 are listed below.
+clocks run at 5 ns (200 MHz). The chains of run signoff-04 are listed below.
 
 =====  ========  ======
 Chain  Clock     Length
@@ -336,7 +343,7 @@ Chain  Clock     Length
 A full load takes 2,230 shift cycles, 11.15 us at 200 MHz. Note that the scan
 flops have only an inverting output, so the data inverts at every stage of a
 chain. The project's shift simulation passed through all eight chains on the
-final netlist of run signoff-02 at 5 ns.
+final netlist of run signoff-04 at 5 ns.
 
 10 Hand-off views
 =================
@@ -366,12 +373,18 @@ txseg_func.sdc,     the block's constraints read on the final         the timing
 txseg_shift.sdc     database at SS and FF, written by write_sdc
 ==================  ================================================  ==============================================
 
-On the final layout of run signoff-02 the views were built and read back in
-8 minutes. The abstract was 144.288 x 229.500 um with 1,201 pins and 13 M7
-shapes on each rail, and the test top's grid reached each rail with 156 vias.
-The netlists held 62,987 function cells, and the physical one 86,785 fill,
-decap and tap cells more. Timed from the views, func at SS gave the same
-lane pin slacks as sign-off. The views of run signoff-03 are not built yet.
+The views were built from the final layout of run signoff-04 and read back,
+and every read-back passed. The abstract is 144.288 x 229.500 um with 1,201
+pins and 13 M7 shapes on each rail, and the test top's grid reached each
+rail with 156 vias. The netlists hold 58,831 function cells, and the
+physical one 87,058 fill, decap and tap cells more. Timed from the views,
+both modes had no failing endpoint at SS and FF, and the functional mode
+gave a worst setup slack of +6.6 ps and a worst hold slack of +8.3 ps at
+SS, and +13.3 ps and +2.0 ps at FF. The lane pins gave the same worst slacks as
+sign-off at SS (+9.8 ps setup, +8.3 ps hold). The worst setup path of the
+views, from rdrsp_data[457] to its port register, reads +6.6 ps where
+sign-off reads +9.9 ps on the same layout, and the cause of that difference
+is not known.
 
 The views have the following limits.
 
@@ -402,28 +415,28 @@ The views have the following limits.
 11 Open items
 =============
 
-No sign-off run has ended in SIGNOFF PASS. The items below stand in
-signoff/pending or in the README's open list, each with its figure on the
-final layout of run signoff-03 (no ECO).
+No sign-off run has ended in SIGNOFF PASS, so the block is not signed off.
+Sign-off of run signoff-04 after eco_vt ended in SIGNOFF OPEN, with 26
+checks passed and only the DRC check failing, on a row of signoff/pending.
+The items below stand in signoff/pending or in the README's open list, each
+with its figure on that final layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run signoff-03, final layout
-   * - Signal slew (sign-off)
-     - 66 scan-enable pins of cursor registers over 320 ps at SS, the worst
-       at 408.3 ps; the ECO that repairs slew after routing did not run
-   * - Hold at FF (sign-off)
-     - -3.96 ps on one scan path; the same cause
-   * - Outline of the database
-     - a die of 144.342 x 229.770 um (33,165.5 um2 against the frozen
-       33,114.1 um2); the floorplan now takes the frozen core as fixed, and
-       no full build has run with it yet
+     - Run signoff-04, final layout
+   * - DRC rule V1.S.2 (sign-off)
+     - One marker at (82.79, 20.69) um, a corner-to-corner spacing under
+       23 nm between two V1 cuts with 5 nm M2 end caps. The deck ran on 69
+       of the die's 345 windows, so the rest of the die is unchecked. The
+       detailed router does not check this rule, and the local reroute of
+       the nets there, which needs another detailed-routing run, has not
+       been made.
    * - Static IR drop against the block's 1.0% share
-     - 1.25% per rail (within the specification's 3%)
-   * - slot_sync latency simulation of the netlist (project's own)
-     - fails without delays and with SS and FF delays (a frame in an empty
-       slot and tx_valid unknown about 3.87 us into each run); the RTL
-       passes at 3 tx_clk cycles; cause not found
+     - 1.09% on VDD and 1.10% on VSS (within the specification's 3%), the
+       same before eco_vt
+
+The slew, hold and outline items of run signoff-03 no longer fail, and the
+slot_sync latency simulation passes on the final netlist of run signoff-04.
