@@ -9,7 +9,7 @@ The plan was reviewed against the statement of work by working concrete cases
 through it and recomputing its budgets. Findings L1 to O8 come from the review
 of the plan, numbered by kind (L for limits and errors, B for budgets, O for
 ordinary operation), R2-1 to R2-5 from the second review of the changed
-architecture, and V1 to V3 from verification and layout runs of the RTL. Every finding is listed below with its failing case, its
+architecture, and V1 to V5 from verification and layout runs. Every finding is listed below with its failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench
 runs are named as in the testbench.
 
@@ -284,3 +284,23 @@ runs are named as in the testbench.
      - Each chain leaves through an AND with test_mode, inserted with the
        chains.
      - the project's four-state simulation of the netlist
+   * - V4
+     - The project's pin-window script read a lane pin's late data against
+       the late tx_fclk edge and early against early, so the 5% derate on
+       the unshared cells cancelled, and it read 13.9 ps where sign-off's
+       OCV analysis read 28.2 ps on the worst pin of run signoff-02.
+     - medium
+     - Late data is read against the early clock edge and early data against
+       the late one, with the common path's pessimism removed and the 8 ps
+       uncertainty kept as its own term.
+     - the pin-window report of each run, which fails when the script and
+       sign-off differ by more than 1 ps on any lane pin (within 0.001 ps in
+       signoff-04)
+   * - V5
+     - The clk_core to tx_clk crossings were bounded by the capture period
+       (1,204.7 ps), but the staging Gray write pointer changes every
+       888.9 ps, so its bits could arrive out of Gray order.
+     - medium
+     - Every crossing is bounded by the shorter of its two periods, with the
+       reason beside each constraint.
+     - sign-off's crossings and exceptions checks (signoff-04)
