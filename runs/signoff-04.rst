@@ -128,7 +128,9 @@ by more than 2% of the period.
 
 The DRC marker is a V1.S.2 spacing (corner to corner between two V1 cuts
 with 5 nm M2 end caps, 23 nm) at (82.79, 20.69) um, in the 69 of 345
-windows that the deck ran. The detailed router does not check this rule. It
+windows that the deck ran. The only V1 cut of the routing there is that of
+the clock leaf net clknet_leaf_66_clk_core_port at (82.773, 20.709) um, read
+from the final DEF. The detailed router does not check this rule. It
 stands in signoff/pending. A local reroute of the nets there needs another
 detailed-routing run of about 45 minutes, which has not run.
 
