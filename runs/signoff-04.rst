@@ -165,9 +165,15 @@ on the block's own Liberty views.
 7 Not done
 ==========
 
-- The ECO's neighbour rule, which should keep it from stopping in its third
-  pass, was started on this build's routed database (289 nets to route, 170
-  of them beside changed cells) and had not finished its routing when this
+- The ECO's neighbour rule did not keep it from stopping in its third pass.
+  On this build's routed database (commit 52b3902, 289 nets to route, 170 of
+  them beside changed cells) the first two passes left 809 and 71
+  violations, and the third stopped with DRT-1231 on
+  datapath.staging_metadata.entry_store[0].crc_store[0].crc_value[11]/SI.
+  A pin whose net is routed again in the first pass would stop the router
+  there, so this net had kept its wire, and the pin access of a session
+  with routed wires seems to find no access point for some such pins. That
+  reading is not tested. The second attempt was still routing when this
   record was written.
 - The V1.S.2 marker is not repaired, and the deck ran on 20% of the die.
 - Release 1.0 (a release run from a clean checkout) has not run: the eco_vt

@@ -69,8 +69,10 @@ Open:
   rule. It is listed in signoff/pending.
 - The ECO's incremental routing stopped in its third pass (DRT-0206 on the
   hclk root net) and rerouted the whole block, 83 minutes. It now also takes
-  the wires off the nets beside every changed cell, which is on trial on
-  signoff-04's routed database and has not yet completed a run.
+  the wires off the nets beside every changed cell, but a trial on
+  signoff-04's routed database still stopped in the third pass, with
+  DRT-1231 on a scan input whose net had kept its wire. The cause is not
+  found.
 - No single clean build has reached the final layout: eco_vt ran after the
   clean build's ECO, from a later commit. Release 1.0 has not been made.
 - The plan gives the block 1.0% of the IR-drop budget; signoff-04 reads
