@@ -166,7 +166,7 @@ on the block's own Liberty views.
 ==========
 
 - The ECO's neighbour rule did not keep it from stopping in its third pass.
-  On this build's routed database (commit 52b3902, 289 nets to route, 170 of
+  On this build's routed database (eco.tcl of bed324b, 289 nets to route, 170 of
   them beside changed cells) the first two passes left 809 and 71
   violations, and the third stopped with DRT-1231 on
   datapath.staging_metadata.entry_store[0].crc_store[0].crc_value[11]/SI.
