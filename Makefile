@@ -60,7 +60,7 @@ $(BUILD)/grt/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/grt.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
 
 $(BUILD)/route/inputs.sha: FORCE
-	@scripts/stamp.sh $@ flow/route.tcl flow/session.tcl
+	@scripts/stamp.sh $@ flow/route.tcl flow/via_guard.tcl flow/session.tcl
 
 $(BUILD)/eco/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl \
@@ -70,7 +70,7 @@ $(BUILD)/eco_vt/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
 
 $(BUILD)/final/inputs.sha: FORCE
-	@scripts/stamp.sh $@ flow/finish.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
+	@scripts/stamp.sh $@ flow/finish.tcl flow/via_guard.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis

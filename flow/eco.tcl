@@ -180,42 +180,15 @@ proc drop_wire {net} {
   return 1
 }
 
-# Nets whose pins, or whose cells' place or master, changed lose their wires
+# Nets whose pins, or whose cells' place or master, changed
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
   lappend touched $net
-  drop_wire $net
 }
-
-# A pin beside a new cell can lose the access point that its kept wire
-# lands on. The router then stops in its third pass, with DRT-1231 (eco-01,
-# a scan input) or DRT-0206 (signoff-04, the hclk root net), and starts
-# again. The nets of every cell within two sites of a changed one, clock
-# nets too, lose their wires as well.
-set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
-        || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[drop_wire $net]} {
-        lappend touched $net
-        incr neighbours
-      }
-    }
-  }
-}
-puts "eco: $changed_cells cells added, moved or resized, [llength $touched] nets to route again ($neighbours beside them)"
+puts "eco: $changed_cells cells added, moved or resized, [llength $touched] nets changed"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 step_time "legalisation and global route"
@@ -225,44 +198,25 @@ proc route_eco {} {
     -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
 }
 
-# A net that keeps its wire is left alone in the router's first three
-# passes, and is checked only once a later pass reroutes part of it. A kept
-# wire that misses a moved pin then stops the run with DRT-0206, which is why
-# every net whose pins, cells' place or master changed has lost its wire
-# above. A kept pin that lost its access point among new neighbours stops the
-# run with DRT-1231, which names the pin: those nets lose their wires and
-# routing runs once more.
-# If it still fails, every signal wire goes and the whole block is routed
-# along its global routes.
+# Routing only the changed nets on the routed database never finished on this
+# block. Three attempts stopped in the router's third pass, each after about
+# 40 minutes, on nets that had kept their wires: DRT-0206 on the hclk root
+# net (signoff-04), DRT-1231 on a scan input (eco-01), and DRT-1231 again with
+# the wires of every cell beside a changed one dropped as well (the trial
+# recorded in signoff-04). A second attempt with the named nets' wires dropped
+# too costs another 40 minutes and has not been seen to finish. The whole
+# block is therefore routed again along its global routes, which took 83
+# minutes in signoff-04. Sign-off's deck found one V1.S.2 marker in that
+# routing, which the route stage's V1 obstructions (via_guard.tcl), still in
+# the database, now keep the router from drawing.
 if {[llength $touched] == 0} {
   puts "eco: repair changed nothing, so nothing is routed"
 } else {
-  set route_path incremental
-  utl::teeStringBegin
-  set failed [catch route_eco message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    puts "eco: incremental routing stopped: $message"
-    set retouched 0
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL"} { incr retouched [drop_wire [$iterm getNet]] }
-    }
-    if {$retouched} {
-      puts "eco: $retouched more nets lose their wires and are routed again"
-      set route_path "incremental, second pass"
-      set failed [catch route_eco message]
-    }
-  }
-  if {$failed} {
-    puts "eco: incremental routing failed ($message); all signal wires go"
-    set route_path "whole block"
-    set dropped 0
-    foreach net [$block getNets] { incr dropped [drop_wire $net] }
-    puts "eco: $dropped signal wires removed"
-    route_eco
-  }
-  puts "eco: routing path taken: $route_path, [drt::detailed_route_num_drvs] violations left"
+  set dropped 0
+  foreach net [$block getNets] { incr dropped [drop_wire $net] }
+  puts "eco: $dropped signal wires removed, the whole block is routed along its global routes"
+  route_eco
+  puts "eco: [drt::detailed_route_num_drvs] violations left"
   step_time "detailed route"
 
   # Antennas on the nets routed again

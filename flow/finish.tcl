@@ -12,6 +12,10 @@ set reports $build/reports
 set results $::env(ORFS_RESULTS)
 file mkdir $reports $build/final $results
 
+# The V1 obstructions that guided routing (via_guard.tcl) leave the database
+source flow/via_guard.tcl
+remove_routing_obstructions [ord::get_db_block]
+
 # ------------------------------------------------------------------------------
 # Fill and supplies
 # ------------------------------------------------------------------------------
@@ -34,8 +38,6 @@ write_db $build/final/8_final.odb
 # Exports
 # ------------------------------------------------------------------------------
 
-source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
 write_def $results/6_final.def
 # Fill, decap and tap cells have no function and stay out of the netlist
 set physical {}

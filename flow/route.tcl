@@ -12,6 +12,11 @@ file mkdir $reports $build/route
 
 if {![grt::have_routes]} { error "route: the database holds no global routes" }
 
+# V1 obstructions beside the clock gates' pin cuts (via_guard.tcl); they stay
+# in the database through the ECO's routing
+source flow/via_guard.tcl
+guard_clock_gate_vias [ord::get_db_block]
+
 # Past the sixth pass the last few violations took 8 to 20 minutes a pass on
 # one thread, so routing stops after ten passes and what is left stands as a
 # listed miss
