@@ -25,7 +25,7 @@ define run_stage
 	/usr/bin/time -a -o $(BUILD)/reports/stage_times.txt -f "$(1) %e s %M kB" $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: all synth floorplan pdn scan place cts grt route eco finish gds run signoff own pin_window_report check early function ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route eco finish gds run signoff release own pin_window_report check early function ci clean FORCE
 all: finish
 
 # ------------------------------------------------------------------------------
@@ -162,6 +162,12 @@ signoff: $(BUILD)/final/8_final.gds
 	signoff run signoff/txseg.toml -j $(NUM_CORES) --out $(BUILD)/signoff/full $(RECORD) || status=1; \
 	$(MAKE) own || status=1; \
 	exit $$status
+
+# Sign-off's release bars on the final layout. A release run compares its
+# figures with runs/signoff.csv and may not write them, so it follows a run
+# of `make signoff RECORD=--record` on the same layout.
+release: $(BUILD)/final/8_final.gds
+	signoff run signoff/txseg.toml -j $(NUM_CORES) --out $(BUILD)/signoff/release --release
 
 # ------------------------------------------------------------------------------
 # The project's own checks on the final database

@@ -54,6 +54,26 @@ foreach path [find_timing_paths -corner slow -path_delay max -slack_max 5 -group
     dict set swaps $name [$twin getName]
   }
 }
+# A clocked cell keeps its master, with one exception: the capture flop of a
+# path that misses setup at SS takes its SLVT twin too. Its setup time is
+# shorter (SDFHx1 at SS, signoff-05's worst path: 30.8 ps against 23.6 ps),
+# and its clock pin adds 0.014 fF to the leaf net (0.462 against 0.476 fF).
+# In signoff-05 the ECO's hold buffer on rdreq_ready left -39.3 ps; the
+# swaps above brought it to -1.6 ps, and the flop's twin to +5.0 ps, with
+# the flop's own hold checks at +48.5 ps (D) and +30.6 ps (SI) at FF.
+foreach path [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  set inst [get_cells -of_objects $pin]
+  set name [get_full_name $inst]
+  if {[dict exists $swaps $name]} continue
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master - stem]} continue
+  set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+  if {$twin eq "NULL" || [[$block findInst $name] isDoNotTouch]} continue
+  dict set swaps $name [$twin getName]
+}
+
 set list [open $build/eco/vt_swaps.txt w]
 dict for {name twin} $swaps {
   puts "eco_vt: $name takes $twin"
