@@ -113,3 +113,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 10 'Recheck' markers on tx_clk after the ECO's routing; 1 V1.S.2 marker at sign-off
      - 10,188 (sign-off)
      - signoff-04.rst
+   * - signoff-05
+     - eb378b1 (clean build to the GDS), 115d418 (eco_vt again, fill, GDS, sign-off, own), 84a863e (RTL)
+     - sign-off verdict (PASS), final layout after the ECO and eco_vt
+     - +4.6 (sign-off)
+     - 0
+     - +2.70 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,193 (sign-off)
+     - signoff-05.rst
