@@ -177,14 +177,27 @@ slot_sync latency                  3 tx_clk cycles on the RTL and on the netlist
                                    (zero delay, SS and FF delays), limit 4
 =================================  ==================================================
 
-7 Not done
+7 Release and hand-off
+======================
+
+``make release`` ran sign-off with its release bars on the same layout,
+which compare every figure with runs/signoff.csv:
+
+::
+
+   SIGNOFF PASS txseg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` built every view from this layout and read each back,
+all passing. Its timing read-back on the block's own Liberty views gives
+func setup +4.1 ps at SS and hold +2.7 ps at FF. This layout is release
+1.0.
+
+8 Not done
 ==========
 
 - This build is not one ``make signoff`` from a clean checkout of its final
   flow, since eco_vt changed midway. A fresh clone of 115d418 was started
   as signoff-06.
-- The release bars (``make release``) had not finished when this record
-  was written.
 - The deck checked 69 of the die's 345 windows.
 - The ECO's hold buffer on rdreq_ready is still chosen without a wire on
   its new net, so its setup cost appears only after routing.

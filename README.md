@@ -14,6 +14,35 @@ macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
 
+## Targets
+
+The figures below come from run signoff-05 (final layout after eco_vt,
+sign-off with `--record` and `make own` of commit 115d418) unless the source
+says otherwise. Timing, power and IR figures rest on the SRAMs' abstract,
+typical-only views and are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| clk_core setup, SS | 0 ps at sign-off | +4.6 ps | signoff-05, sign-off |
+| Hold, FF | 0 ps at sign-off | +2.7 ps (func), +2.7 ps (shift) | signoff-05, sign-off |
+| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.8 to +12.1 ps (margin +8.2), FF -9.3 to +8.7 ps (margin +12.7) | signoff-05, own script; sign-off passes |
+| Lane-to-lane tx_fclk skew | 120 ps | 38.3 ps (SS), 28.4 ps (FF) | signoff-05, own script |
+| Skew per domain | 80 ps | 68.8 ps clk_core, 38.7 tx_clk, 4.5 hclk (SS); 66.9, 38.4, 4.5 (FF) | signoff-05, own script |
+| Insertion per domain | 350 ps | 292.3 ps clk_core, 172.0 tx_clk, 72.2 hclk (SS) | signoff-05, own script |
+| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 46.8 ps | signoff-05, sign-off |
+| Signal slew | 320 ps (sign-off) | no miss | signoff-05, sign-off |
+| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL and the final netlist, zero delay and with SS and FF layout delays | signoff-05, own script |
+| Slot period at full load | 36 tx_clk cycles | 36 | signoff-05, bench |
+| SLVT share | 28% | 3.2% of cells | signoff-05, own script |
+| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | 33,114.1 um2, 1.591 | signoff-05, sign-off |
+| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-05 |
+| DRC | no violation | none in the 69 of 345 windows that the deck ran | signoff-05, sign-off |
+| Placed instances | about 50,000 | 58,870 placed cells at sign-off | signoff-05, sign-off |
+| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.08% (7.53 mV) VDD, 1.10% (7.69 mV) VSS | signoff-05, sign-off |
+| Power, typical corner | none set | 81.3 mW, 12.8 mW of it in the clock network | signoff-05, sign-off |
+| Coverage, lines and branches | 90% | 99.50% lines, 99.58% branches | signoff-05, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 in control logic (90%); the four survivors have written arguments (tb/mutants.rst) | signoff-05, sign-off |
+
 ## Status
 
 The design is **signed off**: sign-off of run signoff-05 ended in SIGNOFF
@@ -62,8 +91,9 @@ Closed:
 Open:
 
 - No single `make signoff` from a clean checkout of the final flow has yet
-  ended in SIGNOFF PASS: signoff-05 took a flow change at eco_vt midway.
-  Release 1.0 has not been made.
+  ended in SIGNOFF PASS: signoff-05 took a flow change at eco_vt midway. A
+  clean build of commit 115d418 (signoff-06) was still running when
+  release 1.0 was marked.
 - The ECO does not route only what it changed. Three incremental attempts
   stopped in the router's third pass (DRT-0206, DRT-1231), so it routes the
   whole block again.
@@ -74,36 +104,39 @@ Open:
   of signoff-05 differed from signoff-04's by 0.1 um of wire length with
   the same inputs.
 - The plan gives the block 1.0% of the IR-drop budget; signoff-05 reads
-  1.10% (7.69 mV) per rail, within the specification's 3%.
+  1.08% (7.53 mV) on VDD and 1.10% (7.69 mV) on VSS, within the
+  specification's 3%.
 
-## Targets
+## Release 1.0
 
-The figures below come from run signoff-05 (final layout after eco_vt,
-sign-off with `--record` and `make own` of commit 115d418) unless the source
-says otherwise. Timing, power and IR figures rest on the SRAMs' abstract,
-typical-only views and are estimates.
+Release 1.0 is the final layout of run signoff-05, with the flow of commit
+115d418 and the RTL of commit 84a863e, marked by the annotated tag v1.0.
+`make release` (sign-off with its release bars, which compare every figure
+with runs/signoff.csv) ended in:
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| clk_core setup, SS | 0 ps at sign-off | +4.6 ps | signoff-05, sign-off |
-| Hold, FF | 0 ps at sign-off | +2.7 ps (func), +2.7 ps (shift) | signoff-05, sign-off |
-| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.8 to +12.1 ps (margin +8.2), FF -9.3 to +8.7 ps (margin +12.7) | signoff-05, own script; sign-off passes |
-| Lane-to-lane tx_fclk skew | 120 ps | 38.3 ps (SS), 28.4 ps (FF) | signoff-05, own script |
-| Skew per domain | 80 ps | 68.8 ps clk_core, 38.7 tx_clk, 4.5 hclk (SS); 66.9, 38.4, 4.5 (FF) | signoff-05, own script |
-| Insertion per domain | 350 ps | 292.3 ps clk_core, 172.0 tx_clk, 72.2 hclk (SS) | signoff-05, own script |
-| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 46.8 ps | signoff-05, sign-off |
-| Signal slew | 320 ps (sign-off) | no miss | signoff-05, sign-off |
-| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL and the final netlist, zero delay and with SS and FF layout delays | signoff-05, own script |
-| Slot period at full load | 36 tx_clk cycles | 36 | signoff-05, bench |
-| SLVT share | 28% | 3.2% of cells | signoff-05, own script |
-| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | 33,114.1 um2, 1.591 | signoff-05, sign-off |
-| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-05 |
-| DRC | no violation | none in the 69 of 345 windows that the deck ran | signoff-05, sign-off |
-| Placed instances | about 50,000 | 58,870 placed cells at sign-off | signoff-05, sign-off |
-| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.10% (7.69 mV) | signoff-05, sign-off |
-| Power, typical corner | none set | 81.3 mW, 12.8 mW of it in the clock network | signoff-05, sign-off |
-| Coverage, lines and branches | 90% | 99.50% lines, 99.58% branches | signoff-05, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 in control logic (90%); the four survivors have written arguments (tb/mutants.rst) | signoff-05, sign-off |
+    SIGNOFF PASS txseg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+`make handoff` built the views below from that layout and read each one
+back. The lane pin-window report of the release is
+runs/signoff-05-pin-window.rst, and the slot_sync latency figures are in
+the targets table.
+
+## Hand-off views
+
+`make handoff` writes these into build/txseg/handoff. They are not
+committed.
+
+| View | File | Read back by |
+|---|---|---|
+| Layout, merged with the kit's cells | txseg.gds | KLayout |
+| Abstract with pins, obstructions and the M7 supply pins | txseg.lef | OpenROAD |
+| Netlist, without and with physical-only cells | txseg.v, txseg_physical.v | OpenSTA |
+| Parasitics of the routed layout | txseg.spef | OpenSTA |
+| Timing models, functional mode, SS and FF | txseg_SS.lib, txseg_FF.lib | OpenSTA |
+| Constraints for integration, func and shift | txseg_func.sdc, txseg_shift.sdc | OpenSTA |
+
+The integration notes (doc/integration.rst) describe how each view was
+made and what the chip must provide.
 
 ## Tools
 
