@@ -198,6 +198,9 @@ func setup +4.1 ps at SS and hold +2.7 ps at FF. This layout is release
 - This build is not one ``make signoff`` from a clean checkout of its final
   flow, since eco_vt changed midway. A fresh clone of 115d418 was started
   as signoff-06.
-- The deck checked 69 of the die's 345 windows.
+- The deck checked 69 of the die's 345 windows in each sign-off run.
+  ``signoff run --only drc`` with seeds 2 and 3 drew two more sets of 69
+  windows on this layout, and both passed. The draws favour windows with
+  more wiring and overlap, so part of the die is still unchecked.
 - The ECO's hold buffer on rdreq_ready is still chosen without a wire on
   its new net, so its setup cost appears only after routing.
