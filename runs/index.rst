@@ -123,3 +123,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,193 (sign-off)
      - signoff-05.rst
+   * - signoff-06
+     - 115d418 (clean build, sign-off and own checks in one make signoff), 84a863e (RTL)
+     - sign-off verdict (PASS), final layout after the ECO and eco_vt
+     - +3.8 (sign-off)
+     - 0
+     - +2.91 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,193 (sign-off)
+     - signoff-06.rst

@@ -87,13 +87,15 @@ Closed:
   without SS and FF layout delays.
 - The ECO routes the whole block along its global routes (39 minutes in
   signoff-05), so the build fits well inside a session.
+- One `make signoff` from a clean checkout of the release flow: run
+  signoff-06 built commit 115d418 from an empty build/ to SIGNOFF PASS (27
+  passed, setup +3.8 ps at SS, hold +2.9 ps at FF) and passing own checks,
+  with no hand step, in 194 minutes of stage time on a shared machine
+  (runs/signoff-06.rst). Release 1.0 itself is signoff-05's layout, whose
+  build took the eco_vt change midway.
 
 Open:
 
-- No single `make signoff` from a clean checkout of the final flow has yet
-  ended in SIGNOFF PASS: signoff-05 took a flow change at eco_vt midway. A
-  clean build of commit 115d418 (signoff-06) was still running when
-  release 1.0 was marked.
 - The ECO does not route only what it changed. Three incremental attempts
   stopped in the router's third pass (DRT-0206, DRT-1231), so it routes the
   whole block again.
