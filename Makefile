@@ -63,8 +63,8 @@ $(BUILD)/route/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/route.tcl flow/via_guard.tcl flow/session.tcl
 
 $(BUILD)/eco/inputs.sha: FORCE
-	@scripts/stamp.sh $@ flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl \
-	  constraints/*.sdc
+	@scripts/stamp.sh $@ flow/eco.tcl flow/eco_extract.tcl flow/eco_check.tcl flow/extract.tcl flow/session.tcl \
+	  flow/reports.tcl constraints/*.sdc
 
 $(BUILD)/eco_vt/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
@@ -135,6 +135,7 @@ $(BUILD)/route/8_route.odb: $(BUILD)/grt/7_grt.odb $(BUILD)/route/inputs.sha
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/8_route.odb $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_check,$(OPENROAD) flow/eco_check.tcl)
 
 # The kit's stream-out merges the cell and macro layouts into the final DEF,
 # which must lie in the flow's results folder for its LEF paths to resolve.
@@ -179,13 +180,13 @@ OWN       = $(BUILD)/own
 own:
 	mkdir -p $(OWN)
 	status=0; \
-	for check in clock_tree pin_window cell_area scan_shift xcheck slot_latency slot_latency_rtl xcheck_rtl; do \
+	for check in clock_tree pin_window west_ports cell_area scan_shift xcheck slot_latency slot_latency_rtl xcheck_rtl; do \
 	  $(MAKE) --no-print-directory own-$$check > $(OWN)/$$check.log 2>&1 || status=1; \
 	  tail -n 1 $(OWN)/$$check.log; \
 	done; \
 	exit $$status
 
-own-clock_tree own-pin_window: own-%:
+own-clock_tree own-pin_window own-west_ports: own-%:
 	python3 tests/timing/corners.py tests/timing/$*.tcl --odb $(FINAL_ODB) --spef $(BUILD)/final/8_final.spef \
 	  --out $(OWN)/timing --threads 4
 own-cell_area:

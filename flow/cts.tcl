@@ -70,6 +70,18 @@ proc driven_loads {net} {
   return $loads
 }
 
+# Database objects sorted and made unique by name. Their Tcl handles carry
+# memory addresses, so sorting the handles themselves gave another order in
+# each run: up to release 1.0 two builds of one commit first differed at the
+# tree stage, in the numbering of the port capture clock buffers.
+proc unique_by_name {objects} {
+  set named [dict create]
+  foreach object $objects { dict set named [$object getName] $object }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] { lappend sorted [dict get $named $name] }
+  return $sorted
+}
+
 proc centroid {insts} {
   set x 0
   set y 0
@@ -384,6 +396,90 @@ global_connect
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# West port registers
+# ------------------------------------------------------------------------------
+
+# The west interface's inputs arrive 65% of the clk_core period after the
+# clock's mean arrival at the registers, so the registers that capture them
+# have 311 ps less the uncertainty, and their own clock arrival against that
+# mean sets both their setup and their hold. Left to the builder, they sat
+# on whatever leaf their place gave them: in signoff-05 rdreq_ready's
+# capture register clocked 38 ps before the mean at SS, and in a later clean
+# build 32 ps after it at FF. These registers are therefore clocked from
+# taps of their own, one for each kind, whose arrival is set against the mean
+# after the trees are built:
+# - read response (rdrsp_*): 520 registers, each one port buffer from its
+#   pin, beside the payload SRAMs that their pins lie over. Their paths are
+#   short, and at the mean they missed hold by about 8 ps at FF (tree stage,
+#   placement parasitics) while setup had over 150 ps to spare at SS. Their
+#   tap aims 20 ps before the mean at both corners, so that hold is met
+#   without a hold buffer.
+# - read request (rdreq_ready): about 100 enable registers behind a buffered
+#   fanout, where setup binds and hold had over 70 ps. Their tap aims at the
+#   mean at both corners.
+# Placement already puts both groups beside their pins and the logic they
+# feed (x 31 to 60 um, next to the payload SRAMs), so they are not moved.
+proc west_port_registers {} {
+  set groups [dict create request {} response {}]
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rdreq|rdrsp)_} [$bterm getName] -> prefix]} continue
+    set group [expr {$prefix eq "rdreq" ? "request" : "response"}]
+    set frontier [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $frontier]} {
+      set net [lindex $frontier end]
+      set frontier [lrange $frontier 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[$master isSequential]} {
+          dict lappend groups $group $inst
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
+        }
+      }
+    }
+  }
+  # A register that takes both kinds goes with the request, where setup binds
+  set request [unique_by_name [dict get $groups request]]
+  set response {}
+  foreach inst [unique_by_name [dict get $groups response]] {
+    if {$inst ni $request} { lappend response $inst }
+  }
+  return [dict create request $request response $response]
+}
+
+set west_groups [west_port_registers]
+set root_net [[[$block findInst clk_core_port_buffer] findITerm Y] getNet]
+dict for {group insts} $west_groups {
+  if {![llength $insts]} { error "cts: no west $group registers found" }
+  set tap_net [odb::dbNet_create $block "west_${group}_clk"]
+  $tap_net setSigType CLOCK
+  foreach inst $insts {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] ne $root_net} {
+      error "cts: west $group register [$inst getName] is not clocked from the clk_core root"
+    }
+    $pin disconnect
+    $pin connect $tap_net
+  }
+  set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] "west_${group}_tap"]
+  [$tap findITerm A] connect $root_net
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation {*}[centroid $insts]
+  $tap setPlacementStatus PLACED
+  puts "cts: [llength $insts] west $group registers on their own tap"
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -402,17 +498,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off"
 
-# Only the root nets get trees: a gate's own net is its leaf. The builder
+# Only the root nets and the west taps' nets get trees: a gate's own net is
+# its leaf, and the builder leaves a tap's net alone unless it is named. The builder
 # takes the gates as macro sinks, in groups of up to ten within 50 um. Its
 # buffers are SLVT, within the threshold mix's share, because the insertion
 # delay and the skew that comes with it are set by the clock cells. Smaller
 # register clusters keep each leaf near a gate's delay.
 repair_clock_inverters
 unset_dont_use {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets {clk_core_port tx_clk hclk} -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+clock_tree_synthesis -clk_nets {clk_core_port tx_clk hclk west_request_clk west_response_clk} -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -macro_clustering_max_diameter 50 -macro_clustering_size 10 -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
 set_dont_use {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # The builder gives each lane tap a subtree of its own, which spread a lane's
@@ -504,7 +602,7 @@ proc leaf_nets {net {depth 0}} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[string match tx_lane_tap* [$inst getName]]} continue
+    if {[regexp {^(tx_lane_tap|west_[a-z]+_tap)} [$inst getName]]} continue
     if {[string match {BUF*} [$master getName]]} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL" && $depth < 32} {
@@ -515,7 +613,7 @@ proc leaf_nets {net {depth 0}} {
     }
   }
   if {$sinks > 0} { lappend leaves $net }
-  return [lsort -unique $leaves]
+  return [unique_by_name $leaves]
 }
 
 proc net_driver {net} {
@@ -603,72 +701,164 @@ for {set step 0} {$step < 12} {incr step} {
 global_connect
 
 # ------------------------------------------------------------------------------
-# Input port registers
+# West port taps
 # ------------------------------------------------------------------------------
 
-# The west interface's inputs are budgeted from the mean clk_core arrival at
-# the registers, and the registers that capture rdreq_ready sat on an early
-# branch, 27 ps before that mean at SS, which the 5% derate widened to 52 ps
-# against the budget (-15.3 ps at global route). Every register that takes
-# a west input and is clocked more than 5 ps before the mean moves one level
-# down, behind a buffer of its own on its leaf net.
-estimate_parasitics -placement
-set core_pins [all_registers -clock clk_core -edge_triggered -clock_pins]
-set mean_core [mean_arrival $core_pins]
+# Each tap hangs from the clk_core root net, ahead of the tree, so that its
+# registers come early; delay buffers then go in front of it until its
+# registers' mean arrival lies at its aim against the mean of all clk_core
+# registers, each taken midway between early and late as the SDC takes it.
+# The last buffer is then sized, among the buffers of both threshold
+# voltages, to the one that comes closest to the aim.
+set west_aims {request 0.0 response -20.0}
+set west_buffers {}
+foreach drive {BUFx2 BUFx3 BUFx4 BUFx6f BUFx12f} {
+  foreach vt {L SL} { lappend west_buffers ${drive}_ASAP7_75t_$vt }
+}
 
-# The registers are found by walking the inputs' combinational fanout
-set early_pins {}
-set frontier {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [regexp {^(rdreq|rdrsp)_} [$bterm getName]]} {
-    lappend frontier [$bterm getNet]
-  }
-}
-set seen [dict create]
-while {[llength $frontier]} {
-  set net [lindex $frontier end]
-  set frontier [lrange $frontier 0 end-1]
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    if {[$master isSequential]} {
-      set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
-      if {$arrival < $mean_core - 5.0} { lappend early_pins [$inst findITerm CLK] }
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
-    }
-  }
-}
-set early_pins [lsort -unique $early_pins]
-set by_leaf [dict create]
-foreach pin $early_pins {
-  dict lappend by_leaf [[$pin getNet] getName] $pin
-}
-set index 0
-dict for {leaf pins} $by_leaf {
-  set leaf_net [$block findNet $leaf]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] "port_capture_clock[incr index]"]
-  set buffer_net [odb::dbNet_create $block "port_capture_clock${index}_net"]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $leaf_net
-  [$buffer findITerm Y] connect $buffer_net
-  set insts {}
+# Mean arrival of a list of register clock pins, midway between early and
+# late, in ps, by corner
+proc mid_arrival {pins} {
+  set sums [dict create]
   foreach pin $pins {
-    $pin disconnect
-    $pin connect $buffer_net
-    lappend insts [$pin getInst]
+    # Asking for the pin's arrival brings the search up to its level only,
+    # which the clock pins reach in a few levels
+    get_property $pin arrival_max_rise
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      if {$clock ne "clk_core"} continue
+      dict for {corner time} $corners { dict lappend sums $corner $time }
+    }
   }
-  $buffer setLocation {*}[centroid $insts]
-  $buffer setPlacementStatus PLACED
+  return [dict map {corner values} $sums {
+    expr {[sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]}
+  }]
 }
-puts [format "cts: %d west input registers clocked over 5 ps before the mean (%.1f ps) moved behind %d buffers" \
-  [llength $early_pins] $mean_core $index]
+
+set west_pins [dict create]
+dict for {group insts} $west_groups {
+  set pins {}
+  foreach inst $insts { lappend pins [sta::find_pin "[$inst getName]/CLK"] }
+  dict set west_pins $group $pins
+}
+set all_pins {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend all_pins $pin
+}
+
+# Error of a group against its aim, in ps: the mean of its errors at the two
+# corners, the larger of the two in size, and the offsets from the mean
+proc west_error {group} {
+  set aim [dict get $::west_aims $group]
+  set mine [mid_arrival [dict get $::west_pins $group]]
+  set offsets [dict map {c t} $mine { expr {$t - [dict get $::all_mean $c]} }]
+  set errors [lmap c {slow fast} { expr {[dict get $offsets $c] - $aim} }]
+  return [list [expr {([lindex $errors 0] + [lindex $errors 1]) / 2}] \
+    [tcl::mathfunc::max {*}[lmap e $errors { expr {abs($e)} }]] $offsets]
+}
+
+proc add_delay {group tap index} {
+  set input [[$tap findITerm A] getNet]
+  set delay [odb::dbInst_create $::block [$::db findMaster BUFx12f_ASAP7_75t_L] "west_${group}_delay$index"]
+  set delay_net [odb::dbNet_create $::block "west_${group}_delay${index}_net"]
+  $delay_net setSigType CLOCK
+  [$tap findITerm A] disconnect
+  [$delay findITerm A] connect $input
+  [$delay findITerm Y] connect $delay_net
+  [$tap findITerm A] connect $delay_net
+  $delay setLocation {*}[$tap getLocation]
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
+# The buffer ahead of the tap goes, and its input net drives the tap again
+proc drop_delay {tap} {
+  set delay [[[$tap findITerm A] getNet] getFirstOutput]
+  set delay [$delay getInst]
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  [$tap findITerm A] disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  [$tap findITerm A] connect $input
+}
+
+# The size of the chain's last buffer that comes closest to the aim at both
+# corners. Each trial is estimated again, since a swapped cell's nets lose
+# their estimated parasitics.
+proc trim_last {group last} {
+  set best [[$last getMaster] getName]
+  estimate_parasitics -placement
+  set best_error [lindex [west_error $group] 1]
+  foreach name $::west_buffers {
+    $last swapMaster [$::db findMaster $name]
+    estimate_parasitics -placement
+    set trial [lindex [west_error $group] 1]
+    puts [format "cts: west %s last delay buffer %s: %.1f ps from its aim at worst" $group $name $trial]
+    if {$trial < $best_error} {
+      set best $name
+      set best_error $trial
+    }
+  }
+  $last swapMaster [$::db findMaster $best]
+  return [list $best $best_error]
+}
+
+estimate_parasitics -placement
+set all_mean [mid_arrival $all_pins]
+dict for {group aim} $west_aims {
+  set tap [$block findInst west_${group}_tap]
+  # The tree builder may have put the tap under its own buffers: it goes
+  # back onto the root net
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $root_net
+  estimate_parasitics -placement
+  lassign [west_error $group] error worst offsets
+  puts [format "cts: west %s tap on the root: %+.1f ps from its aim (slow %+.1f, fast %+.1f)" $group $error \
+    [dict get $offsets slow] [dict get $offsets fast]]
+  # One BUFx12f gives the step; whole steps follow while they fall short of
+  # the aim
+  set chain {}
+  set step_delay 0.0
+  while {$error < 0 && [llength $chain] < 24} {
+    set count [expr {$step_delay > 0 ? max(1, int(floor(-$error / $step_delay))) : 1}]
+    set before $error
+    for {set k 0} {$k < $count} {incr k} { lappend chain [add_delay $group $tap [llength $chain]] }
+    estimate_parasitics -placement
+    lassign [west_error $group] error worst offsets
+    puts [format "cts: west %s tap behind %d delay buffers: %+.1f ps from its aim" $group [llength $chain] $error]
+    set step_delay [expr {($error - $before) / $count}]
+    if {$step_delay <= 0} { error "cts: a delay buffer ahead of the west $group tap added no delay" }
+  }
+  if {$error < 0} { error "cts: west $group tap still [format %.1f $error] ps early after [llength $chain] delay buffers" }
+  # The chain's last buffer is sized to the aim, and so is the last of a
+  # chain one buffer shorter (or the bare tap); the closer of the two stays.
+  # A tap that is late on the root net already keeps no chain; the own
+  # check of the west ports judges it.
+  if {![llength $chain]} {
+    puts [format "cts: west %s tap late on the root net, by %+.1f ps" $group $error]
+    continue
+  }
+  lassign [trim_last $group [lindex $chain end]] long_master long_error
+  drop_delay $tap
+  set chain [lrange $chain 0 end-1]
+  if {[llength $chain]} {
+    lassign [trim_last $group [lindex $chain end]] short_master short_error
+  } else {
+    estimate_parasitics -placement
+    set short_error [lindex [west_error $group] 1]
+  }
+  if {$short_error > $long_error} {
+    if {[llength $chain]} { [lindex $chain end] swapMaster [$db findMaster BUFx12f_ASAP7_75t_L] }
+    lappend chain [add_delay $group $tap [llength $chain]]
+    [lindex $chain end] swapMaster [$db findMaster $long_master]
+  }
+  estimate_parasitics -placement
+  lassign [west_error $group] error worst offsets
+  set last [expr {[llength $chain] ? [[[lindex $chain end] getMaster] getName] : "none"}]
+  puts [format "cts: west %s tap behind %d delay buffers (last %s): %.1f ps from its aim at worst (slow %+.1f, fast %+.1f)" \
+    $group [llength $chain] $last $worst [dict get $offsets slow] [dict get $offsets fast]]
+}
 global_connect
 
 set_placement_padding -global -left 0 -right 0

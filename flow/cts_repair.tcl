@@ -10,6 +10,7 @@ source flow/reports.tcl
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
+session_constraints
 stage_reports tree
 
 # ------------------------------------------------------------------------------

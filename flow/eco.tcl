@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set build $::env(BUILD)
+file delete -force $build/eco/8_eco.odb $build/eco/8_eco_unchecked.odb
 read_db $build/route/8_route.odb
 set_thread_count $::env(NUM_CORES)
 source flow/session.tcl
@@ -90,6 +91,7 @@ source flow/extract.tcl
 foreach corner $::flow_corners {
   read_spef -corner $corner $build/eco/route.spef
 }
+session_constraints
 step_time "parasitics read"
 stage_reports route
 set slews_before [clock_pin_slews]
@@ -107,14 +109,32 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 step_time "electrical repair"
 
-# Sign-off's own extraction read an input-port path about 2 ps worse than
-# this one, so setup is repaired to 5 ps. Rebuffering stops with RSZ-0074 on
-# a routed database, so setup repair only sizes, swaps pins and threshold
-# voltage.
+# Margins. After its routing and extraction the ECO must read at least
+# eco_setup_accept of setup and eco_hold_accept of hold, or it stops and
+# names the paths; it hands no known miss to eco_vt or sign-off.
+# - Its own extraction against sign-off's on the same final layout: setup
+#   0.4 ps (signoff-05) and 1.4 ps (signoff-06) more optimistic here, and an
+#   input-port path about 2 ps (signoff-04); hold within 0.02 ps in both.
+#   Hence 3 ps of setup and 1 ps of hold must remain after routing.
+# - Repair works on the detailed route's parasitics, and the whole block is
+#   routed again afterwards (clock nets included). The clean build of
+#   release 1.0's flow read +7.3 ps of setup and +4.0 ps of hold before that
+#   routing and +4.3 ps and -0.1 ps after it: 3.0 ps and 4.1 ps lost. The
+#   same hold path at FF moved by a few ps between signoff-05, signoff-06
+#   and that build. Repair therefore aims at the acceptance margin plus
+#   twice the loss seen: 3 + 2 x 3.0 = 9, taken as 10 ps of setup, and
+#   1 + 2 x 4.1 = 9.2, taken as 10 ps of hold.
+set eco_setup_accept 3.0
+set eco_hold_accept  1.0
+set eco_setup_margin 10.0
+set eco_hold_margin  10.0
+
+# Rebuffering stops with RSZ-0074 on a routed database, so setup repair
+# only sizes, swaps pins and threshold voltage.
 hold_clocked 1
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "sizeup,swap,vt_swap"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap"
 hold_clocked 0
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_accept -max_buffer_percent 5
 restore_launch_flops
 step_time "timing repair"
 
@@ -233,8 +253,11 @@ step_time antennas
 # ------------------------------------------------------------------------------
 
 foreach net $held_nets { $net setDoNotTouch 0 }
-write_db $build/eco/8_eco.odb
 
+# The database is written under its final name only once eco_check.tcl,
+# in a session of its own, has found its margins met, so that make never
+# takes a failed ECO for a finished one
+write_db $build/eco/8_eco_unchecked.odb
 extract_to_spef $build/eco/8_eco.spef
 foreach corner $::flow_corners {
   read_spef -corner $corner $build/eco/8_eco.spef
@@ -243,3 +266,9 @@ stage_reports eco
 puts "eco: routed and extracted: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 step_time "extraction and reports"
+
+# The margins, for eco_check.tcl
+set margins [open $build/eco/margins.tcl w]
+puts $margins "set eco_setup_accept $eco_setup_accept"
+puts $margins "set eco_hold_accept $eco_hold_accept"
+close $margins

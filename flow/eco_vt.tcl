@@ -18,6 +18,7 @@ set reports $build/reports
 foreach corner $::flow_corners {
   read_spef -corner $corner $build/eco/8_eco.spef
 }
+session_constraints
 
 # ------------------------------------------------------------------------------
 # Swaps
@@ -39,18 +40,32 @@ puts "eco_vt: before: worst setup slack [format %.1f [worst_slack -max]] ps, wor
 # (eco_vt_apply.tcl): here a swap runs through the global router's database
 # callback, which crashes, or with an incremental global route open takes
 # the wires off the cell's nets.
+# Every cell is named as the database names it. The database keeps the
+# netlist's escapes in a bus bit's name (response_data\[475\]$_DFF_P_) and
+# STA's full name drops them (response_data[475]$_DFF_P_), so findInst on
+# STA's name returns NULL: a clean build of release 1.0's flow stopped here
+# on such a cell. A pin's cell is therefore taken from STA's object and
+# turned into the database's instance directly.
+proc db_inst_of {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || $inst eq ""} {
+    error "eco_vt: no database instance for the cell of pin [get_full_name $pin]"
+  }
+  return $inst
+}
+
 set swaps [dict create]
 foreach path [find_timing_paths -corner slow -path_delay max -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin is_port]} continue
-    set inst [get_cells -of_objects $pin]
-    set name [get_full_name $inst]
+    set inst [db_inst_of $pin]
+    set name [$inst getName]
     if {[dict exists $clocked $name] || [dict exists $swaps $name]} continue
-    set master [get_property $inst ref_name]
+    set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_L$} $master - stem]} continue
     set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
-    if {$twin eq "NULL" || [[$block findInst $name] isDoNotTouch]} continue
+    if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
     dict set swaps $name [$twin getName]
   }
 }
@@ -64,20 +79,20 @@ foreach path [find_timing_paths -corner slow -path_delay max -slack_max 5 -group
 foreach path [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} continue
-  set inst [get_cells -of_objects $pin]
-  set name [get_full_name $inst]
+  set inst [db_inst_of $pin]
+  set name [$inst getName]
   if {[dict exists $swaps $name]} continue
-  set master [get_property $inst ref_name]
+  set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $master - stem]} continue
   set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
-  if {$twin eq "NULL" || [[$block findInst $name] isDoNotTouch]} continue
+  if {$twin eq "NULL" || [$inst isDoNotTouch]} continue
   dict set swaps $name [$twin getName]
 }
 
 set list [open $build/eco/vt_swaps.txt w]
 dict for {name twin} $swaps {
   puts "eco_vt: $name takes $twin"
-  puts $list "$name $twin"
+  puts $list [list $name $twin]
 }
 close $list
 puts "eco_vt: [dict size $swaps] cells to swap"

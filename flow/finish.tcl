@@ -56,4 +56,5 @@ source flow/extract.tcl
 extract_to_spef $build/final/8_final.spef
 read_spef -corner slow $build/final/8_final.spef
 read_spef -corner fast $build/final/8_final.spef
+session_constraints
 stage_reports final

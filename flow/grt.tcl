@@ -24,6 +24,7 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
 pin_access
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
+session_constraints
 stage_reports grt_initial
 
 # ------------------------------------------------------------------------------

@@ -6,6 +6,7 @@ set build $::env(BUILD)
 read_db $build/grt/7_grt.odb
 set_thread_count $::env(NUM_CORES)
 source flow/session.tcl
+session_constraints
 
 set reports $build/reports
 file mkdir $reports $build/route

@@ -14,17 +14,6 @@ foreach lib $::env(FAST_LIBS) {
 }
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
-set ::clock_tree_built 1
-read_sdc constraints/txseg_func.sdc
-
-# Free the test straps, which repair skips while they are constant, and cut
-# their paths instead. The sign-off modes hold them by case analysis.
-foreach strap {scan_en test_mode} {
-  unset_case_analysis [get_ports $strap]
-  set_false_path -from [get_ports $strap]
-}
-set_propagated_clock [all_clocks]
-
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -35,14 +24,40 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The SDC counts the port budgets from the register nearest the clock's mean
+# arrival, which it picks when it is read. Sign-off reads the parasitics
+# first, so each stage calls this once its parasitics are in place (read
+# from a SPEF or estimated). Read before them, as until release 1.0, the
+# pick rested on clock nets without wires: in a build of release 1.0's
+# flow, the register so picked clocked 31.7 ps after the mean at SS and
+# 19.1 ps at FF once the tree's wires were estimated (tree stage), so
+# repair worked to other port budgets than sign-off's.
+proc session_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/txseg_func.sdc
+
+  # Free the test straps, which repair skips while they are constant, and cut
+  # their paths instead. The sign-off modes hold them by case analysis.
+  foreach strap {scan_en test_mode} {
+    unset_case_analysis [get_ports $strap]
+    set_false_path -from [get_ports $strap]
+  }
+  set_propagated_clock [all_clocks]
+
+  # The lane outputs are matched by construction: each pin has its own launch
+  # flop on its lane's clock tap and one port buffer. Their window is judged
+  # one corner at a time, so repair here, with both corners loaded and the
+  # forwarded clocks' latencies mixed, keeps off them.
+  set_false_path -to [get_ports {tx_data* tx_valid*}]
+}
+
+# ------------------------------------------------------------------------------
 # Lane pins
 # ------------------------------------------------------------------------------
 
-# The lane outputs are matched by construction: each pin has its own launch
-# flop on its lane's clock tap and one port buffer. Their window is judged one
-# corner at a time, so repair here, with both corners loaded and the forwarded
-# clocks' latencies mixed, keeps off them.
-set_false_path -to [get_ports {tx_data* tx_valid*}]
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {![regexp {^tx_(data\d|valid|fclk)} [$bterm getName]]} continue

@@ -24,7 +24,7 @@ script = pathlib.Path(args.script).resolve()
 name = script.stem
 out = pathlib.Path(args.out).resolve()
 out.mkdir(parents=True, exist_ok=True)
-title = {"clock_tree": "CLOCK TREE", "pin_window": "PIN WINDOW"}[name]
+title = {"clock_tree": "CLOCK TREE", "pin_window": "PIN WINDOW", "west_ports": "WEST PORTS"}[name]
 
 # Corners
 # Each corner runs in a session of its own, because a forwarded clock's

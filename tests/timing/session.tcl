@@ -44,10 +44,6 @@ foreach lib $::env($libraries) {
 }
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
-set ::clock_tree_built 1
-read_sdc constraints/txseg_func.sdc
-set_propagated_clock [all_clocks]
-
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
@@ -61,6 +57,13 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement, no SPEF read"
 }
+
+# The SDC picks the register nearest the clock's mean arrival as the port
+# budgets' reference when it is read, so it is read after the parasitics,
+# as sign-off reads it
+set ::clock_tree_built 1
+read_sdc constraints/txseg_func.sdc
+set_propagated_clock [all_clocks]
 sta::find_timing_cmd 1
 
 # ------------------------------------------------------------------------------
