@@ -457,7 +457,9 @@ pin of each domain, at the slow and fast corners.
 Clock     Structure                                                      Skew   Insertion
 ========  =============================================================  =====  =========
 clk_core  built by CTS with the SRAM clock pins taken off before and     50 ps  300 ps
-          hung on the nearest register leaf net after
+          hung on the nearest register leaf net after; the west port
+          registers on two taps of their own, set against the mean
+          arrival (section 8.1)
 tx_clk    four lane taps, each a BUFx24 at its lane's flops driving      50 ps  300 ps
           its 66 flops directly, delayed to the mean of the other
           tx_clk sinks, which CTS balances (staging read clocks
@@ -481,6 +483,61 @@ launch flop then drives the same short net. Timing repair in the flow keeps off 
 which are judged one corner at a time. The four lane taps are balanced to
 within 20 ps of each other, well inside the 120 ps of lane-to-lane tx_fclk
 skew that the PHY can remove.
+
+8.1 West port registers
+----------------------
+
+The west interface's inputs arrive 65% of the clk_core period after the
+clock's mean arrival at the registers (the interface specification's port
+budgets), which the SDC takes from the register nearest that mean at every
+corner. The registers that capture them have the rest of the period, less
+the uncertainty, and their own clock arrival against that mean moves both
+their setup and their hold. Left on whatever leaf of the tree their place
+gave them, the capture register of rdreq_ready clocked 38 ps before the mean
+at SS in one build (signoff-05) and 32 ps after it at FF in another, so the
+same path needed a hold buffer in one build and lost 39 ps of setup to it in
+the other.
+
+These registers therefore have clock taps of their own, and each tap's
+arrival is set against the mean:
+
+========  =====================================  =========  ===================================
+Group     Registers                              Aim        Reason
+========  =====================================  =========  ===================================
+request   103 registers behind rdreq_ready: the  at the     setup binds (a buffered fanout of
+          request header and data registers and  mean, SS   103 enables); hold has over 30 ps
+          the request valid, skid and build      and FF     at FF
+          flags; one tap
+response  520 registers behind rdrsp_*: the      30 ps      one port buffer from the pin, so
+          response data, tag, last and fill      before the hold binds: at the mean the worst
+          flags; four taps, each over a quarter  mean at    missed it by about 14 ps at FF,
+          of them by height                      FF; none   while setup had over 100 ps to
+                                                 at SS      spare at SS
+========  =====================================  =========  ===================================
+
+Under one tap the response registers, which span 180 um along the payload
+SRAMs, spread over 18 ps at FF, so they are split by height into four groups
+with a tap each.
+
+The tree stage finds the registers by walking each west input's
+combinational fanout, moves their clock pins from the root net to a tap (a
+BUFx12f) at their centre, and has the tree builder build a subtree under each
+tap like the root trees. After the trees are built each tap hangs from the
+root net, ahead of the tree, so its registers come early, and BUFx12f delay
+buffers go in front of it until the registers' mean arrival, midway between
+early and late as the SDC takes it, reaches the aim. The last buffer, in a
+chain of that length and in one a buffer shorter, is then sized among six
+buffers from BUFx2 to BUFx12f of both threshold voltages to the one that
+leaves the smallest error at the corners that the aim names. A delay chain
+scales from SS to FF unlike the tree, so the request registers, aimed at
+both corners, come within a few ps of the mean at each rather than on it. The registers stay where
+placement puts them: beside the payload SRAMs, under the pins of the
+response bits, and next to the logic the request registers feed.
+
+The own check of the west ports (the project's timing checks) reads every
+capture register's clock arrival against the SDC's reference register, one
+corner a session, and fails a register that lies more than 10 ps from its
+group's aim or takes its input through a hold buffer.
 
 9 Power plan
 ============

@@ -410,12 +410,12 @@ detailed_placement
 # after the trees are built:
 # - read response (rdrsp_*): 520 registers, each one port buffer from its
 #   pin, beside the payload SRAMs that their pins lie over. Their paths are
-#   short, and at the mean they missed hold by about 8 ps at FF (tree stage,
-#   placement parasitics) while setup had over 150 ps to spare at SS. Their
-#   tap aims 20 ps before the mean at both corners, so that hold is met
+#   short, and at the mean they missed hold by up to 14 ps at FF (tree
+#   stage, placement parasitics) while setup had over 100 ps to spare at SS.
+#   Their four taps aim 30 ps before the mean at FF, so that hold is met
 #   without a hold buffer.
 # - read request (rdreq_ready): about 100 enable registers behind a buffered
-#   fanout, where setup binds and hold had over 70 ps. Their tap aims at the
+#   fanout, where setup binds and hold had over 30 ps. Their tap aims at the
 #   mean at both corners.
 # Placement already puts both groups beside their pins and the logic they
 # feed (x 31 to 60 um, next to the payload SRAMs), so they are not moved.
@@ -450,11 +450,23 @@ proc west_port_registers {} {
   set request [unique_by_name [dict get $groups request]]
   set response {}
   foreach inst [unique_by_name [dict get $groups response]] {
-    if {$inst ni $request} { lappend response $inst }
+    if {$inst ni $request} { lappend response [list [lindex [$inst getLocation] 1] [$inst getName] $inst] }
   }
-  return [dict create request $request response $response]
+  # The response registers span 180 um along the payload SRAMs. Under one
+  # tap their clock spread over 18 ps at FF (tree stage), so they are split
+  # by height into four groups of their own, each with its own tap.
+  set result [dict create request $request]
+  set response [lsort -integer -index 0 [lsort -index 1 $response]]
+  set parts $::west_response_parts
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $response] / $parts}]
+    set last [expr {($part + 1) * [llength $response] / $parts - 1}]
+    dict set result response$part [lmap item [lrange $response $first $last] { lindex $item 2 }]
+  }
+  return $result
 }
 
+set west_response_parts 4
 set west_groups [west_port_registers]
 set root_net [[[$block findInst clk_core_port_buffer] findITerm Y] getNet]
 dict for {group insts} $west_groups {
@@ -506,7 +518,8 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off"
 # register clusters keep each leaf near a gate's delay.
 repair_clock_inverters
 unset_dont_use {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets {clk_core_port tx_clk hclk west_request_clk west_response_clk} -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+set west_nets [lmap group [dict keys $west_groups] { string cat west_${group}_clk }]
+clock_tree_synthesis -clk_nets [list clk_core_port tx_clk hclk {*}$west_nets] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -macro_clustering_max_diameter 50 -macro_clustering_size 10 -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -602,7 +615,7 @@ proc leaf_nets {net {depth 0}} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[regexp {^(tx_lane_tap|west_[a-z]+_tap)} [$inst getName]]} continue
+    if {[regexp {^(tx_lane_tap|west_[a-z0-9]+_tap)} [$inst getName]]} continue
     if {[string match {BUF*} [$master getName]]} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL" && $depth < 32} {
@@ -708,13 +721,15 @@ global_connect
 # registers come early; delay buffers then go in front of it until its
 # registers' mean arrival lies at its aim against the mean of all clk_core
 # registers, each taken midway between early and late as the SDC takes it.
-# The last buffer is then sized, among the buffers of both threshold
-# voltages, to the one that comes closest to the aim.
-set west_aims {request 0.0 response -20.0}
-set west_buffers {}
-foreach drive {BUFx2 BUFx3 BUFx4 BUFx6f BUFx12f} {
-  foreach vt {L SL} { lappend west_buffers ${drive}_ASAP7_75t_$vt }
-}
+# The last buffer is then sized, among six buffers of both threshold
+# voltages whose delays span a step, to the one that comes closest to the
+# aim. The request registers aim at the mean at SS and FF; the response
+# registers aim 30 ps before it at FF, where their hold binds, and come
+# earlier still at SS, where their setup has over 100 ps to spare.
+set west_aims [dict create request {slow 0.0 fast 0.0}]
+for {set part 0} {$part < $west_response_parts} {incr part} { dict set west_aims response$part {fast -30.0} }
+set west_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL}
 
 # Mean arrival of a list of register clock pins, midway between early and
 # late, in ps, by corner
@@ -746,14 +761,14 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
   lappend all_pins $pin
 }
 
-# Error of a group against its aim, in ps: the mean of its errors at the two
-# corners, the larger of the two in size, and the offsets from the mean
+# Error of a group against its aim, in ps, at the corners that the aim
+# names: their mean, the largest in size, and the offsets from the mean at
+# both corners
 proc west_error {group} {
-  set aim [dict get $::west_aims $group]
   set mine [mid_arrival [dict get $::west_pins $group]]
   set offsets [dict map {c t} $mine { expr {$t - [dict get $::all_mean $c]} }]
-  set errors [lmap c {slow fast} { expr {[dict get $offsets $c] - $aim} }]
-  return [list [expr {([lindex $errors 0] + [lindex $errors 1]) / 2}] \
+  set errors [dict values [dict map {c aim} [dict get $::west_aims $group] { expr {[dict get $offsets $c] - $aim} }]]
+  return [list [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}] \
     [tcl::mathfunc::max {*}[lmap e $errors { expr {abs($e)} }]] $offsets]
 }
 
@@ -840,6 +855,13 @@ dict for {group aim} $west_aims {
     continue
   }
   lassign [trim_last $group [lindex $chain end]] long_master long_error
+  if {$long_error <= 2.0} {
+    estimate_parasitics -placement
+    lassign [west_error $group] error worst offsets
+    puts [format "cts: west %s tap behind %d delay buffers (last %s): %.1f ps from its aim at worst (slow %+.1f, fast %+.1f)" \
+      $group [llength $chain] $long_master $worst [dict get $offsets slow] [dict get $offsets fast]]
+    continue
+  }
   drop_delay $tap
   set chain [lrange $chain 0 end-1]
   if {[llength $chain]} {

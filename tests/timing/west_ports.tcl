@@ -6,9 +6,10 @@
 # period after the clock's mean arrival at the registers, which the SDC takes
 # from a reference register near that mean. The registers that capture them
 # are clocked from taps of their own, set against that mean (the plan's
-# clock-tree section): those of the read request (rdreq_ready) at the mean,
-# those of the read response (rdrsp_*) 20 ps before it, where their short
-# paths meet hold without a hold buffer. An earlier clock costs setup, a
+# clock-tree section): those of the read request (rdreq_ready) at the mean at
+# SS and FF, those of the read response (rdrsp_*) 30 ps before it at FF,
+# where their short paths meet hold without a hold buffer; at SS, where
+# their setup has over 100 ps to spare, they have no aim. An earlier clock costs setup, a
 # later one hold. This report lists every capture register's clock arrival
 # against the reference, the worst setup and hold slack of the inputs'
 # paths, and the hold buffers on them. The offsets from each group's aim and
@@ -18,7 +19,7 @@
 source [file join [file dirname [info script]] session.tcl]
 
 set offset_limit [target offset_ps 10.0]
-set aims {request 0.0 response -20.0}
+set aims {request {slow 0.0 fast 0.0} response {fast -30.0}}
 
 # ------------------------------------------------------------------------------
 # Reference
@@ -107,8 +108,10 @@ report_open west_ports
 emit [format "ports       %d west inputs, %d capture registers" [llength $ports] [dict size $registers]]
 emit [format "reference   %s at %.1f ps (mean of clk_core sinks %.1f ps), midway between" [get_full_name $reference] $reference_arrival $mean]
 emit "            early and late arrival, as the SDC takes them"
+set request_aim  [expr {[dict exists $aims request $corner] ? "[dict get $aims request $corner] ps" : "none"}]
+set response_aim [expr {[dict exists $aims response $corner] ? "[dict get $aims response $corner] ps" : "none"}]
 emit [format "target      every capture register clocked within %g ps of its group's aim against the reference" $offset_limit]
-emit "            (request [dict get $aims request] ps, response [dict get $aims response] ps), no hold buffer"
+emit "            at this corner (request $request_aim, response $response_aim), no hold buffer"
 emit ""
 
 set sorted [lsort -real $offsets]
@@ -165,8 +168,12 @@ foreach {key label} {offset "offset" max "setup" min "hold"} {
 
 dict for {name entry} $registers {
   set offset [dict get $entry offset]
-  set aim [dict get $aims [dict get $entry group]]
-  if {abs($offset - $aim) > $offset_limit} {
+  if {![dict exists $aims [dict get $entry group] $corner]} {
+    set aim none
+  } else {
+    set aim [dict get $aims [dict get $entry group] $corner]
+  }
+  if {$aim ne "none" && abs($offset - $aim) > $offset_limit} {
     miss [format "%s (%s) clocked %+.1f ps from the reference, %+.1f ps from its aim" $name \
       [dict get $entry group] $offset [expr {$offset - $aim}]]
   }
