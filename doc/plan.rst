@@ -520,11 +520,14 @@ SRAMs, spread over 18 ps at FF, so they are split by height into four groups
 with a tap each.
 
 The tree stage finds the registers by walking each west input's
-combinational fanout, moves their clock pins from the root net to a tap (a
-BUFx12f) at their centre, and has the tree builder build a subtree under each
-tap like the root trees. After the trees are built each tap hangs from the
-root net, ahead of the tree, so its registers come early, and BUFx12f delay
-buffers go in front of it until the registers' mean arrival, midway between
+combinational fanout and clusters each group's registers into leaves of up
+to 16, each leaf an SLVT BUFx16f among its registers like the builder's
+leaves; the group's tap, an SLVT BUFx24 at the leaves' centre, drives the
+leaves directly, as a lane tap does. (A subtree of the builder's under each
+tap had three levels and left the top response group 45 ps after the root
+already, too late for its aim.) After the trees are built each tap hangs
+from the root net, ahead of the tree, so its registers come early, and SLVT
+BUFx12f delay buffers, of the tree's own kind, go in front of it until the registers' mean arrival, midway between
 early and late as the SDC takes it, reaches the aim. The last buffer, in a
 chain of that length and in one a buffer shorter, is then sized among six
 buffers from BUFx2 to BUFx12f of both threshold voltages to the one that

@@ -469,24 +469,48 @@ proc west_port_registers {} {
 set west_response_parts 4
 set west_groups [west_port_registers]
 set root_net [[[$block findInst clk_core_port_buffer] findITerm Y] getNet]
+# Each group's registers are clustered into leaves of up to 16 within the
+# group, each leaf a BUFx16f among its registers, as the builder's leaves
+# are, and the tap (a BUFx24) drives the leaves directly, as a lane tap does.
+# The builder leaves these nets alone. A subtree of the builder's under a tap
+# had three levels and put the top response group 45 ps behind the root
+# already, too late for its aim.
 dict for {group insts} $west_groups {
   if {![llength $insts]} { error "cts: no west $group registers found" }
   set tap_net [odb::dbNet_create $block "west_${group}_clk"]
   $tap_net setSigType CLOCK
+  set sinks {}
   foreach inst $insts {
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$pin getNet] ne $root_net} {
       error "cts: west $group register [$inst getName] is not clocked from the clk_core root"
     }
-    $pin disconnect
-    $pin connect $tap_net
+    lappend sinks $pin
   }
-  set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] "west_${group}_tap"]
+  set leaves {}
+  set index 0
+  foreach entry [cluster_sinks $sinks [expr {int(ceil([llength $sinks] / 16.0))}]] {
+    lassign $entry centre iterms
+    set leaf [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "west_${group}_leaf$index"]
+    set leaf_net [odb::dbNet_create $block "west_${group}_leaf${index}_clk"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $tap_net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $leaf setLocation {*}$centre
+    $leaf setPlacementStatus PLACED
+    lappend leaves $leaf
+    incr index
+  }
+  set tap [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] "west_${group}_tap"]
   [$tap findITerm A] connect $root_net
   [$tap findITerm Y] connect $tap_net
-  $tap setLocation {*}[centroid $insts]
+  $tap setLocation {*}[centroid $leaves]
   $tap setPlacementStatus PLACED
-  puts "cts: [llength $insts] west $group registers on their own tap"
+  puts "cts: [llength $insts] west $group registers on [llength $leaves] leaves of their own tap"
 }
 global_connect
 detailed_placement
@@ -510,16 +534,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off"
 
-# Only the root nets and the west taps' nets get trees: a gate's own net is
-# its leaf, and the builder leaves a tap's net alone unless it is named. The builder
+# Only the root nets get trees: a gate's own net is its leaf, and the
+# builder leaves a tap's net alone unless it is named. The builder
 # takes the gates as macro sinks, in groups of up to ten within 50 um. Its
 # buffers are SLVT, within the threshold mix's share, because the insertion
 # delay and the skew that comes with it are set by the clock cells. Smaller
 # register clusters keep each leaf near a gate's delay.
 repair_clock_inverters
 unset_dont_use {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set west_nets [lmap group [dict keys $west_groups] { string cat west_${group}_clk }]
-clock_tree_synthesis -clk_nets [list clk_core_port tx_clk hclk {*}$west_nets] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+clock_tree_synthesis -clk_nets {clk_core_port tx_clk hclk} -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -macro_clustering_max_diameter 50 -macro_clustering_size 10 -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -718,7 +741,10 @@ global_connect
 # ------------------------------------------------------------------------------
 
 # Each tap hangs from the clk_core root net, ahead of the tree, so that its
-# registers come early; delay buffers then go in front of it until its
+# registers come early; delay buffers (SLVT BUFx12f, like the tree's own
+# buffers, so that the chain scales from SS to FF as the tree does; an LVT
+# chain left the request registers 4 ps late at SS and 6 ps early at FF)
+# then go in front of it until its
 # registers' mean arrival lies at its aim against the mean of all clk_core
 # registers, each taken midway between early and late as the SDC takes it.
 # The last buffer is then sized, among six buffers of both threshold
@@ -774,7 +800,7 @@ proc west_error {group} {
 
 proc add_delay {group tap index} {
   set input [[$tap findITerm A] getNet]
-  set delay [odb::dbInst_create $::block [$::db findMaster BUFx12f_ASAP7_75t_L] "west_${group}_delay$index"]
+  set delay [odb::dbInst_create $::block [$::db findMaster BUFx12f_ASAP7_75t_SL] "west_${group}_delay$index"]
   set delay_net [odb::dbNet_create $::block "west_${group}_delay${index}_net"]
   $delay_net setSigType CLOCK
   [$tap findITerm A] disconnect
@@ -831,8 +857,8 @@ dict for {group aim} $west_aims {
   lassign [west_error $group] error worst offsets
   puts [format "cts: west %s tap on the root: %+.1f ps from its aim (slow %+.1f, fast %+.1f)" $group $error \
     [dict get $offsets slow] [dict get $offsets fast]]
-  # One BUFx12f gives the step; whole steps follow while they fall short of
-  # the aim
+  # One delay buffer gives the step; whole steps follow while they fall
+  # short of the aim
   set chain {}
   set step_delay 0.0
   while {$error < 0 && [llength $chain] < 24} {
@@ -871,7 +897,7 @@ dict for {group aim} $west_aims {
     set short_error [lindex [west_error $group] 1]
   }
   if {$short_error > $long_error} {
-    if {[llength $chain]} { [lindex $chain end] swapMaster [$db findMaster BUFx12f_ASAP7_75t_L] }
+    if {[llength $chain]} { [lindex $chain end] swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL] }
     lappend chain [add_delay $group $tap [llength $chain]]
     [lindex $chain end] swapMaster [$db findMaster $long_master]
   }
