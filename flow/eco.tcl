@@ -118,16 +118,20 @@ step_time "electrical repair"
 #   Hence 3 ps of setup and 1 ps of hold must remain after routing.
 # - Repair works on the detailed route's parasitics, and the whole block is
 #   routed again afterwards (clock nets included). The clean build of
-#   release 1.0's flow read +7.3 ps of setup and +4.0 ps of hold before that
-#   routing and +4.3 ps and -0.1 ps after it: 3.0 ps and 4.1 ps lost. The
-#   same hold path at FF moved by a few ps between signoff-05, signoff-06
-#   and that build. Repair therefore aims at the acceptance margin plus
-#   twice the loss seen: 3 + 2 x 3.0 = 9, taken as 10 ps of setup, and
-#   1 + 2 x 4.1 = 9.2, taken as 10 ps of hold.
+#   release 1.0's flow (signoff-07) read +7.3 ps of setup and +4.0 ps of
+#   hold before that routing and +4.3 ps and -0.1 ps after it: 3.0 ps and
+#   4.1 ps lost; signoff-05 and signoff-06 lost 1.3 ps and 1.1 ps of hold.
+#   Setup repair only sizes cells, so it aims at the acceptance margin plus
+#   twice the largest loss: 3 + 2 x 3.0 = 9, taken as 10 ps. Hold repair
+#   adds a buffer for every endpoint under its margin: at 10 ps it added
+#   2,027 on a routed database of this flow where global route had repaired
+#   to 6 ps, so it aims at the acceptance margin plus the largest loss,
+#   1 + 4.1 = 5.1, taken as global route's 6 ps, and mends what routing
+#   took away.
 set eco_setup_accept 3.0
 set eco_hold_accept  1.0
 set eco_setup_margin 10.0
-set eco_hold_margin  10.0
+set eco_hold_margin  6.0
 
 # Rebuffering stops with RSZ-0074 on a routed database, so setup repair
 # only sizes, swaps pins and threshold voltage.

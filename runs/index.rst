@@ -133,3 +133,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,193 (sign-off)
      - signoff-06.rst
+   * - signoff-07
+     - 6dc89e3 (clean build of release 1.0's flow, on another machine), 84a863e (RTL)
+     - eco_vt stopped (``invalid command name "NULL"``); no sign-off verdict
+     - +4.3 (ECO's own extraction)
+     - not recorded
+     - -0.13 (FF, ECO's own extraction)
+     - 0
+     - not run
+     - not recorded
+     - signoff-07.rst
