@@ -845,67 +845,107 @@ proc trim_last {group last} {
   return [list $best $best_error]
 }
 
+# Every tap goes onto the root net before any is set. Set one at a time with
+# the others still where the builder had put them, each tap that followed
+# loaded the root net with another long branch and made the ones set before
+# it later (signoff-08: the request registers by 19.8 ps at FF).
+foreach group [dict keys $west_aims] {
+  set tap [$block findInst west_${group}_tap]
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $root_net
+}
+
+# The mean is measured again before each group, and a second pass sizes the
+# last buffer again where a later group's chain moved an earlier one
+set west_chains [dict create]
+foreach pass {1 2} {
+  dict for {group aim} $west_aims {
+    set tap [$block findInst west_${group}_tap]
+    estimate_parasitics -placement
+    set all_mean [mid_arrival $all_pins]
+    lassign [west_error $group] error worst offsets
+    if {$pass == 2} {
+      set chain [dict get $west_chains $group]
+      if {$worst > 2.0 && [llength $chain]} {
+        lassign [trim_last $group [lindex $chain end]] master worst
+        puts [format "cts: west %s last delay buffer sized again to %s: %.1f ps from its aim at worst" $group $master $worst]
+      }
+      continue
+    }
+    puts [format "cts: west %s tap on the root: %+.1f ps from its aim (slow %+.1f, fast %+.1f)" $group $error \
+      [dict get $offsets slow] [dict get $offsets fast]]
+    # One delay buffer gives the step; whole steps follow while they fall
+    # short of the aim
+    set chain {}
+    set step_delay 0.0
+    while {$error < 0 && [llength $chain] < 24} {
+      set count [expr {$step_delay > 0 ? max(1, int(floor(-$error / $step_delay))) : 1}]
+      set before $error
+      for {set k 0} {$k < $count} {incr k} { lappend chain [add_delay $group $tap [llength $chain]] }
+      estimate_parasitics -placement
+      lassign [west_error $group] error worst offsets
+      puts [format "cts: west %s tap behind %d delay buffers: %+.1f ps from its aim" $group [llength $chain] $error]
+      set step_delay [expr {($error - $before) / $count}]
+      if {$step_delay <= 0} { error "cts: a delay buffer ahead of the west $group tap added no delay" }
+    }
+    if {$error < 0} { error "cts: west $group tap still [format %.1f $error] ps early after [llength $chain] delay buffers" }
+    # The first buffer also takes the tap's load off the long root branch,
+    # so it adds less than the rest and the step it gives overshoots: the
+    # chain is shortened again while it is more than a step late
+    while {[llength $chain] > 1 && $error > $step_delay} {
+      drop_delay $tap
+      set chain [lrange $chain 0 end-1]
+      estimate_parasitics -placement
+      lassign [west_error $group] error worst offsets
+      puts [format "cts: west %s tap behind %d delay buffers: %+.1f ps from its aim" $group [llength $chain] $error]
+    }
+    # The chain's last buffer is sized to the aim, and so is the last of a
+    # chain one buffer shorter (or the bare tap); the closer of the two stays.
+    # A tap that is late on the root net already keeps no chain; the own
+    # check of the west ports judges it.
+    if {![llength $chain]} {
+      puts [format "cts: west %s tap late on the root net, by %+.1f ps" $group $error]
+      dict set west_chains $group {}
+      continue
+    }
+    lassign [trim_last $group [lindex $chain end]] long_master long_error
+    if {$long_error <= 2.0} {
+      estimate_parasitics -placement
+      lassign [west_error $group] error worst offsets
+      puts [format "cts: west %s tap behind %d delay buffers (last %s): %.1f ps from its aim at worst (slow %+.1f, fast %+.1f)" \
+        $group [llength $chain] $long_master $worst [dict get $offsets slow] [dict get $offsets fast]]
+      dict set west_chains $group $chain
+      continue
+    }
+    drop_delay $tap
+    set chain [lrange $chain 0 end-1]
+    if {[llength $chain]} {
+      lassign [trim_last $group [lindex $chain end]] short_master short_error
+    } else {
+      estimate_parasitics -placement
+      set short_error [lindex [west_error $group] 1]
+    }
+    if {$short_error > $long_error} {
+      if {[llength $chain]} { [lindex $chain end] swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL] }
+      lappend chain [add_delay $group $tap [llength $chain]]
+      [lindex $chain end] swapMaster [$db findMaster $long_master]
+    }
+    estimate_parasitics -placement
+    lassign [west_error $group] error worst offsets
+    set last [expr {[llength $chain] ? [[[lindex $chain end] getMaster] getName] : "none"}]
+    puts [format "cts: west %s tap behind %d delay buffers (last %s): %.1f ps from its aim at worst (slow %+.1f, fast %+.1f)" \
+      $group [llength $chain] $last $worst [dict get $offsets slow] [dict get $offsets fast]]
+    dict set west_chains $group $chain
+  }
+}
+
+# Final offsets of every group against the mean
 estimate_parasitics -placement
 set all_mean [mid_arrival $all_pins]
 dict for {group aim} $west_aims {
-  set tap [$block findInst west_${group}_tap]
-  # The tree builder may have put the tap under its own buffers: it goes
-  # back onto the root net
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect $root_net
-  estimate_parasitics -placement
   lassign [west_error $group] error worst offsets
-  puts [format "cts: west %s tap on the root: %+.1f ps from its aim (slow %+.1f, fast %+.1f)" $group $error \
+  puts [format "cts: west %s registers %.1f ps from their aim at worst (slow %+.1f, fast %+.1f)" $group $worst \
     [dict get $offsets slow] [dict get $offsets fast]]
-  # One delay buffer gives the step; whole steps follow while they fall
-  # short of the aim
-  set chain {}
-  set step_delay 0.0
-  while {$error < 0 && [llength $chain] < 24} {
-    set count [expr {$step_delay > 0 ? max(1, int(floor(-$error / $step_delay))) : 1}]
-    set before $error
-    for {set k 0} {$k < $count} {incr k} { lappend chain [add_delay $group $tap [llength $chain]] }
-    estimate_parasitics -placement
-    lassign [west_error $group] error worst offsets
-    puts [format "cts: west %s tap behind %d delay buffers: %+.1f ps from its aim" $group [llength $chain] $error]
-    set step_delay [expr {($error - $before) / $count}]
-    if {$step_delay <= 0} { error "cts: a delay buffer ahead of the west $group tap added no delay" }
-  }
-  if {$error < 0} { error "cts: west $group tap still [format %.1f $error] ps early after [llength $chain] delay buffers" }
-  # The chain's last buffer is sized to the aim, and so is the last of a
-  # chain one buffer shorter (or the bare tap); the closer of the two stays.
-  # A tap that is late on the root net already keeps no chain; the own
-  # check of the west ports judges it.
-  if {![llength $chain]} {
-    puts [format "cts: west %s tap late on the root net, by %+.1f ps" $group $error]
-    continue
-  }
-  lassign [trim_last $group [lindex $chain end]] long_master long_error
-  if {$long_error <= 2.0} {
-    estimate_parasitics -placement
-    lassign [west_error $group] error worst offsets
-    puts [format "cts: west %s tap behind %d delay buffers (last %s): %.1f ps from its aim at worst (slow %+.1f, fast %+.1f)" \
-      $group [llength $chain] $long_master $worst [dict get $offsets slow] [dict get $offsets fast]]
-    continue
-  }
-  drop_delay $tap
-  set chain [lrange $chain 0 end-1]
-  if {[llength $chain]} {
-    lassign [trim_last $group [lindex $chain end]] short_master short_error
-  } else {
-    estimate_parasitics -placement
-    set short_error [lindex [west_error $group] 1]
-  }
-  if {$short_error > $long_error} {
-    if {[llength $chain]} { [lindex $chain end] swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL] }
-    lappend chain [add_delay $group $tap [llength $chain]]
-    [lindex $chain end] swapMaster [$db findMaster $long_master]
-  }
-  estimate_parasitics -placement
-  lassign [west_error $group] error worst offsets
-  set last [expr {[llength $chain] ? [[[lindex $chain end] getMaster] getName] : "none"}]
-  puts [format "cts: west %s tap behind %d delay buffers (last %s): %.1f ps from its aim at worst (slow %+.1f, fast %+.1f)" \
-    $group [llength $chain] $last $worst [dict get $offsets slow] [dict get $offsets fast]]
 }
 global_connect
 
