@@ -143,3 +143,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - not run
      - not recorded
      - signoff-07.rst
+   * - signoff-08
+     - 2e3ca72 (first clean build of the release 1.0.1 flow), 84a863e (RTL)
+     - final layout, ECO check met; sign-off running at this entry
+     - +12.3 (ECO check, own extraction)
+     - 0
+     - +1.7 (FF, ECO check)
+     - 0
+     - 0 after detailed routing and after the ECO's routing
+     - not recorded yet
+     - signoff-08.rst

@@ -1,0 +1,81 @@
+======================================================
+signoff-08: first clean build of release 1.0.1's flow
+======================================================
+
+1 Run
+=====
+
+The build ran in a fresh clone of the release 1.0.1 flow on this machine
+(15 cores), with build/ a link to an empty folder under /var/cache, by
+``make signoff NUM_CORES=14 RECORD=--record``. The clone was made at commit
+33d0656 and brought to commit 2e3ca72 during detailed routing; the commits
+differ only in the ECO's hold margin, the README and the run index, so every
+stage ran the scripts of 2e3ca72. The stages shared the machine with the
+second build (signoff-09) and with trial runs of the tree stage. Figures that
+rest on the SRAMs' abstract, typical-only views are estimates.
+
+2 Stages
+========
+
+The stage times and each stage's own reports are listed below (clk_core,
+slack in ps, SS for setup and FF for hold).
+
+==============  ==========  ===========  ==========  ====================================
+Stage           Minutes     Setup (SS)   Hold (FF)   Notes
+==============  ==========  ===========  ==========  ====================================
+synthesis       2.7
+floorplan, grid 3.1
+and scan
+placement       9.0                                  legalized wire length 319,766.6 um
+clock trees     20.5        +5.1         +4.3        west port taps set in 16.2 min
+global route    14.7        +4.0         +5.9        overflow 0
+detailed route  43.9        -1.6         -1.8        0 violations
+ECO             47.8        +13.2        +1.7        136 hold buffers for 328 endpoints,
+                                                     whole block routed again in 44.9 min,
+                                                     0 violations
+ECO check       2.3         +12.3        +1.7        margins 3 ps and 1 ps met
+eco_vt          2.4                                  no cell under 5 ps, nothing swapped
+fill and GDS    3.1
+==============  ==========  ===========  ==========  ====================================
+
+The ECO read +12.8 ps of setup and +6.0 ps of hold after its repair and
+before its routing, and +13.2 ps and +1.7 ps after it: hold lost 4.3 ps
+through the routing, close to the 4.1 ps that set the ECO's hold margin, and
+the ECO's own check passed with 0.7 ps to spare.
+
+3 West port registers
+=====================
+
+The tree stage hung the registers of each west group on their own tap and
+set the taps' delay chains one group after the other. Its log read:
+
+::
+
+   cts: west request tap behind 7 delay buffers (last BUFx4_ASAP7_75t_SL): 3.9 ps from its aim at worst (slow +3.9, fast -0.8)
+   cts: west response0 tap behind 3 delay buffers (last BUFx2_ASAP7_75t_L): 0.0 ps from its aim at worst (slow -40.1, fast -30.0)
+   cts: west response1 tap behind 3 delay buffers (last BUFx4_ASAP7_75t_SL): 0.6 ps from its aim at worst (slow -42.6, fast -29.4)
+   cts: west response2 tap behind 2 delay buffers (last BUFx6f_ASAP7_75t_SL): 0.8 ps from its aim at worst (slow -48.5, fast -29.2)
+   cts: west response3 tap late on the root net, by +0.1 ps
+
+Read again in a session of its own on the database that the stage wrote, the
+groups lay elsewhere (FF, ps from the mean):
+
+=========  ==============  ===============
+Group      Tree stage log  Own session
+=========  ==============  ===============
+request    -0.8            +19.0
+response0  -30.0           -17.3
+response1  -29.4           -22.2
+response2  -29.2           -26.4
+response3  -29.9           -39.3
+=========  ==============  ===============
+
+The error grows with the order in which the groups were set. Each tap was
+moved onto the root net only when its own group's turn came, so every later
+tap added a long branch to the root net and slowed the taps set before it,
+and the mean was measured once, before any tap had moved. The tree stage on
+main now moves every tap onto the root net first and measures the mean again
+before each group (commit 4a57c19); on this build's placed database it left
+the request registers at -1.7 ps and the response registers at -30.4 ps from
+the mean at FF in a session of its own, where both groups pass the own
+check. That flow has not yet been built through to sign-off.

@@ -45,20 +45,35 @@ typical-only views and are estimates.
 
 ## Status
 
-The design is **signed off**: sign-off of run signoff-05 ended in SIGNOFF
-PASS at txseg, in func and shift at SS, TT and FF, with 27 checks passed
-and 7 not applicable (lock, frozen, antenna, rebuilt, levels, faults,
-record). signoff/pending is empty. The project's own checks all pass on the
-same final layout. Its figures come from commit 115d418.
+Release 1.0 is signed off (run signoff-05, below). A clean build of its flow
+on another machine stopped at the eco_vt stage with no sign-off verdict (run
+signoff-07): eco_vt looked cells up by STA's names, which the database spells
+differently for bus bits, and that build's ECO had handed on a hold miss of
+0.13 ps on rdreq_ready. Release 1.0.1 changes the flow, not the RTL, so that
+the build reproduces:
 
-How signoff-05 was built: `make signoff` ran in a fresh clone of commit
-eb378b1 with build/ empty, from synthesis to the GDS with no hand step in
-139 minutes of stage time. Sign-off refused that run's flags (`--release`
-with `--record`), and the flow's reports showed one input path at -1.6 ps.
-The eco_vt stage was widened to give a failing path's capture flop its
-SLVT twin (commit 115d418), the clone was brought to that commit, and
-`make signoff RECORD=--record` ran eco_vt, fill, GDS, sign-off and the own
-checks again on the same ECO database. runs/signoff-05.rst has the details.
+- eco_vt takes each cell's database instance from STA's object.
+- The 623 west port registers are clocked from taps of their own, set
+  against the mean clk_core arrival (the plan's section 8.1).
+- Every stage and own check reads the parasitics before the SDC, as
+  sign-off does, so the port budgets count from the same reference
+  register (the flow had counted from one that clocked 31.7 ps after
+  the mean at SS).
+- The ECO repairs to 10 ps of setup and 6 ps of hold, and eco_check stops
+  the build unless 3 ps of setup and 1 ps of hold remain after its routing.
+- The tree stage sorts database objects by name, not by their handles,
+  which had made two builds of one commit differ.
+
+Run signoff-08, the first clean build of the release 1.0.1 flow (commit
+2e3ca72), reached the final layout with the ECO's check met (setup
++12.3 ps, hold +1.7 ps in the ECO's own extraction) and no eco_vt swap;
+its sign-off was still running when this README was written. The second
+clean build, signoff-09, was in detailed routing. Its tree stage set the
+west port taps one at a time against a mean measured once, and its request
+registers came out 19 ps after the mean at FF (runs/signoff-08.rst), so
+the own west-ports check is expected to fail on both builds. Main's tree
+stage (commit 4a57c19) sets them all against a fresh mean and passes that
+check on the same placement, but has not been built to sign-off.
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
@@ -67,61 +82,56 @@ die of 144.288 x 229.500 um (33,114.1 um2) around a core of
 
 Closed:
 
-- Timing at sign-off in func and shift at SS, TT and FF: clk_core setup
-  +4.6 ps at SS, hold +2.7 ps at FF, and the lane pins' output setup and
-  hold. The own pin-window script reads the same slack as sign-off on every
-  lane pin (runs/signoff-05-pin-window.rst).
+- Release 1.0: sign-off of run signoff-05 in func and shift at SS, TT and
+  FF (27 passed), setup +4.6 ps at SS, hold +2.7 ps at FF; `make release`
+  28 passed; hand-off views built and read back.
 - DRC: no marker in the deck's windows. The V1.S.2 marker of signoff-04 came
   from router vias beside the clock gates' pin cuts, which V1 obstructions
   now keep away during routing.
 - Electrical: no slew, capacitance or fanout miss; clock-pin slew at TT
-  46.8 ps.
+  46.8 ps (signoff-05).
 - Outline: die area and aspect meet the goals.
 - Specification, review table, reference model and testbench (12 runs).
   Coverage, mutants, gatesim, rtl and equivalence pass (see the table).
-- Clock trees: insertion and skew within the specification in every domain
-  at SS and FF (own script).
 - The project's own checks: clock skew and insertion, lane pin window, cells
   and outline, scan shift (8 chains, 2,294 cycles), four-state simulation
   and slot_sync latency on the RTL and on the final netlist with and
-  without SS and FF layout delays.
-- The ECO routes the whole block along its global routes (39 minutes in
-  signoff-05), so the build fits well inside a session.
-- One `make signoff` from a clean checkout of the release flow: run
-  signoff-06 built commit 115d418 from an empty build/ to SIGNOFF PASS (27
-  passed, setup +3.8 ps at SS, hold +2.9 ps at FF) and passing own checks,
-  with no hand step, in 194 minutes of stage time on a shared machine
-  (runs/signoff-06.rst). Release 1.0 itself is signoff-05's layout, whose
-  build took the eco_vt change midway.
+  without SS and FF layout delays (signoff-05).
+- The cause of signoff-07's stop, confirmed on this machine and fixed.
 
 Open:
 
+- Release 1.0.1 is not yet released: its two clean builds (signoff-08,
+  signoff-09) had not both ended when this README was written.
+- The west port taps of the release 1.0.1 flow miss their aims (request
+  group +19 ps at FF at the tree stage); main's fix awaits a full build.
+- Two builds of one commit can still differ: two neighbouring response
+  registers took the other orientation in one of four placements on this
+  machine (optimize_mirroring at 14 threads), and the three other
+  placements were identical to the byte.
 - The ECO does not route only what it changed. Three incremental attempts
   stopped in the router's third pass (DRT-0206, DRT-1231), so it routes the
   whole block again.
-- The ECO's hold buffer on rdreq_ready is chosen before its net has a wire
-  and costs that path 40 ps of setup once routed; eco_vt recovers it with
-  three SLVT swaps.
-- Builds at the pinned thread count are close but not identical: placement
-  of signoff-05 differed from signoff-04's by 0.1 um of wire length with
-  the same inputs.
+- The ECO's hold buffers are chosen before their nets have wires.
 - The plan gives the block 1.0% of the IR-drop budget; signoff-05 reads
   1.08% (7.53 mV) on VDD and 1.10% (7.69 mV) on VSS, within the
   specification's 3%.
+- The DRC deck samples 69 of the die's 345 windows per draw.
 
 ## Release 1.0
 
 Release 1.0 is the final layout of run signoff-05, with the flow of commit
-115d418 and the RTL of commit 84a863e, marked by the annotated tag v1.0.
-`make release` (sign-off with its release bars, which compare every figure
-with runs/signoff.csv) ended in:
+115d418 and the RTL of commit 84a863e; its records landed with commit
+11d2e47. `make release` (sign-off with its release bars, which compare
+every figure with runs/signoff.csv) ended in:
 
     SIGNOFF PASS txseg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 `make handoff` built the views below from that layout and read each one
 back. The lane pin-window report of the release is
 runs/signoff-05-pin-window.rst, and the slot_sync latency figures are in
-the targets table.
+the targets table. A clean build of this flow does not always reach
+sign-off (run signoff-07).
 
 ## Hand-off views
 
