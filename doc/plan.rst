@@ -509,11 +509,18 @@ request   103 registers behind rdreq_ready: the  at the     setup binds (a buffe
           the request valid, skid and build      and FF     at FF
           flags; one tap
 response  520 registers behind rdrsp_*: the      30 ps      one port buffer from the pin, so
-          response data, tag, last and fill      before the hold binds: at the mean the worst
-          flags; four taps, each over a quarter  mean at    missed it by about 14 ps at FF,
-          of them by height                      FF; none   while setup had over 100 ps to
-                                                 at SS      spare at SS
+          response data, tag, last and fill      before     hold binds: at the mean the worst
+          flags; four taps, each over a quarter  the mean   missed it by about 14 ps at FF,
+          of them by height                      at SS,     while setup had over 100 ps to
+                                                 20 ps at   spare at SS
+                                                 FF
 ========  =====================================  =========  ===================================
+
+Sign-off holds every register on a port path within 5% of the period
+(44.4 ps) of the mean at every corner, and the specification's skew limit
+of 80 ps spans all clk_core sinks, so the response registers cannot come
+much earlier. An aim of 30 ps before the mean at FF alone put them up to
+77 ps early at SS in run signoff-08, which failed both.
 
 Under one tap the response registers, which span 180 um along the payload
 SRAMs, spread over 18 ps at FF, so they are split by height into four groups

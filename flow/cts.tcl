@@ -412,8 +412,10 @@ detailed_placement
 #   pin, beside the payload SRAMs that their pins lie over. Their paths are
 #   short, and at the mean they missed hold by up to 14 ps at FF (tree
 #   stage, placement parasitics) while setup had over 100 ps to spare at SS.
-#   Their four taps aim 30 ps before the mean at FF, so that hold is met
-#   without a hold buffer.
+#   Their four taps aim 20 ps before the mean at FF, where hold binds, and
+#   30 ps before it at SS. Sign-off holds every port register within 5% of
+#   the period (44.4 ps) of the mean at every corner, and an aim of 30 ps at
+#   FF alone put them up to 77 ps early at SS (signoff-08).
 # - read request (rdreq_ready): about 100 enable registers behind a buffered
 #   fanout, where setup binds and hold had over 30 ps. Their tap aims at the
 #   mean at both corners.
@@ -749,11 +751,9 @@ global_connect
 # registers, each taken midway between early and late as the SDC takes it.
 # The last buffer is then sized, among six buffers of both threshold
 # voltages whose delays span a step, to the one that comes closest to the
-# aim. The request registers aim at the mean at SS and FF; the response
-# registers aim 30 ps before it at FF, where their hold binds, and come
-# earlier still at SS, where their setup has over 100 ps to spare.
+# aim at both corners.
 set west_aims [dict create request {slow 0.0 fast 0.0}]
-for {set part 0} {$part < $west_response_parts} {incr part} { dict set west_aims response$part {fast -30.0} }
+for {set part 0} {$part < $west_response_parts} {incr part} { dict set west_aims response$part {slow -30.0 fast -20.0} }
 set west_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL}
 

@@ -145,11 +145,11 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - signoff-07.rst
    * - signoff-08
      - 2e3ca72 (first clean build of the release 1.0.1 flow), 84a863e (RTL)
-     - final layout, ECO check met; sign-off running at this entry
-     - +12.3 (ECO check, own extraction)
+     - sign-off verdict (FAIL: clocks, port skew 76.9 ps at SS over 44.4), final layout
+     - +10.0 (sign-off)
      - 0
-     - +1.7 (FF, ECO check)
+     - +1.71 (FF, sign-off)
      - 0
-     - 0 after detailed routing and after the ECO's routing
-     - not recorded yet
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,238 (sign-off)
      - signoff-08.rst

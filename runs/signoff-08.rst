@@ -43,6 +43,65 @@ before its routing, and +13.2 ps and +1.7 ps after it: hold lost 4.3 ps
 through the routing, close to the 4.1 ps that set the ECO's hold margin, and
 the ECO's own check passed with 0.7 ps to spare.
 
+4 Sign-off
+==========
+
+Sign-off ran with ``--record`` on the final layout, in the same
+``make signoff``, and failed one check:
+
+::
+
+   FAIL  clocks       19 of 22 items passed, 2287 s
+           fail port_skew/func/SS/clk_core: 0.076893 ns (at most 0.044444), datapath.response_fill.response_data[462]$_DFF_P_/CLK at 0.185, mean 0.2619; 260 of 839 port registers over
+           fail port_skew/func/TT/clk_core: 0.057264 ns (at most 0.044444), ...; 130 of 839 port registers over
+           fail port_skew/func/FF/clk_core: 0.047814 ns (at most 0.044444), ...; 106 of 839 port registers over
+   SIGNOFF FAIL txseg (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off holds every register on a port path within 5% of the period
+(44.4 ps) of the mean clock arrival at every corner. The response registers,
+aimed 30 ps before the mean at FF alone, came out up to 77 ps before it at
+SS. Every other check passed: setup +10.0 ps at SS, hold +1.71 ps at FF,
+DRC (69 of 345 windows), IR, power 81.6 mW, 10,238 um2 of cells, 461 mm of
+wire. Its figures went to the clone's runs/signoff.csv and are not
+committed.
+
+5 Own checks
+============
+
+=================================  ==================================================
+Check                              Result
+=================================  ==================================================
+Clock trees                        fail: clk_core skew 123.7 ps at SS and 89.2 ps at
+                                   FF, over 80 ps, from the early response registers
+Lane pin window                    pass
+West ports                         fail at SS (235 misses) and FF (383): request
+                                   registers +16.6 ps (SS) and +12.5 ps (FF) from the
+                                   mean; response registers -76.9 to -28.6 ps (SS) and
+                                   -47.8 to -18.1 ps (FF); hold buffers on some
+                                   response paths
+Cells and outline                  pass
+=================================  ==================================================
+
+The response paths are short: on this layout their worst hold at FF was
++6.6 ps with the register clocked 24.7 ps before the mean, so at the mean
+it would miss by about 18 ps. The early (0.95) and late (1.05) derates act
+on almost the whole clock path of both the reference register and the
+capture register, which share only the root. The window left for the
+response registers at FF is therefore about 18 to 44 ps before the mean,
+and at SS no more than 44 ps before it, which also bounds the clk_core
+skew. Main now aims them 30 ps before the mean at SS and 20 ps before it at
+FF (commit after 4a57c19); that flow has been run only through the tree
+stage.
+
+6 Not done
+==========
+
+- No sign-off pass: the release bars and the hand-off views were not run on
+  this layout.
+- The remaining own checks (scan shift, four-state, slot_sync latency) ran
+  after this record was written and are not recorded here.
+
+
 3 West port registers
 =====================
 

@@ -7,9 +7,8 @@
 # from a reference register near that mean. The registers that capture them
 # are clocked from taps of their own, set against that mean (the plan's
 # clock-tree section): those of the read request (rdreq_ready) at the mean at
-# SS and FF, those of the read response (rdrsp_*) 30 ps before it at FF,
-# where their short paths meet hold without a hold buffer; at SS, where
-# their setup has over 100 ps to spare, they have no aim. An earlier clock costs setup, a
+# SS and FF, those of the read response (rdrsp_*) 30 ps before it at SS and
+# 20 ps before it at FF, where their short paths meet hold. An earlier clock costs setup, a
 # later one hold. This report lists every capture register's clock arrival
 # against the reference, the worst setup and hold slack of the inputs'
 # paths, and the hold buffers on them. The offsets from each group's aim and
@@ -19,7 +18,7 @@
 source [file join [file dirname [info script]] session.tcl]
 
 set offset_limit [target offset_ps 10.0]
-set aims {request {slow 0.0 fast 0.0} response {fast -30.0}}
+set aims {request {slow 0.0 fast 0.0} response {slow -30.0 fast -20.0}}
 
 # ------------------------------------------------------------------------------
 # Reference

@@ -65,15 +65,24 @@ the build reproduces:
   which had made two builds of one commit differ.
 
 Run signoff-08, the first clean build of the release 1.0.1 flow (commit
-2e3ca72), reached the final layout with the ECO's check met (setup
-+12.3 ps, hold +1.7 ps in the ECO's own extraction) and no eco_vt swap;
-its sign-off was still running when this README was written. The second
-clean build, signoff-09, was in detailed routing. Its tree stage set the
-west port taps one at a time against a mean measured once, and its request
-registers came out 19 ps after the mean at FF (runs/signoff-08.rst), so
-the own west-ports check is expected to fail on both builds. Main's tree
-stage (commit 4a57c19) sets them all against a fresh mean and passes that
-check on the same placement, but has not been built to sign-off.
+2e3ca72), went from an empty build/ to the final layout with no hand step
+and with the ECO's own check met, but sign-off failed it on one check:
+every register on a port path must clock within 5% of the period
+(44.4 ps) of the mean at every corner, and the response registers, aimed
+30 ps before the mean at FF alone, came out up to 77 ps before it at SS.
+All other sign-off checks passed (setup +10.0 ps at SS, hold +1.71 ps at
+FF, DRC, IR, power). The own clock-tree check failed for the same reason
+(clk_core skew 123.7 ps at SS), and the own west-ports check failed: the
+tree stage had set the taps one at a time against a mean measured once,
+which left the request registers 13 to 19 ps late. Release 1.0.1 is
+therefore not released. The second clean build of the same commit,
+signoff-09, was still running when this README was written.
+
+Main's tree stage now moves every tap onto the root net first, measures the
+mean again before each group, and aims the response registers 30 ps before
+the mean at SS and 20 ps before it at FF, inside sign-off's window. That
+flow has run through the tree stage only and has not been built to
+sign-off.
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
@@ -101,10 +110,12 @@ Closed:
 
 Open:
 
-- Release 1.0.1 is not yet released: its two clean builds (signoff-08,
-  signoff-09) had not both ended when this README was written.
-- The west port taps of the release 1.0.1 flow miss their aims (request
-  group +19 ps at FF at the tree stage); main's fix awaits a full build.
+- Release 1.0.1 is not released: signoff-08 failed sign-off's port skew
+  and the own clock-tree and west-ports checks. Main's fix of the west port
+  taps awaits two clean builds.
+- The response registers' hold window is narrow: with the derates on both
+  clock paths, hold at FF needs them about 18 ps before the mean, and
+  sign-off allows no more than 44.4 ps at any corner.
 - Two builds of one commit can still differ: two neighbouring response
   registers took the other orientation in one of four placements on this
   machine (optimize_mirroring at 14 threads), and the three other
