@@ -485,7 +485,7 @@ within 20 ps of each other, well inside the 120 ps of lane-to-lane tx_fclk
 skew that the PHY can remove.
 
 8.1 West port registers
-----------------------
+-----------------------
 
 The west interface's inputs arrive 65% of the clk_core period after the
 clock's mean arrival at the registers (the interface specification's port

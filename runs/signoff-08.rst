@@ -14,29 +14,31 @@ stage ran the scripts of 2e3ca72. The stages shared the machine with the
 second build (signoff-09) and with trial runs of the tree stage. Figures that
 rest on the SRAMs' abstract, typical-only views are estimates.
 
+.. image:: signoff-08.png
+   :width: 400
+
 2 Stages
 ========
 
 The stage times and each stage's own reports are listed below (clk_core,
 slack in ps, SS for setup and FF for hold).
 
-==============  ==========  ===========  ==========  ====================================
-Stage           Minutes     Setup (SS)   Hold (FF)   Notes
-==============  ==========  ===========  ==========  ====================================
-synthesis       2.7
-floorplan, grid 3.1
-and scan
-placement       9.0                                  legalized wire length 319,766.6 um
-clock trees     20.5        +5.1         +4.3        west port taps set in 16.2 min
-global route    14.7        +4.0         +5.9        overflow 0
-detailed route  43.9        -1.6         -1.8        0 violations
-ECO             47.8        +13.2        +1.7        136 hold buffers for 328 endpoints,
-                                                     whole block routed again in 44.9 min,
-                                                     0 violations
-ECO check       2.3         +12.3        +1.7        margins 3 ps and 1 ps met
-eco_vt          2.4                                  no cell under 5 ps, nothing swapped
-fill and GDS    3.1
-==============  ==========  ===========  ==========  ====================================
+================  ========  ==========  =========  ======================================
+Stage             Minutes   Setup (SS)  Hold (FF)  Notes
+================  ========  ==========  =========  ======================================
+synthesis         2.7
+floorplan to scan 3.1
+placement         9.0                              legalized wire length 319,766.6 um
+clock trees       20.5      +5.1        +4.3       west port taps set in 16.2 min
+global route      14.7      +4.0        +5.9       overflow 0
+detailed route    43.9      -1.6        -1.8       0 violations
+ECO               47.8      +13.2       +1.7       136 hold buffers for 328 endpoints,
+                                                   whole block routed again in 44.9 min,
+                                                   0 violations
+ECO check         2.3       +12.3       +1.7       margins of 3 ps and 1 ps met
+eco_vt            2.4                              no cell under 5 ps, nothing swapped
+fill and GDS      3.1
+================  ========  ==========  =========  ======================================
 
 The ECO read +12.8 ps of setup and +6.0 ps of hold after its repair and
 before its routing, and +13.2 ps and +1.7 ps after it: hold lost 4.3 ps
@@ -93,7 +95,67 @@ skew. Main now aims them 30 ps before the mean at SS and 20 ps before it at
 FF (commit after 4a57c19); that flow has been run only through the tree
 stage.
 
-6 Not done
+The before-and-after table of the west port registers is generated into
+runs/signoff-08-west-ports.rst from the own check's reports: a build of
+release 1.0's flow (6dc89e3) at global route, this run's final layout, and
+main's tree stage on this run's placement (the commit that adds the table,
+with the response aims of 30 ps at SS and 20 ps at FF). Offsets are from the
+SDC's reference register, setup and hold are the worst of each group's paths
+from the west inputs. On main's tree stage the response registers' hold at
+FF reads -2.7 ps before any repair, so global route's hold repair may still
+put a buffer on a few of them.
+
+For the path of signoff-07's miss, rdreq_ready into
+scheduler.issue_unit.build_seg_valid, the capture register clocked 38 ps
+before the mean at SS in signoff-05 and 32 ps after it at FF in signoff-07;
+in this run it clocked 14.9 ps (SS) and 11.1 ps (FF) after the reference, with the
+request group, and its path took a hold buffer (hold10221), which the own
+check lists as a miss.
+
+6 Repeatability
+===============
+
+Builds of one commit were compared database by database (MD5 of each
+stage's .odb, and of the synthesized netlist), all at 14 threads on this
+machine.
+
+======================  ===================  ============================================
+Builds                  Same through         First difference
+======================  ===================  ============================================
+6dc89e3, two builds     placement            tree stage, only in the numbering of the
+                                             port capture clock buffers, which the stage
+                                             sorted by Tcl handle (a memory address);
+                                             fixed by sorting by name
+fabc1a3 and 33d0656     scan                 placement, where two neighbouring response
+                                             registers (response_data[268] and [269])
+                                             took the other orientation in the
+                                             mirroring step of the fabc1a3 build (the
+                                             placement stage's inputs are the same)
+2e3ca72, two builds     detailed route       the later stages are compared in
+                                             signoff-09.rst
+======================  ===================  ============================================
+
+The two builds of 2e3ca72 are signoff-08 and signoff-09. The placement of
+33d0656 equalled those of both 6dc89e3 builds to the byte. Placement repeated in three of four builds; the fourth differs only in the
+orientation that optimize_mirroring gave two flops, which points to an
+order that depends on its threads. The project's scripts pin the thread
+count, use no seed or clock time, and now sort nothing by handle. Running
+optimize_mirroring on one thread is the likely remedy; it was not tried,
+because four runs of it on one and on eight threads gave the same wire
+length and the difference could not be brought back at will.
+
+7 New checks seen to fail
+=========================
+
+- eco_check, on a bad input: a copy of the ECO run on the routed database
+  of the fabc1a3 build with its routing left out, so that the changed nets
+  kept their old wires, stopped with ``eco_check: 7 endpoints under the
+  ECO's margins after routing`` and named them (worst hold -7.9 ps), and
+  the database kept its unchecked name.
+- west_ports.tcl: on the global-route database of a build of 6dc89e3, and
+  on this run's final layout (section 5).
+
+8 Not done
 ==========
 
 - No sign-off pass: the release bars and the hand-off views were not run on
