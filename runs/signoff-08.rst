@@ -23,22 +23,22 @@ rest on the SRAMs' abstract, typical-only views are estimates.
 The stage times and each stage's own reports are listed below (clk_core,
 slack in ps, SS for setup and FF for hold).
 
-================  ========  ==========  =========  ======================================
-Stage             Minutes   Setup (SS)  Hold (FF)  Notes
-================  ========  ==========  =========  ======================================
-synthesis         2.7
-floorplan to scan 3.1
-placement         9.0                              legalized wire length 319,766.6 um
-clock trees       20.5      +5.1        +4.3       west port taps set in 16.2 min
-global route      14.7      +4.0        +5.9       overflow 0
-detailed route    43.9      -1.6        -1.8       0 violations
-ECO               47.8      +13.2       +1.7       136 hold buffers for 328 endpoints,
-                                                   whole block routed again in 44.9 min,
-                                                   0 violations
-ECO check         2.3       +12.3       +1.7       margins of 3 ps and 1 ps met
-eco_vt            2.4                              no cell under 5 ps, nothing swapped
-fill and GDS      3.1
-================  ========  ==========  =========  ======================================
+==================  ========  ==========  =========  ======================================
+Stage               Minutes   Setup (SS)  Hold (FF)  Notes
+==================  ========  ==========  =========  ======================================
+synthesis           2.7
+floorplan to scan   3.1
+placement           9.0                              legalized wire length 319,766.6 um
+clock trees         20.5      +5.1        +4.3       west port taps set in 16.2 min
+global route        14.7      +4.0        +5.9       overflow 0
+detailed route      43.9      -1.6        -1.8       0 violations
+ECO                 47.8      +13.2       +1.7       136 hold buffers for 328 endpoints,
+                                                     whole block routed again in 44.9 min,
+                                                     0 violations
+ECO check           2.3       +12.3       +1.7       margins of 3 ps and 1 ps met
+eco_vt              2.4                              no cell under 5 ps, nothing swapped
+fill and GDS        3.1
+==================  ========  ==========  =========  ======================================
 
 The ECO read +12.8 ps of setup and +6.0 ps of hold after its repair and
 before its routing, and +13.2 ps and +1.7 ps after it: hold lost 4.3 ps
