@@ -9,7 +9,7 @@ slot on four 64-bit DDR lanes with forwarded clocks. Acknowledgments retire the
 segments and one completion leaves per message. The block holds nine SRAM
 macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 
-![Final layout, run signoff-05](runs/signoff-05.png)
+![Final layout of release 1.0, run signoff-05](runs/signoff-05.png)
 
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
@@ -78,11 +78,15 @@ which left the request registers 13 to 19 ps late. Release 1.0.1 is
 therefore not released. The second clean build of the same commit,
 signoff-09, was still running when this README was written.
 
-Main's tree stage now moves every tap onto the root net first, measures the
-mean again before each group, and aims the response registers 30 ps before
-the mean at SS and 20 ps before it at FF, inside sign-off's window. That
-flow has run through the tree stage only and has not been built to
-sign-off.
+Main's tree stage (commits 4a57c19 and 1245d90) moves every tap onto the
+root net first, measures the mean again before each group, and aims the
+response registers 30 ps before the mean at SS and 20 ps before it at FF,
+inside sign-off's window. On signoff-08's placement it left the request
+registers -4.5 ps (SS) and -1.0 ps (FF) and the response registers
+-30.5 ps and -17.0 ps from the mean, with clk_core skew 69.2 ps, and the
+own west-ports and clock-tree checks passed (placement estimates,
+runs/signoff-08-west-ports.rst). That flow has run through the tree stage
+only and has not been built to sign-off.
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
