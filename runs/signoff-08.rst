@@ -102,8 +102,14 @@ main's tree stage on this run's placement (the commit that adds the table,
 with the response aims of 30 ps at SS and 20 ps at FF). Offsets are from the
 SDC's reference register, setup and hold are the worst of each group's paths
 from the west inputs. On main's tree stage the response registers' hold at
-FF reads -2.7 ps before any repair, so global route's hold repair may still
-put a buffer on a few of them.
+FF reads -2.7 ps before any repair. Carried on through repair and global
+route on the same placement, main's flow kept both groups on their aims
+(request -4.1 ps SS and -0.7 ps FF, response -30.4 ps and -16.9 ps), but
+global route's hold repair, at its 6 ps margin, put a hold buffer on 365 of
+the 520 response paths, and their worst setup at SS fell to +11.8 ps. The
+response paths need about 18 ps more clock lead at FF than sign-off's port
+skew allows them to meet hold with margin, so their hold must come from
+the data side.
 
 For the path of signoff-07's miss, rdreq_ready into
 scheduler.issue_unit.build_seg_valid, the capture register clocked 38 ps

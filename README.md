@@ -85,8 +85,10 @@ inside sign-off's window. On signoff-08's placement it left the request
 registers -4.5 ps (SS) and -1.0 ps (FF) and the response registers
 -30.5 ps and -17.0 ps from the mean, with clk_core skew 69.2 ps, and the
 own west-ports and clock-tree checks passed (placement estimates,
-runs/signoff-08-west-ports.rst). That flow has run through the tree stage
-only and has not been built to sign-off.
+runs/signoff-08-west-ports.rst). Carried on through global route, the
+groups stayed on their aims, but global route's hold repair put a hold
+buffer on 365 of the 520 response paths. That flow has not been built to
+sign-off.
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
@@ -117,9 +119,12 @@ Open:
 - Release 1.0.1 is not released: signoff-08 failed sign-off's port skew
   and the own clock-tree and west-ports checks. Main's fix of the west port
   taps awaits two clean builds.
-- The response registers' hold window is narrow: with the derates on both
-  clock paths, hold at FF needs them about 18 ps before the mean, and
-  sign-off allows no more than 44.4 ps at any corner.
+- The response paths' hold: with the derates on both clock paths, hold at
+  FF with the flow's 6 ps margin needs their registers about 24 ps or more
+  before the mean, while sign-off allows no more than 44.4 ps at any corner
+  and the SS offset runs about 1.7 times the FF one. Within that window
+  global route still buffers most of them, so their hold must come from the
+  data side (a delay by design in the port path), not from the clock.
 - Two builds of one commit can still differ: two neighbouring response
   registers took the other orientation in one of four placements on this
   machine (optimize_mirroring at 14 threads), and the three other
