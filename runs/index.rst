@@ -153,3 +153,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,238 (sign-off)
      - signoff-08.rst
+   * - signoff-09
+     - 2e3ca72 (second clean build of the release 1.0.1 flow), 84a863e (RTL)
+     - sign-off verdict (FAIL: clocks, port skew, as signoff-08); every database identical to signoff-08's
+     - +10.0 (sign-off)
+     - 0
+     - +1.71 (FF, sign-off)
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,238 (sign-off)
+     - signoff-09.rst

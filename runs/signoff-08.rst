@@ -82,6 +82,10 @@ West ports                         fail at SS (235 misses) and FF (383): request
                                    -47.8 to -18.1 ps (FF); hold buffers on some
                                    response paths
 Cells and outline                  pass
+Scan shift                         8 chains, 2,294 shift cycles at 5 ns, pass
+Four-state, RTL and netlist        pass
+slot_sync latency                  3 tx_clk cycles on the RTL and on the netlist
+                                   (zero delay, SS and FF delays), limit 4
 =================================  ==================================================
 
 The response paths are short: on this layout their worst hold at FF was
@@ -166,8 +170,6 @@ length and the difference could not be brought back at will.
 
 - No sign-off pass: the release bars and the hand-off views were not run on
   this layout.
-- The remaining own checks (scan shift, four-state, slot_sync latency) ran
-  after this record was written and are not recorded here.
 
 
 3 West port registers

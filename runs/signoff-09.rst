@@ -53,4 +53,17 @@ exactly, and signoff-09's layout is signoff-08's.
 3 Sign-off and own checks
 =========================
 
-SIGNOFF_RESULT
+Sign-off ran with ``--record`` on the final layout, in the same
+``make signoff``, and failed as signoff-08's did, with the same figures
+(setup +10.0 ps at SS, hold +1.71 ps at FF, 81.6 mW, 10,238 um2 of cells):
+
+::
+
+   FAIL  clocks       19 of 22 items passed, 1614 s
+           fail port_skew/func/SS/clk_core: 0.076893 ns (at most 0.044444), datapath.response_fill.response_data[462]$_DFF_P_/CLK at 0.185, mean 0.2619; 260 of 839 port registers over
+   SIGNOFF FAIL txseg (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Of the own checks, the clock-tree and west-ports checks failed and the pin
+window, cells and outline and scan shift passed, as on signoff-08. The
+four-state and slot_sync checks were still running when this record was
+written. Causes and the fix on main are in runs/signoff-08.rst.

@@ -76,7 +76,9 @@ FF, DRC, IR, power). The own clock-tree check failed for the same reason
 tree stage had set the taps one at a time against a mean measured once,
 which left the request registers 13 to 19 ps late. Release 1.0.1 is
 therefore not released. The second clean build of the same commit,
-signoff-09, was still running when this README was written.
+signoff-09, was identical to signoff-08 in every database and ended in the
+same SIGNOFF FAIL with the same figures, so the build now repeats exactly at
+the pinned thread count.
 
 Main's tree stage (commits 4a57c19 and 1245d90) moves every tap onto the
 root net first, measures the mean again before each group, and aims the
@@ -116,8 +118,8 @@ Closed:
 
 Open:
 
-- Release 1.0.1 is not released: signoff-08 failed sign-off's port skew
-  and the own clock-tree and west-ports checks. Main's fix of the west port
+- Release 1.0.1 is not released: signoff-08 and signoff-09 failed
+  sign-off's port skew and the own clock-tree and west-ports checks. Main's fix of the west port
   taps awaits two clean builds.
 - The response paths' hold: with the derates on both clock paths, hold at
   FF with the flow's 6 ps margin needs their registers about 24 ps or more
