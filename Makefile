@@ -70,7 +70,7 @@ $(BUILD)/eco_vt/inputs.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
 
 $(BUILD)/final/inputs.sha: FORCE
-	@scripts/stamp.sh $@ flow/finish.tcl flow/via_guard.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
+	@scripts/stamp.sh $@ flow/finish.tcl flow/supplies.tcl flow/via_guard.tcl flow/extract.tcl flow/session.tcl flow/reports.tcl constraints/*.sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -30,7 +30,9 @@ foreach vt {L SL} {
 }
 filler_placement $fillers
 check_placement
-global_connect
+source flow/supplies.tcl
+connect_supplies [ord::get_db_block]
+check_supplies [ord::get_db_block]
 
 write_db $build/final/8_final.odb
 
