@@ -193,3 +193,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - not run
      - not recorded
      - signoff-12.rst
+   * - signoff-13
+     - bffc0e3 (global route repairs to 20 ps), finish of 7753a81 (supply pins of dont_touch cells), 84a863e (RTL)
+     - SIGNOFF PASS (27 passed) on the second finish; first finish failed grid (1,040 open supply pins); own checks failed: clk_core skew 87.8 ps at SS, west port aims at SS
+     - +9.7 (sign-off)
+     - 0
+     - +3.6 (FF, sign-off)
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,266.9 (sign-off)
+     - signoff-13.rst
