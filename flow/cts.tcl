@@ -58,12 +58,21 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # SS, so 26 ps at FF (hold +6 ps at the worst register) is 45 ps or more at
 # SS, beyond sign-off's port register window (5% of the period, 44.4 ps) and
 # near the 80 ps skew of the clock domain. Each response input therefore
-# takes a second LVT BUFx4 in series, west_delay*, beside its register, and
-# keeps it (dont_touch). On signoff-08's placement with the
-# response taps 30 ps (SS) and 20 ps (FF) before the mean (tree stage,
-# placement parasitics), the worst hold at FF went from -2.7 to +12.2 ps and
-# the worst setup at SS from +104.3 to +75.1 ps; a BUFx2 gave +8.1 and +84.9,
-# an HB1xp67 +8.8 and +82.8.
+# takes a delay cell in series, west_delay*, beside its register, and keeps
+# it (dont_touch). On signoff-08's placement with the response taps 30 ps
+# (SS) and 20 ps (FF) before the mean (tree stage, placement parasitics), an
+# LVT BUFx4 took the worst hold at FF from -2.7 to +12.2 ps and the worst
+# setup at SS from +104.3 to +75.1 ps; a BUFx2 gave +8.1 and +84.9, an
+# HB1xp67 +8.8 and +82.8. With the BUFx4, the registers' lead still set the
+# clk_core skew: in signoff-13 their 512 clock pins lay 229.7 to 242.8 ps at
+# SS (late arrival) and the other sinks 244.8 to 317.5 ps, 87.8 ps of skew
+# against the specification's 80 ps. The cell is now an LVT HB4xp67, about
+# 18 ps slower than the BUFx4 at FF in the kit's tables at these loads, so
+# that the registers clock near the mean: on the same placement with the
+# taps about 1 ps from the mean (tree stage, placement parasitics), hold at
+# FF read +11.2 ps and setup at SS +32.6 ps on the response paths, and the
+# tree stage's repair put 609 hold buffers in the block, against 6,394 with
+# the early registers, whose own outputs had raced the rest of the domain.
 set west_delays 0
 foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b getName] $b}]] {
   set bterm [lindex $bterm 1]
@@ -77,7 +86,7 @@ foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b g
       if {[$sink isInputSignal]} { lappend sinks $sink }
     }
     if {![llength $sinks]} { error "cts: the port buffer [$port_buffer getName] of [$bterm getName] drives nothing" }
-    set delay [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "west_delay$west_delays"]
+    set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_L] "west_delay$west_delays"]
     set delay_net [odb::dbNet_create $block "west_delay${west_delays}_net"]
     foreach sink $sinks {
       $sink disconnect
@@ -467,22 +476,27 @@ detailed_placement
 #   pin, beside the payload SRAMs that their pins lie over. Their paths are
 #   short, and at the mean they missed hold by up to 14 ps at FF (tree
 #   stage, placement parasitics) while setup had over 100 ps to spare at SS.
-#   Their four taps aim 20 ps before the mean at FF, where hold binds, and
-#   30 ps before it at SS, and each path has a delay buffer of its own
-#   (West response delay buffers, above). Sign-off holds every port register within 5% of
-#   the period (44.4 ps) of the mean at every corner, and an aim of 30 ps at
-#   FF alone put them up to 77 ps early at SS (signoff-08).
+#   Each path has a delay cell of its own (West response delay buffers,
+#   above), which gives their hold, and their four taps aim 8 ps before the
+#   mean at SS and 5 ps before it at FF on the final layout. Sign-off holds
+#   every port register within 5% of the period (44.4 ps) of the mean at
+#   every corner: an aim of 30 ps at FF alone put them up to 77 ps early at
+#   SS (signoff-08), and aims of 30 ps (SS) and 20 ps (FF) put them up to
+#   42.5 ps early at SS (signoff-13) and the domain's skew over 80 ps.
 # - read request (rdreq_ready): about 100 enable registers behind a buffered
 #   fanout, where setup binds and hold had over 30 ps at FF. rdreq_ready's
 #   pin lies 105 um from the logic it enables, and global route put that
 #   net on M2 and M3 in two builds (signoff-10 and the one after it), where
 #   its 59 paths read -9.5 to -9.9 ps of setup at SS with the registers at
 #   the mean, against +5.8 ps on M4 and M5. A repeater halfway along the net
-#   made it worse (-11.9 ps). Their tap therefore aims 15 ps after the mean at
-#   SS and 9 ps after it at FF: signoff-08 clocked these registers 13 to 19 ps
-#   after the mean at SS on the same placement, and on its final layout the
-#   own check read +20.9 ps of setup on their input paths at SS and +26.5 ps
-#   of hold at FF, while sign-off read no setup worse than +10.0 ps.
+#   made it worse (-11.9 ps). Their tap therefore aims 9 ps after the mean at
+#   SS and 3 ps after it at FF on the final layout, which is where signoff-13
+#   put them (+7.1 and +6.8 ps) with the tap set 15 and 9 ps after the mean
+#   at the tree stage: there, with global route repairing setup to 20 ps,
+#   the own check read +34.7 ps of setup on their input paths at SS and
+#   +4.7 ps of hold at FF, with no hold buffer. Set later (21 and 15 ps at
+#   the tree stage), the tree stage's repair put a hold buffer on
+#   rdreq_ready's path into build_seg_valid.
 # Placement already puts both groups beside their pins and the logic they
 # feed (x 31 to 60 um, next to the payload SRAMs), so they are not moved.
 proc west_port_registers {} {
@@ -816,8 +830,19 @@ global_connect
 # The last buffer is then sized, among six buffers of both threshold
 # voltages whose delays span a step, to the one that comes closest to the
 # aim at both corners.
-set west_aims [dict create request {slow 15.0 fast 9.0}]
-for {set part 0} {$part < $west_response_parts} {incr part} { dict set west_aims response$part {slow -30.0 fast -20.0} }
+set west_final_aims [dict create request {slow 9.0 fast 3.0}]
+for {set part 0} {$part < $west_response_parts} {incr part} { dict set west_final_aims response$part {slow -8.0 fast -5.0} }
+# From the tree stage to the final layout both groups drifted early against
+# the mean, since placement's wire estimate and the final extraction differ
+# between the taps' short trunks and the tree's: in signoff-13 the request
+# group by 7.0 (SS) and 6.7 ps (FF) and the response groups by about 4.7 and
+# 6.1 ps (tree stage's log against the own check on the final layout), or
+# 6.0, 6.2, 6.3 and 6.8 ps between the own check at global route and on the
+# final layout. The taps are set 6 ps later than their final aims.
+set west_drift {slow -6.0 fast -6.0}
+set west_aims [dict map {group aims} $west_final_aims {
+  dict map {corner aim} $aims { expr {$aim - [dict get $west_drift $corner]} }
+}]
 set west_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL}
 

@@ -139,11 +139,12 @@ Lane pin window                    pass: margin +8.3 ps (SS), offsets -13.7 to
                                    +12.3 ps at SS
 West ports                         fail at SS (83 misses), pass at FF (section 3)
 Cells and outline                  pass
+Scan shift                         8 chains, 14,458 flops traced, 2,294 shift
+                                   cycles at 5 ns, pass
+Four-state, RTL and netlist        pass
+slot_sync latency                  3 tx_clk cycles on the RTL and on the netlist
+                                   (zero delay, SS and FF delays), limit 4
 =================================  ==================================================
-
-The later own checks (scan shift, four-state simulation, slot_sync
-latency) were still running when this record was written; signoff-14
-gives them for the same layout.
 
 The clk_core skew miss is the cost of the response registers' lead. Their
 512 clock pins lay at 229.7 to 242.8 ps (late arrival at SS); the other

@@ -6,12 +6,11 @@
 # period after the clock's mean arrival at the registers, which the SDC takes
 # from a reference register near that mean. The registers that capture them
 # are clocked from taps of their own, set against that mean (the plan's
-# clock-tree section): those of the read request (rdreq_ready) 15 ps after the
-# mean at SS and 9 ps after it at FF, where setup binds, those of the read
-# response (rdrsp_*) 30 ps before it at SS and
-# 20 ps before it at FF, where their short paths meet hold, and each read
-# response input passes a delay buffer of the flow's own (west_delay*) after
-# its port buffer. An earlier clock costs setup, a later one hold. This
+# clock-tree section): those of the read request (rdreq_ready) 9 ps after the
+# mean at SS and 3 ps after it at FF, where setup binds, those of the read
+# response (rdrsp_*) 8 ps before it at SS and 5 ps before it at FF, and each
+# read response input passes a delay cell of the flow's own (west_delay*, an
+# HB4xp67) after its port buffer, which gives its short path its hold. An earlier clock costs setup, a later one hold. This
 # report lists every capture register's clock arrival against the reference,
 # the worst setup and hold slack of the inputs' paths, and the hold and delay
 # buffers on them. The offsets from each group's aim, the repair hold buffers
@@ -22,7 +21,7 @@
 source [file join [file dirname [info script]] session.tcl]
 
 set offset_limit [target offset_ps 10.0]
-set aims {request {slow 15.0 fast 9.0} response {slow -30.0 fast -20.0}}
+set aims {request {slow 9.0 fast 3.0} response {slow -8.0 fast -5.0}}
 
 # ------------------------------------------------------------------------------
 # Reference
@@ -77,16 +76,15 @@ foreach delay {max min} {
     dict set registers $name $delay [get_property $path slack]
     dict set registers $name start [get_full_name [get_property $path startpoint]]
     # Hold buffers on the path: the flow names them hold*, and the HB delay
-    # cells are used for nothing else
+    # cells are used for nothing else but the flow's own west_delay* cells
     foreach point [get_property $path points] {
       set point_pin [get_property $point pin]
       if {[get_property $point_pin is_port]} continue
       set cell [get_cells -of_objects $point_pin]
-      if {[string match hold* [get_full_name $cell]] || [string match HB* [get_property $cell ref_name]]} {
-        dict set registers $name hold_buffer [get_full_name $cell]
-      }
       if {[string match west_delay* [get_full_name $cell]]} {
         dict set registers $name delay_buffer [get_full_name $cell]
+      } elseif {[string match hold* [get_full_name $cell]] || [string match HB* [get_property $cell ref_name]]} {
+        dict set registers $name hold_buffer [get_full_name $cell]
       }
     }
   }
