@@ -499,29 +499,34 @@ same path needed a hold buffer in one build and lost 39 ps of setup to it in
 the other.
 
 These registers therefore have clock taps of their own, and each tap's
-arrival is set against the mean:
+arrival is set against the mean. The aims below hold on the final layout;
+the tree stage sets each tap 6 ps later, for the drift described below.
 
 ========  =====================================  =========  ===================================
 Group     Registers                              Aim        Reason
 ========  =====================================  =========  ===================================
-request   103 registers behind rdreq_ready: the  15 ps      setup binds (a buffered fanout of
+request   103 registers behind rdreq_ready: the  9 ps       setup binds (a buffered fanout of
           request header and data registers and  after the  103 enables, 105 um from the pin);
-          the request valid, skid and build      mean at    hold has over 30 ps at FF
-          flags; one tap                         SS, 9 ps
-                                                 at FF
-response  520 registers behind rdrsp_*: the      30 ps      two buffers from the pin (the port
-          response data, tag, last and fill      before     buffer and a delay buffer), so hold
-          flags; four taps, each over a quarter  the mean   binds: at the mean, without the
-          of them by height                      at SS,     delay buffer, the worst missed it
-                                                 20 ps at   by about 14 ps at FF, while setup
-                                                 FF         had over 100 ps to spare at SS
+          the request valid, skid and build      mean at    later, the tree stage's repair puts
+          flags; one tap                         SS, 3 ps   a hold buffer on rdreq_ready's path
+                                                 at FF      into build_seg_valid
+response  520 registers behind rdrsp_*: the      8 ps       two cells from the pin (the port
+          response data, tag, last and fill      before     buffer and a delay cell), so hold
+          flags; four taps, each over a quarter  the mean   binds at FF; the delay cell gives it,
+          of them by height                      at SS,     and the registers stay near the
+                                                 5 ps at    mean for the domain's skew
+                                                 FF
 ========  =====================================  =========  ===================================
 
 Sign-off holds every register on a port path within 5% of the period
 (44.4 ps) of the mean at every corner, and the specification's skew limit
 of 80 ps spans all clk_core sinks, so the response registers cannot come
 much earlier. An aim of 30 ps before the mean at FF alone put them up to
-77 ps early at SS in run signoff-08, which failed both.
+77 ps early at SS in run signoff-08, which failed both. Aims of 30 ps (SS)
+and 20 ps (FF) before the mean put them up to 42.5 ps early at SS in run
+signoff-13, 1.9 ps inside sign-off's window, and their 512 clock pins at
+229.7 to 242.8 ps (late arrival) against 244.8 to 317.5 ps for the other
+clk_core sinks: 87.8 ps of skew, over the limit.
 
 The response paths' hold therefore comes from the data side. A response
 path is a port buffer and a few um of wire, about 23 ps at FF from the
@@ -529,20 +534,32 @@ reference register's early arrival; with the 8 ps hold uncertainty and the
 5% derates on both clock paths, hold at FF with the flow's 6 ps margin needs
 the register about 26 ps before the mean. The taps' lead grows about 1.8
 times from FF to SS, so that would be 45 ps or more at SS, outside the
-window. Each response input instead passes a second LVT BUFx4 in series
-after its port buffer (west_delay*), placed beside its register and kept
-from repair by dont_touch. (Placed halfway to the register, the buffers
+window. Each response input instead passes a delay cell in series after
+its port buffer (west_delay*), placed beside its register and kept from
+repair by dont_touch. It is an LVT HB4xp67, which the kit's tables give
+about 18 ps more delay at FF than an LVT BUFx4 at these loads; with it the
+registers clock near the mean. On signoff-13's placement at the tree stage
+(placement parasitics, taps about 1 ps from the mean before the drift
+allowance), the response paths read +11.2 ps of hold at FF and +32.6 ps of
+setup at SS, clk_core skew was 61.9 ps at SS, and the tree stage's repair
+inserted 609 hold buffers in the block, against 6,394 when the response
+registers led by 30 ps and their own outputs raced the rest of the domain.
+The first delay cell was an LVT BUFx4. (Placed halfway to the register, the buffers
 stood among the request logic, and global route moved rdreq_ready's 105 um
 net from M4 and M5 to M2 and M3, which cost the request paths 16 ps of
 setup at SS: first build of commit f550fa6, stopped in detailed route.) On signoff-08's placement at the tree stage
 (placement parasitics, this flow's taps), it took the response paths' worst
 hold at FF from -2.7 to +12.2 ps and their worst setup at SS from +104.3 to
-+75.1 ps; a BUFx2 gave +8.1 and +84.9 ps and an HB1xp67 +8.8 and +82.8 ps.
++75.1 ps; a BUFx2 gave +8.1 and +84.9 ps and an HB1xp67 +8.8 and +82.8 ps,
+all with the registers 20 ps before the mean at FF.
 Without it, global route's hold repair had put HB delay cells on 365 of the
 520 paths, chosen before their wires existed, and the paths' worst setup at
-SS had fallen to +11.8 ps. The delay buffer is a hold delay at the port all
+SS had fallen to +11.8 ps. The delay cell is a hold delay at the port all
 the same, chosen by design with a fixed cell and place rather than by
-repair.
+repair. The tree stage creates it dont_touch, and global_connect skips
+such cells, so the finish stage connects their supply pins itself and stops
+on any that is open (run signoff-13's first sign-off failed its grid check
+on their 1,040 supply pins).
 
 The request registers were aimed at the mean until global route put
 rdreq_ready's 105 um net on M2 and M3 in two builds (signoff-10 and the one
@@ -550,11 +567,21 @@ after it), where its 59 paths read -9.5 to -9.9 ps of setup at SS after
 repair, against +5.8 ps with the net on M4 and M5 in a run of the same
 placement. A repeater halfway along the net made it worse (-11.9 ps), since
 the net's delay is mostly its wire's resistance and a repeater adds its own.
-Their tap now aims 15 ps after the mean at SS and 9 ps after it at FF.
-signoff-08 clocked them 13 to 19 ps after the mean at SS on the same
-placement, and on its final layout the own check read +20.9 ps of setup on
-their input paths at SS and +26.5 ps of hold at FF, with no setup slack
-under +10.0 ps at sign-off.
+Global route now repairs setup to 20 ps rather than 5. With the tap set
+15 ps (SS) and 9 ps (FF) after the mean at the tree stage, signoff-13
+clocked them 7.1 and 6.8 ps after it on the final layout, where the own
+check read +34.7 ps of setup on their input paths at SS and +4.7 ps of
+hold at FF, with no hold buffer; their final aims are those figures,
+rounded.
+
+From the tree stage to the final layout both groups drifted early against
+the mean in signoff-13: 7.0 ps (SS) and 6.7 ps (FF) for the request group
+and about 4.7 and 6.1 ps for the response groups, from the tree stage's
+log to the own check, or 6.0 to 6.8 ps between the own check at global
+route and on the final layout. Placement's wire estimate and the final
+extraction differ between the taps' short trunks and the tree. The tree
+stage therefore sets every tap 6 ps later than its final aim. This rests
+on one build and is checked again on the final layout by the own check.
 
 Under one tap the response registers, which span 180 um along the payload
 SRAMs, spread over 18 ps at FF, so they are split by height into four groups

@@ -1,7 +1,6 @@
-============================================================================
-signoff-13: SIGNOFF PASS on a clean build of release 1.0.1's flow, own checks
-failed on clk_core skew and the west port aims
-============================================================================
+=======================================================================
+signoff-13: SIGNOFF PASS, own clk_core skew and west port checks failed
+=======================================================================
 
 1 Run
 =====
