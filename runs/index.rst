@@ -203,3 +203,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,266.9 (sign-off)
      - signoff-13.rst
+   * - signoff-14
+     - as signoff-13 (second clean build, finish of 7753a81)
+     - SIGNOFF PASS (27 passed); every database equal to signoff-13's but global route's bytes; own checks as signoff-13's
+     - +9.7 (sign-off)
+     - 0
+     - +3.6 (FF, sign-off)
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,266.9 (sign-off)
+     - signoff-14.rst
