@@ -66,8 +66,10 @@ its clone equals signoff-13's.
 The own checks gave the same verdicts as signoff-13's where they had ended
 when this record was written: clock trees fail at SS (clk_core skew 87.8 ps,
 229.7 to 317.5 ps), lane pin window pass, west ports fail at SS (83 misses)
-and pass at FF, cells and outline pass. Scan shift, four-state and
-slot_sync latency were still running and are not recorded for this run.
+and pass at FF, cells and outline pass, scan shift pass (8 chains, 2,294
+cycles), four-state on the netlist pass. The slot_sync latency runs and
+the RTL four-state run were still running and are not recorded for this
+run.
 
 4 Not done
 ==========
