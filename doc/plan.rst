@@ -541,9 +541,11 @@ about 18 ps more delay at FF than an LVT BUFx4 at these loads; with it the
 registers clock near the mean. On signoff-13's placement at the tree stage
 (placement parasitics, taps about 1 ps from the mean before the drift
 allowance), the response paths read +11.2 ps of hold at FF and +32.6 ps of
-setup at SS, clk_core skew was 61.9 ps at SS, and the tree stage's repair
-inserted 609 hold buffers in the block, against 6,394 when the response
-registers led by 30 ps and their own outputs raced the rest of the domain.
+setup at SS, and clk_core skew was 61.9 ps at SS. The tree stage's repair
+inserted 609 hold buffers in the block in that trial, whose request tap was
+set 21 ps (SS) and 15 ps (FF) after the mean, but 6,282 with the request
+tap at 15 and 9 ps as in the flow (6,394 in signoff-13); the cause is not
+yet known.
 The first delay cell was an LVT BUFx4. (Placed halfway to the register, the buffers
 stood among the request logic, and global route moved rdreq_ready's 105 um
 net from M4 and M5 to M2 and M3, which cost the request paths 16 ps of

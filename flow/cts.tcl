@@ -70,9 +70,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # 18 ps slower than the BUFx4 at FF in the kit's tables at these loads, so
 # that the registers clock near the mean: on the same placement with the
 # taps about 1 ps from the mean (tree stage, placement parasitics), hold at
-# FF read +11.2 ps and setup at SS +32.6 ps on the response paths, and the
-# tree stage's repair put 609 hold buffers in the block, against 6,394 with
-# the early registers, whose own outputs had raced the rest of the domain.
+# FF read +11.2 ps and setup at SS +32.6 ps on the response paths. The tree
+# stage's repair then put 609 hold buffers in the block with the request
+# tap 21 ps (SS) and 15 ps (FF) after the mean, but 6,282 with it at 15 and
+# 9 ps as here (signoff-13: 6,394); the cause is not yet known.
 set west_delays 0
 foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b getName] $b}]] {
   set bterm [lindex $bterm 1]
