@@ -542,10 +542,14 @@ registers clock near the mean. On signoff-13's placement at the tree stage
 (placement parasitics, taps about 1 ps from the mean before the drift
 allowance), the response paths read +11.2 ps of hold at FF and +32.6 ps of
 setup at SS, and clk_core skew was 61.9 ps at SS. The tree stage's repair
-inserted 609 hold buffers in the block in that trial, whose request tap was
-set 21 ps (SS) and 15 ps (FF) after the mean, but 6,282 with the request
-tap at 15 and 9 ps as in the flow (6,394 in signoff-13); the cause is not
-yet known.
+left about 6,300 hold buffers in the block in that trial (6,286 instances
+named hold* in its database) and in the flow's own tree stage (6,282),
+against 6,394 in signoff-13; the trial's log line reported 609, which the
+count in its database does not bear out. The count does not follow the
+west taps: both repairs started from 6,279 and 6,281 hold endpoints, and
+in the flow's tree database 4,225 of the buffers drive a scan input alone
+and 974 drive one cell's A pin (read from the database by the loads of each
+buffer's output net).
 The first delay cell was an LVT BUFx4. (Placed halfway to the register, the buffers
 stood among the request logic, and global route moved rdreq_ready's 105 um
 net from M4 and M5 to M2 and M3, which cost the request paths 16 ps of

@@ -91,8 +91,8 @@ The runs of this flow so far:
 | signoff-12 | 4ebd5f6 | request registers 13 ps after the mean at both corners; global route's repair, at its 5 ps margin, still left 15 request paths at -6.7 ps; stopped. Global route run again on its tree database at a 20 ps margin read +9.2 ps with none under 0 (commit e22471e) |
 | signoff-13 | bffc0e3, finish of 7753a81 | global route +9.2 ps; first finish failed sign-off's grid check (the delay buffers' 1,040 supply pins open); after the fix SIGNOFF PASS, 27 passed: setup +9.7 ps at SS, hold +3.6 ps at FF, port register window 42.5 of 44.4 ps. Own checks: clk_core skew 87.8 ps at SS (fail), west ports 83 misses at SS (fail), lane pin window, cells, scan shift, four-state and slot_sync latency pass |
 | signoff-14 | bffc0e3, finish of 7753a81 | second clean build: every database equal to signoff-13's but global route's bytes (its DEF and guides equal), GDS equal but for its dates; SIGNOFF PASS with the same figures |
-| trial, tree stage | 93af4c1's delay cell and response taps, request tap 21 ps (SS) and 15 ps (FF) after the mean, on signoff-13's placement | response registers about 1 ps from the mean (before the drift), hold +11.2 ps at FF and setup +32.6 ps at SS on their paths; clk_core skew 61.9 ps at SS and 51.2 ps at FF; 609 tree-stage hold buffers (signoff-13: 6,394); the request tap's repair put a hold buffer on rdreq_ready's path, so 93af4c1 sets that tap where signoff-13 had it (15 and 9 ps) |
-| tree stage of 93af4c1 | on signoff-13's placement | registers against the mean at the tree stage (its log, before the 6 ps drift): request +13.3 ps (SS) and +12.2 ps (FF), response -1.2 to -3.8 ps (SS) and -0.5 to +2.1 ps (FF); the tree stage's repair put 6,282 hold buffers in the block, against 609 in the trial above; setup +8.6 ps at SS and hold +4.0 ps at FF after it; cause not yet known, own checks not run on it |
+| trial, tree stage | 93af4c1's delay cell and response taps, request tap 21 ps (SS) and 15 ps (FF) after the mean, on signoff-13's placement | response registers about 1 ps from the mean (before the drift), hold +11.2 ps at FF and setup +32.6 ps at SS on their paths; clk_core skew 61.9 ps at SS and 51.2 ps at FF; 6,286 hold buffers in the tree-stage database (its log's repair line said 609; signoff-13's database holds 6,394); the request tap's repair put a hold buffer on rdreq_ready's path, so 93af4c1 sets that tap where signoff-13 had it (15 and 9 ps) |
+| tree stage of 93af4c1 | on signoff-13's placement | registers against the mean at the tree stage (its log, before the 6 ps drift): request +13.3 ps (SS) and +12.2 ps (FF), response -1.2 to -3.8 ps (SS) and -0.5 to +2.1 ps (FF); the tree stage's repair put 6,282 hold buffers in the block, as in the trial above (6,286 instances named hold* in its database, although that trial's log line said 609; 4,225 of this stage's buffers drive a scan input alone); setup +8.6 ps at SS and hold +4.0 ps at FF after it; own checks on it: clock trees pass (clk_core skew 61.9 ps SS, 51.2 ps FF), west ports fail by design at this stage (taps 6 ps later than the final aims for the drift: 7 misses at SS by at most 0.9 ps, 100 at FF by at most 1.1 ps) |
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
