@@ -505,17 +505,17 @@ the tree stage sets each tap 6 ps later, for the drift described below.
 ========  =====================================  =========  ===================================
 Group     Registers                              Aim        Reason
 ========  =====================================  =========  ===================================
-request   103 registers behind rdreq_ready: the  9 ps       setup binds (a buffered fanout of
-          request header and data registers and  after the  103 enables, 105 um from the pin);
-          the request valid, skid and build      mean at    later, the tree stage's repair puts
-          flags; one tap                         SS, 3 ps   a hold buffer on rdreq_ready's path
-                                                 at FF      into build_seg_valid
-response  520 registers behind rdrsp_*: the      8 ps       two cells from the pin (the port
+request   103 registers behind rdreq_ready: the  2 ps       hold binds at FF on the shortest
+          request header and data registers and  before     path (port buffer, wire, one AND3
+          the request valid, skid and build      the mean   into build_seg_valid); setup at SS
+          flags; one tap                         at SS and  has room (a buffered fanout of 103
+                                                 FF         enables, 105 um from the pin)
+response  520 registers behind rdrsp_*: the      5 ps       two cells from the pin (the port
           response data, tag, last and fill      before     buffer and a delay cell), so hold
           flags; four taps, each over a quarter  the mean   binds at FF; the delay cell gives it,
           of them by height                      at SS,     and the registers stay near the
-                                                 5 ps at    mean for the domain's skew
-                                                 FF
+                                                 3 ps at    mean for the domain's skew and for
+                                                 FF         setup at SS
 ========  =====================================  =========  ===================================
 
 Sign-off holds every register on a port path within 5% of the period
@@ -577,8 +577,22 @@ Global route now repairs setup to 20 ps rather than 5. With the tap set
 15 ps (SS) and 9 ps (FF) after the mean at the tree stage, signoff-13
 clocked them 7.1 and 6.8 ps after it on the final layout, where the own
 check read +34.7 ps of setup on their input paths at SS and +4.7 ps of
-hold at FF, with no hold buffer; their final aims are those figures,
-rounded.
+hold at FF, with no hold buffer. Aimed there (9 ps at SS, 3 ps at FF),
+run signoff-15's routed layout read +35.2 ps of setup at SS but +8.5 ps
+of hold at FF on build_seg_valid's path. The ECO's hold repair then put an
+HB4xp67 on rdreq_ready's 105 um net before that net's wires existed, and
+routed, the buffer drove 7.65 fF in 130 ps: -16.7 ps of setup, and the ECO
+check stopped the build. The same path had taken a hold buffer at the tree
+stage of a trial whose tap was later still, and in release 1.0's build.
+Hold, not setup, binds on this group, so its aim is now 2 ps before the
+mean at both corners, about 7 ps earlier than signoff-15's: some 7 ps more
+hold at FF and less setup at SS, where about 28 ps should remain.
+
+The response groups' aims moved 3 ps (SS) and 2 ps (FF) later for the
+same reason turned round: on signoff-15's routed layout their worst setup
+at SS read -0.8 ps (rdrsp_data[208], whose port buffer drives 20 fF to the
+delay cell beside a register far from its pin; +13.4 ps on the next) and
+their worst hold at FF +16.3 ps.
 
 From the tree stage to the final layout both groups drifted early against
 the mean in signoff-13: 7.0 ps (SS) and 6.7 ps (FF) for the request group

@@ -70,10 +70,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # 18 ps slower than the BUFx4 at FF in the kit's tables at these loads, so
 # that the registers clock near the mean: on the same placement with the
 # taps about 1 ps from the mean (tree stage, placement parasitics), hold at
-# FF read +11.2 ps and setup at SS +32.6 ps on the response paths. The tree
-# stage's repair then put 609 hold buffers in the block with the request
-# tap 21 ps (SS) and 15 ps (FF) after the mean, but 6,282 with it at 15 and
-# 9 ps as here (signoff-13: 6,394); the cause is not yet known.
+# FF read +11.2 ps and setup at SS +32.6 ps on the response paths.
 set west_delays 0
 foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b getName] $b}]] {
   set bterm [lindex $bterm 1]
@@ -831,8 +828,21 @@ global_connect
 # The last buffer is then sized, among six buffers of both threshold
 # voltages whose delays span a step, to the one that comes closest to the
 # aim at both corners.
-set west_final_aims [dict create request {slow 9.0 fast 3.0}]
-for {set part 0} {$part < $west_response_parts} {incr part} { dict set west_final_aims response$part {slow -8.0 fast -5.0} }
+# The aims below are for the final layout. The request registers sit 2 ps
+# before the mean at both corners, since their hold binds, not their setup:
+# at 9 ps (SS) and 3 ps (FF) after it, signoff-15's routed layout read
+# +35.2 ps of setup at SS but +8.5 ps of hold at FF on rdreq_ready's
+# shortest path (to issue_unit.build_seg_valid, through the port buffer and
+# one AND3), the ECO then put an HB4xp67 hold buffer on rdreq_ready's
+# 105 um net, and routed, that buffer cost the path 40 ps of setup (-16.7 ps,
+# and the ECO check stopped the build); the same path took a hold buffer at
+# the tree stage of a trial with the tap later still. The response registers
+# sit 5 ps (SS) and 3 ps (FF) before the mean: on the same routed layout
+# their worst setup at SS read -0.8 ps (rdrsp_data[208], whose port buffer
+# drives 20 fF to the delay cell beside its register) and their worst hold
+# at FF +16.3 ps, with the registers 8 and 5 ps before it.
+set west_final_aims [dict create request {slow -2.0 fast -2.0}]
+for {set part 0} {$part < $west_response_parts} {incr part} { dict set west_final_aims response$part {slow -5.0 fast -3.0} }
 # From the tree stage to the final layout both groups drifted early against
 # the mean, since placement's wire estimate and the final extraction differ
 # between the taps' short trunks and the tree's: in signoff-13 the request

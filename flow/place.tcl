@@ -65,7 +65,14 @@ repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 # Mirroring runs on one thread. At 14 threads it flipped the same two
 # neighbouring response registers (response_data[268] and [269]) in two of
-# five placements of the same inputs, and every later stage then differed.
+# five placements of the same inputs. One thread did not cure it: signoff-15
+# flipped them again (legalized wire length 319,766.5 against 319,766.6 um).
+# The tool keeps its net boxes in a hash map keyed by the nets' addresses and
+# sorts them by length with an unstable sort, so nets of equal length are
+# visited in an order set by the memory layout, and these two registers'
+# gains tie. The tree stage's legalization puts every cell back in its row's
+# orientation, so that the tree databases of signoff-15 and signoff-16, one
+# of each placement, were equal to the byte.
 set_thread_count 1
 optimize_mirroring
 set_thread_count $::env(NUM_CORES)

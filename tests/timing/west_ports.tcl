@@ -6,11 +6,12 @@
 # period after the clock's mean arrival at the registers, which the SDC takes
 # from a reference register near that mean. The registers that capture them
 # are clocked from taps of their own, set against that mean (the plan's
-# clock-tree section): those of the read request (rdreq_ready) 9 ps after the
-# mean at SS and 3 ps after it at FF, where setup binds, those of the read
-# response (rdrsp_*) 8 ps before it at SS and 5 ps before it at FF, and each
-# read response input passes a delay cell of the flow's own (west_delay*, an
-# HB4xp67) after its port buffer, which gives its short path its hold. An earlier clock costs setup, a later one hold. This
+# clock-tree section): those of the read request (rdreq_ready) 2 ps before
+# the mean at SS and FF, where the hold of its shortest path binds, those of
+# the read response (rdrsp_*) 5 ps before it at SS and 3 ps before it at FF,
+# and each read response input passes a delay cell of the flow's own
+# (west_delay*, an HB4xp67) after its port buffer, which gives its short
+# path its hold. An earlier clock costs setup, a later one hold. This
 # report lists every capture register's clock arrival against the reference,
 # the worst setup and hold slack of the inputs' paths, and the hold and delay
 # buffers on them. The offsets from each group's aim, the repair hold buffers
@@ -21,7 +22,7 @@
 source [file join [file dirname [info script]] session.tcl]
 
 set offset_limit [target offset_ps 10.0]
-set aims {request {slow 9.0 fast 3.0} response {slow -8.0 fast -5.0}}
+set aims {request {slow -2.0 fast -2.0} response {slow -5.0 fast -3.0}}
 
 # ------------------------------------------------------------------------------
 # Reference
