@@ -213,3 +213,23 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,266.9 (sign-off)
      - signoff-14.rst
+   * - signoff-15
+     - 144af96 (HB4xp67 response delay cells, taps near the mean with a 6 ps drift allowance), 84a863e (RTL)
+     - stopped by the ECO check: setup -16.7 at SS on rdreq_ready through an ECO hold buffer
+     - -16.7 (ECO check)
+     - -16.7
+     - +3.2 (FF, ECO check)
+     - 0
+     - 0 after detailed routing and after the ECO's routing
+     - not recorded
+     - signoff-15.rst
+   * - signoff-16
+     - as signoff-15 (second clean build)
+     - stopped in detailed route when signoff-15's ECO check failed; tree database equal to signoff-15's, global route's DEF equal
+     - +10.6 (global route)
+     - 0
+     - +3.0 (FF, global route)
+     - 0
+     - not reached
+     - not recorded
+     - signoff-16.rst

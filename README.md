@@ -54,19 +54,26 @@ the build reproduces. It is not released. A clean build of commit
 bffc0e3's flow (run signoff-13, with the finish stage of 7753a81) ended in
 SIGNOFF PASS, but two of the project's own checks failed on it: clk_core
 skew was 87.8 ps at SS against the specification's 80 ps, and the west port
-registers lay more than 10 ps from their aims at SS. Both come from the
-response registers' clock lead, which the flow on main (commit 93af4c1)
-gives up; that flow has been run only through the tree stage. Main differs
+registers lay more than 10 ps from their aims at SS. Both came from the
+response registers' clock lead, which commit 93af4c1 gave up. Two clean
+builds of that flow (commit 144af96, runs signoff-15 and signoff-16) did
+not reach sign-off: signoff-15's ECO put a hold buffer on rdreq_ready's
+105 um net, which cost its shortest path 40 ps of setup once routed
+(-16.7 ps at SS), and the ECO check stopped the build; signoff-16 ran the
+same scripts on an equal tree database and was stopped in detailed route.
+Main (da2011e) aims the request registers 2 ps before the mean, where
+their hold has room, and the response registers a little later; it has been
+run on signoff-15's placement up to global route only. Main differs
 from release 1.0's flow as follows.
 
 - eco_vt takes each cell's database instance from STA's object.
 - The 623 west port registers are clocked from taps of their own, set
   against the mean clk_core arrival after the trees are built (the plan's
-  section 8.1): on the final layout, the 103 request registers 9 ps after
-  the mean at SS and 3 ps after it at FF, where setup binds, and the 520
-  response registers 8 ps and 5 ps before it. Each tap is set 6 ps later
-  at the tree stage, for the drift between placement's wire estimate and
-  the final extraction seen in signoff-13.
+  section 8.1): on the final layout, the 103 request registers 2 ps before
+  the mean at SS and FF, where the hold of rdreq_ready's shortest path
+  binds, and the 520 response registers 5 ps (SS) and 3 ps (FF) before it.
+  Each tap is set 6 ps later at the tree stage, for the drift between
+  placement's wire estimate and the final extraction seen in signoff-13.
 - Each response input passes a delay cell (west_delay*, an LVT HB4xp67)
   beside its register, which gives its short path its hold at FF without
   a repair hold buffer or a clock lead.
@@ -76,8 +83,9 @@ from release 1.0's flow as follows.
 - Global route repairs setup to 20 ps on its own parasitics.
 - The ECO repairs to 10 ps of setup and 6 ps of hold, and eco_check stops
   the build unless 3 ps of setup and 1 ps of hold remain after its routing.
-- The tree stage sorts database objects by name, and placement mirrors on
-  one thread, so that two builds of one commit repeat.
+- The tree stage sorts database objects by name, so that two builds of one
+  commit repeat from the tree stage on (placement itself may differ in two
+  registers' orientation, which the tree stage resets).
 - The finish stage connects the supply pins of dont_touch cells, which
   global_connect skips, and stops on any open supply pin.
 
@@ -93,6 +101,9 @@ The runs of this flow so far:
 | signoff-14 | bffc0e3, finish of 7753a81 | second clean build: every database equal to signoff-13's but global route's bytes (its DEF and guides equal), GDS equal but for its dates; SIGNOFF PASS with the same figures |
 | trial, tree stage | 93af4c1's delay cell and response taps, request tap 21 ps (SS) and 15 ps (FF) after the mean, on signoff-13's placement | response registers about 1 ps from the mean (before the drift), hold +11.2 ps at FF and setup +32.6 ps at SS on their paths; clk_core skew 61.9 ps at SS and 51.2 ps at FF; 6,286 hold buffers in the tree-stage database (its log's repair line said 609; signoff-13's database holds 6,394); the request tap's repair put a hold buffer on rdreq_ready's path, so 93af4c1 sets that tap where signoff-13 had it (15 and 9 ps) |
 | tree stage of 93af4c1 | on signoff-13's placement | registers against the mean at the tree stage (its log, before the 6 ps drift): request +13.3 ps (SS) and +12.2 ps (FF), response -1.2 to -3.8 ps (SS) and -0.5 to +2.1 ps (FF); the tree stage's repair put 6,282 hold buffers in the block, as in the trial above (6,286 instances named hold* in its database, although that trial's log line said 609; 4,225 of this stage's buffers drive a scan input alone); setup +8.6 ps at SS and hold +4.0 ps at FF after it; own checks on it: clock trees pass (clk_core skew 61.9 ps SS, 51.2 ps FF), west ports fail by design at this stage (taps 6 ps later than the final aims for the drift: 7 misses at SS by at most 0.9 ps, 100 at FF by at most 1.1 ps) |
+| signoff-15 | 144af96 | clean build; tree database equal to the tree stage above; global route +10.6 ps at SS, +3.0 ps at FF; the routed layout read request hold at FF +8.5 ps and setup at SS +35.2 ps, response setup at SS -0.8 ps and hold at FF +16.3 ps; the ECO's hold buffer on rdreq_ready's net took the path to -16.7 ps once routed and the ECO check stopped the build |
+| signoff-16 | 144af96 | second clean build: placement differs from signoff-15's in two registers' orientation, tree databases equal, global route's DEF equal; stopped in detailed route when signoff-15 stopped |
+| trial, up to global route | da2011e on signoff-15's placement | running when this line was written; results follow in a later commit |
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
@@ -122,10 +133,11 @@ Open:
 
 - Release 1.0.1 is not released. signoff-13 (and signoff-14, the same
   commit) passed sign-off but missed the own clk_core skew and west port
-  checks. Still to come: two clean builds of main's flow that pass
-  sign-off and `make own`, `make release` and `make handoff` on one of
-  them, and the integration notes and pin-window report on its layout
-  (both still describe signoff-05).
+  checks; signoff-15 and signoff-16 (commit 144af96) stopped at the ECO
+  check and in detailed route. Still to come: two clean builds of main's
+  flow that pass sign-off and `make own`, `make release` and `make
+  handoff` on one of them, and the integration notes and pin-window report
+  on its layout (both still describe signoff-05).
 - The response paths' hold comes from a delay cell by design after each
   response port buffer, not from the clock: with the derates on both clock
   paths, hold at FF with the flow's 6 ps margin needs their registers about
@@ -139,14 +151,21 @@ Open:
 - The west taps are set at the tree stage, on placement's wire estimate,
   and allow a fixed 6 ps for the drift to the final extraction, measured in
   one build (signoff-13).
-- Two builds of one commit differed in placement when optimize_mirroring ran
-  at 14 threads (the same two response registers in two of five
-  placements). On one thread, both placements since equalled signoff-08's
-  to the byte.
+- Placement does not repeat exactly: optimize_mirroring, even on one
+  thread, set two response registers' orientation differently in signoff-15
+  than in signoff-13 and signoff-16. The tool keeps its net boxes in a hash
+  map keyed by address and sorts them with an unstable sort, so ties depend
+  on the memory layout. The tree stage resets every cell to its row's
+  orientation, and the tree databases of both placements were equal; the
+  mirroring's gain (1.2% of wire length) is thereby lost after placement.
 - The ECO does not route only what it changed. Three incremental attempts
   stopped in the router's third pass (DRT-0206, DRT-1231), so it routes the
   whole block again.
-- The ECO's hold buffers are chosen before their nets have wires.
+- The ECO's hold buffers are chosen before their nets have wires. On a
+  long net this can cost far more setup than the estimate shows (signoff-15:
+  an HB4xp67 on rdreq_ready's 105 um net, 130.5 ps once routed); the ECO
+  check stops such a build, and the west taps are aimed so that those paths
+  need no hold buffer.
 - The plan gives the block 1.0% of the IR-drop budget; signoff-05 reads
   1.08% (7.53 mV) on VDD and 1.10% (7.69 mV) on VSS, within the
   specification's 3%.
