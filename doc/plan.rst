@@ -585,8 +585,10 @@ routed, the buffer drove 7.65 fF in 130 ps: -16.7 ps of setup, and the ECO
 check stopped the build. The same path had taken a hold buffer at the tree
 stage of a trial whose tap was later still, and in release 1.0's build.
 Hold, not setup, binds on this group, so its aim is now 2 ps before the
-mean at both corners, about 7 ps earlier than signoff-15's: some 7 ps more
-hold at FF and less setup at SS, where about 28 ps should remain.
+mean at both corners, about 7 ps earlier than signoff-15's. Run to
+detailed route from signoff-15's scan database, this flow read +13.0 ps of
+hold at FF on that path and +22.1 ps of setup at SS on the request paths,
+with extraction (not yet through the ECO).
 
 The response groups' aims moved 3 ps (SS) and 2 ps (FF) later for the
 same reason turned round: on signoff-15's routed layout their worst setup

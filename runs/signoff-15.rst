@@ -130,6 +130,12 @@ stages to repeat.
 5 Next
 ======
 
-The flow with the new aims (commit da2011e) was tried on this build's
-placement up to global route; its figures are in the README's status. Two
-clean builds of the flow that follows are still to come.
+The flow with the new aims (commit da2011e) was run from this build's scan
+database to detailed route. On its routed layout with extraction, the own
+checks read the request registers 0.6 ps before the mean at SS and 0.1 ps
+after it at FF on average, +13.0 ps of hold at FF on build_seg_valid's
+path (here +8.5) and +22.1 ps of setup at SS on the request paths (here
++35.2), the response paths' worst setup at SS +8.3 ps (here -0.8) and
+hold at FF +13.3 ps, and clk_core skew 69.9 ps at SS; the west-ports and
+clock-tree checks passed. It was not carried through the ECO. Two clean
+builds of that flow are still to come.

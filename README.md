@@ -62,8 +62,11 @@ not reach sign-off: signoff-15's ECO put a hold buffer on rdreq_ready's
 (-16.7 ps at SS), and the ECO check stopped the build; signoff-16 ran the
 same scripts on an equal tree database and was stopped in detailed route.
 Main (da2011e) aims the request registers 2 ps before the mean, where
-their hold has room, and the response registers a little later; it has been
-run on signoff-15's placement up to global route only. Main differs
+their hold has room, and the response registers a little later. Run from
+signoff-15's scan database to detailed route, it read +13.0 ps of hold at
+FF on rdreq_ready's shortest path where signoff-15 read +8.5, and +22.1 ps
+of setup at SS on the request paths; it has not been run through the ECO
+or built clean. Main differs
 from release 1.0's flow as follows.
 
 - eco_vt takes each cell's database instance from STA's object.
@@ -103,7 +106,7 @@ The runs of this flow so far:
 | tree stage of 93af4c1 | on signoff-13's placement | registers against the mean at the tree stage (its log, before the 6 ps drift): request +13.3 ps (SS) and +12.2 ps (FF), response -1.2 to -3.8 ps (SS) and -0.5 to +2.1 ps (FF); the tree stage's repair put 6,282 hold buffers in the block, as in the trial above (6,286 instances named hold* in its database, although that trial's log line said 609; 4,225 of this stage's buffers drive a scan input alone); setup +8.6 ps at SS and hold +4.0 ps at FF after it; own checks on it: clock trees pass (clk_core skew 61.9 ps SS, 51.2 ps FF), west ports fail by design at this stage (taps 6 ps later than the final aims for the drift: 7 misses at SS by at most 0.9 ps, 100 at FF by at most 1.1 ps) |
 | signoff-15 | 144af96 | clean build; tree database equal to the tree stage above; global route +10.6 ps at SS, +3.0 ps at FF; the routed layout read request hold at FF +8.5 ps and setup at SS +35.2 ps, response setup at SS -0.8 ps and hold at FF +16.3 ps; the ECO's hold buffer on rdreq_ready's net took the path to -16.7 ps once routed and the ECO check stopped the build |
 | signoff-16 | 144af96 | second clean build: placement differs from signoff-15's in two registers' orientation, tree databases equal, global route's DEF equal; stopped in detailed route when signoff-15 stopped |
-| trial, up to global route | da2011e on signoff-15's placement | running when this line was written; results follow in a later commit |
+| trial, up to detailed route | da2011e from signoff-15's scan database | placement equal to signoff-16's; tree stage (log, before the drift): request +3.3 ps (SS) and +4.9 ps (FF) against the mean; global route's own report (its parasitics) -2.6 ps at SS on four request paths, which its 20 ps repair left; routed, with extraction (own checks): request registers -0.6 ps (SS) and +0.1 ps (FF) on average, setup at SS +22.1 ps, hold at FF +13.0 ps on build_seg_valid (signoff-15: +35.2 and +8.5); response setup at SS +8.3 ps (rdrsp_data[209]; signoff-15: -0.8) and hold at FF +13.3 ps; clk_core skew 69.9 ps at SS and 59.4 ps at FF; west ports and clock trees pass; 0 routing violations; not carried through the ECO |
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
