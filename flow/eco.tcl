@@ -117,8 +117,8 @@ step_time "electrical repair"
 #   input-port path about 2 ps (signoff-04); hold within 0.02 ps in both.
 #   Hence 3 ps of setup and 1 ps of hold must remain after routing.
 # - Repair works on the detailed route's parasitics, and the whole block is
-#   routed again afterwards (clock nets included). The clean build of
-#   release 1.0's flow (signoff-07) read +7.3 ps of setup and +4.0 ps of
+#   routed again afterwards (until signoff-17 its clock nets too). The
+#   clean build of release 1.0's flow (signoff-07) read +7.3 ps of setup and +4.0 ps of
 #   hold before that routing and +4.3 ps and -0.1 ps after it: 3.0 ps and
 #   4.1 ps lost; signoff-05 and signoff-06 lost 1.3 ps and 1.1 ps of hold.
 #   Setup repair only sizes cells, so it aims at the acceptance margin plus
@@ -227,19 +227,41 @@ proc route_eco {} {
 # 40 minutes, on nets that had kept their wires: DRT-0206 on the hclk root
 # net (signoff-04), DRT-1231 on a scan input (eco-01), and DRT-1231 again with
 # the wires of every cell beside a changed one dropped as well (the trial
-# recorded in signoff-04). A second attempt with the named nets' wires dropped
-# too costs another 40 minutes and has not been seen to finish. The whole
-# block is therefore routed again along its global routes, which took 83
-# minutes in signoff-04. Sign-off's deck found one V1.S.2 marker in that
+# recorded in signoff-04). The signal nets are therefore routed again along
+# their global routes. Sign-off's deck found one V1.S.2 marker in that
 # routing, which the route stage's V1 obstructions (via_guard.tcl), still in
 # the database, now keep the router from drawing.
+# The clock nets that repair left alone keep their wires. Routed again, the
+# leaf nets of signoff-17 took other paths, and a scan path between two
+# clock-gate clones on one leaf buffer lost 6.6 ps of hold (+6.3 to -0.3 ps
+# at FF), all of it in the capture clock. Should the router stop on the kept
+# wires, every wire is dropped and the block routed again in full.
+proc drop_wires {keep_clocks} {
+  set ::kept_clocks 0
+  set dropped 0
+  foreach net [$::block getNets] {
+    if {$keep_clocks && [$net getSigType] eq "CLOCK" && ![dict exists $::touched_names [$net getName]]
+        && [$net getWire] ne "NULL"} {
+      incr ::kept_clocks
+      continue
+    }
+    incr dropped [drop_wire $net]
+  }
+  return $dropped
+}
+
 if {[llength $touched] == 0} {
   puts "eco: repair changed nothing, so nothing is routed"
 } else {
-  set dropped 0
-  foreach net [$block getNets] { incr dropped [drop_wire $net] }
-  puts "eco: $dropped signal wires removed, the whole block is routed along its global routes"
-  route_eco
+  set touched_names [dict create]
+  foreach net $touched { dict set touched_names [$net getName] 1 }
+  set dropped [drop_wires 1]
+  puts "eco: $dropped signal wires removed, $kept_clocks clock nets keep their wires"
+  if {[catch route_eco message]} {
+    puts "eco: detailed route stopped ($message); every wire is removed and the whole block routed again"
+    puts "eco: [drop_wires 0] wires removed"
+    route_eco
+  }
   puts "eco: [drt::detailed_route_num_drvs] violations left"
   step_time "detailed route"
 
