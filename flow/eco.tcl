@@ -234,14 +234,18 @@ proc route_eco {} {
 # The clock nets that repair left alone keep their wires. Routed again, the
 # leaf nets of signoff-17 took other paths, and a scan path between two
 # clock-gate clones on one leaf buffer lost 6.6 ps of hold (+6.3 to -0.3 ps
-# at FF), all of it in the capture clock. Should the router stop on the kept
-# wires, every wire is dropped and the block routed again in full.
+# at FF), all of it in the capture clock. The nets from the clock pins to
+# their first buffers are routed again all the same: with the hclk pin's net
+# kept, the router stopped after its fourth pass with DRT-0206 on that net
+# (1 pin not visited), as in signoff-04, and a change on a domain's common
+# path moves every register of the domain alike. Should the router stop on
+# the kept wires, every wire is dropped and the block routed again in full.
 proc drop_wires {keep_clocks} {
   set ::kept_clocks 0
   set dropped 0
   foreach net [$::block getNets] {
     if {$keep_clocks && [$net getSigType] eq "CLOCK" && ![dict exists $::touched_names [$net getName]]
-        && [$net getWire] ne "NULL"} {
+        && [$net getWire] ne "NULL" && [llength [$net getBTerms]] == 0} {
       incr ::kept_clocks
       continue
     }

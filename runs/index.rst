@@ -233,3 +233,23 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - not reached
      - not recorded
      - signoff-16.rst
+   * - signoff-17
+     - 50db45b (flow da2011e: request taps 2 ps before the mean), 84a863e (RTL)
+     - stopped by the ECO check: hold -0.3 at FF on a scan path whose capture clock the ECO's routing of the clock nets made 6.5 ps later
+     - +13.1 (ECO check)
+     - 0
+     - -0.3 (FF, ECO check)
+     - 0
+     - 0 after detailed routing and after the ECO's routing
+     - not recorded
+     - signoff-17.rst
+   * - signoff-18
+     - as signoff-17 (second clean build)
+     - stopped after detailed route once signoff-17's ECO check had failed; every database equal to signoff-17's but global route's bytes
+     - +8.0 (detailed route)
+     - 0
+     - -3.9 (FF, detailed route)
+     - 0
+     - 0 after detailed routing
+     - not recorded
+     - signoff-18.rst
