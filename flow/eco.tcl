@@ -128,6 +128,11 @@ step_time "electrical repair"
 #   to 6 ps, so it aims at the acceptance margin plus the largest loss,
 #   1 + 4.1 = 5.1, taken as global route's 6 ps, and mends what routing
 #   took away.
+# - signoff-17 lost 6.3 ps of hold on one scan path when the clock nets were
+#   routed again as well, more than the 5 ps between the two hold margins.
+#   With their wires kept (below), the same repair lost 1.0 ps of hold and
+#   gained 2.0 ps of setup, so the margins stand for that routing; should
+#   the router fall back to the whole block, the check may stop the build.
 set eco_setup_accept 3.0
 set eco_hold_accept  1.0
 set eco_setup_margin 10.0

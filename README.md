@@ -54,19 +54,21 @@ the build reproduces. It is not released. A clean build of commit
 bffc0e3's flow (run signoff-13, with the finish stage of 7753a81) ended in
 SIGNOFF PASS, but two of the project's own checks failed on it: clk_core
 skew was 87.8 ps at SS against the specification's 80 ps, and the west port
-registers lay more than 10 ps from their aims at SS. Both came from the
-response registers' clock lead, which commit 93af4c1 gave up. Two clean
-builds of that flow (commit 144af96, runs signoff-15 and signoff-16) did
-not reach sign-off: signoff-15's ECO put a hold buffer on rdreq_ready's
-105 um net, which cost its shortest path 40 ps of setup once routed
-(-16.7 ps at SS), and the ECO check stopped the build; signoff-16 ran the
-same scripts on an equal tree database and was stopped in detailed route.
-Main (da2011e) aims the request registers 2 ps before the mean, where
-their hold has room, and the response registers a little later. Run from
-signoff-15's scan database to detailed route, it read +13.0 ps of hold at
-FF on rdreq_ready's shortest path where signoff-15 read +8.5, and +22.1 ps
-of setup at SS on the request paths; it has not been run through the ECO
-or built clean. Main differs
+registers lay more than 10 ps from their aims at SS. Two clean builds of
+144af96 (signoff-15, signoff-16) stopped at the ECO check on a hold buffer
+that the ECO had put on rdreq_ready's 105 um net. Two clean builds of
+50db45b (flow da2011e, runs signoff-17 and signoff-18), whose request taps
+sit where that path's hold has room, were equal to the byte in every stage
+database from synthesis to detailed route, global route's bytes aside.
+signoff-17's ECO check then stopped it on a hold miss of -0.3 ps at FF on a
+scan path whose capture clock arrived 6.5 ps later once the ECO had routed
+the clock nets again, and signoff-18 was stopped after detailed route.
+Main (019133e) keeps the wires of the clock nets in the ECO's routing,
+except the nets from the clock pins to their first buffers. Run from
+signoff-17's routed database, its ECO routed clean and read +16.7 ps of
+setup and +5.0 ps of hold (the whole block's routing: +13.1 and -0.3 ps),
+and its check passed. RESULT_SIGNOFF
+Main differs
 from release 1.0's flow as follows.
 
 - eco_vt takes each cell's database instance from STA's object.
@@ -86,6 +88,10 @@ from release 1.0's flow as follows.
 - Global route repairs setup to 20 ps on its own parasitics.
 - The ECO repairs to 10 ps of setup and 6 ps of hold, and eco_check stops
   the build unless 3 ps of setup and 1 ps of hold remain after its routing.
+- The ECO's routing keeps the wires of the clock nets that its repair left
+  alone, all but the nets from the clock pins to their first buffers, and
+  routes the signal nets again along their global routes. Should the router
+  stop on the kept wires, it routes the whole block again.
 - The tree stage sorts database objects by name, so that two builds of one
   commit repeat from the tree stage on (placement itself may differ in two
   registers' orientation, which the tree stage resets).
@@ -107,6 +113,10 @@ The runs of this flow so far:
 | signoff-15 | 144af96 | clean build; tree database equal to the tree stage above; global route +10.6 ps at SS, +3.0 ps at FF; the routed layout read request hold at FF +8.5 ps and setup at SS +35.2 ps, response setup at SS -0.8 ps and hold at FF +16.3 ps; the ECO's hold buffer on rdreq_ready's net took the path to -16.7 ps once routed and the ECO check stopped the build |
 | signoff-16 | 144af96 | second clean build: placement differs from signoff-15's in two registers' orientation, tree databases equal, global route's DEF equal; stopped in detailed route when signoff-15 stopped |
 | trial, up to detailed route | da2011e from signoff-15's scan database | placement equal to signoff-16's; tree stage (log, before the drift): request +3.3 ps (SS) and +4.9 ps (FF) against the mean; global route's own report (its parasitics) -2.6 ps at SS on four request paths, which its 20 ps repair left; routed, with extraction (own checks): request registers -0.6 ps (SS) and +0.1 ps (FF) on average, setup at SS +22.1 ps, hold at FF +13.0 ps on build_seg_valid (signoff-15: +35.2 and +8.5); response setup at SS +8.3 ps (rdrsp_data[209]; signoff-15: -0.8) and hold at FF +13.3 ps; clk_core skew 69.9 ps at SS and 59.4 ps at FF; west ports and clock trees pass; 0 routing violations; not carried through the ECO |
+| signoff-17 | 50db45b (flow da2011e) | clean build; every database to detailed route equal to signoff-18's (global route's bytes aside) and to the trial above; ECO +14.7 ps setup and +6.0 ps hold before its routing, +13.1 and -0.3 ps after it: the ECO check stopped the build on a scan path (g_entry[9] id[6] to g_entry[29] address[33]/SI) whose capture clock arrived 6.5 ps later once the clock nets were routed again |
+| signoff-18 | 50db45b | second clean build; placement equal to signoff-17's this time; stopped after detailed route |
+| signoff-17, ECO of 960db8c | from signoff-17's routed database | 1,210 clock nets kept their wires; the router stopped after its fourth pass with DRT-0206 on the hclk pin's net (as in signoff-04); stopped by hand when the ECO fell back to routing the whole block |
+| signoff-17, ECO of 019133e | from signoff-17's routed database | 1,203 clock nets kept their wires; 0 routing violations after eight passes (45.5 min); +16.7 ps setup and +5.0 ps hold after routing (hold fell 1.0 ps from the estimate, against 6.3 ps); ECO check passed; eco_vt swapped no cell; RESULT_ROW |
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
@@ -137,7 +147,9 @@ Open:
 - Release 1.0.1 is not released. signoff-13 (and signoff-14, the same
   commit) passed sign-off but missed the own clk_core skew and west port
   checks; signoff-15 and signoff-16 (commit 144af96) stopped at the ECO
-  check and in detailed route. Still to come: two clean builds of main's
+  check and in detailed route, and signoff-17 and signoff-18 (commit
+  50db45b) at the ECO check and after detailed route. Still to come: two
+  clean builds of main's
   flow that pass sign-off and `make own`, `make release` and `make
   handoff` on one of them, and the integration notes and pin-window report
   on its layout (both still describe signoff-05).
@@ -163,7 +175,12 @@ Open:
   mirroring's gain (1.2% of wire length) is thereby lost after placement.
 - The ECO does not route only what it changed. Three incremental attempts
   stopped in the router's third pass (DRT-0206, DRT-1231), so it routes the
-  whole block again.
+  signal nets of the whole block again. With the clock nets' wires kept as
+  well as the hclk pin's net, the router stopped with DRT-0206 on that net
+  (signoff-17, commit 960db8c). Main keeps the clock nets' wires but for
+  those of the clock pins, which routed clean once (signoff-17, 019133e);
+  its first pass then reads about 16,600 violations against 2,200 with
+  every wire routed again, and it has not been run in a clean build.
 - The ECO's hold buffers are chosen before their nets have wires. On a
   long net this can cost far more setup than the estimate shows (signoff-15:
   an HB4xp67 on rdreq_ready's 105 um net, 130.5 ps once routed); the ECO
