@@ -67,7 +67,12 @@ Main (019133e) keeps the wires of the clock nets in the ECO's routing,
 except the nets from the clock pins to their first buffers. Run from
 signoff-17's routed database, its ECO routed clean and read +16.7 ps of
 setup and +5.0 ps of hold (the whole block's routing: +13.1 and -0.3 ps),
-and its check passed. RESULT_SIGNOFF
+and its check passed. On its final layout sign-off's slack check passed
+(+16.7 ps of setup at SS, +5.0 ps of hold at FF), as did the own
+clock-tree, lane pin-window and west-ports checks; the rest of that
+sign-off had not ended when this was written (signoff-17's record). This
+is not a clean build of main, and two clean builds of it are still to
+come.
 Main differs
 from release 1.0's flow as follows.
 
@@ -116,7 +121,7 @@ The runs of this flow so far:
 | signoff-17 | 50db45b (flow da2011e) | clean build; every database to detailed route equal to signoff-18's (global route's bytes aside) and to the trial above; ECO +14.7 ps setup and +6.0 ps hold before its routing, +13.1 and -0.3 ps after it: the ECO check stopped the build on a scan path (g_entry[9] id[6] to g_entry[29] address[33]/SI) whose capture clock arrived 6.5 ps later once the clock nets were routed again |
 | signoff-18 | 50db45b | second clean build; placement equal to signoff-17's this time; stopped after detailed route |
 | signoff-17, ECO of 960db8c | from signoff-17's routed database | 1,210 clock nets kept their wires; the router stopped after its fourth pass with DRT-0206 on the hclk pin's net (as in signoff-04); stopped by hand when the ECO fell back to routing the whole block |
-| signoff-17, ECO of 019133e | from signoff-17's routed database | 1,203 clock nets kept their wires; 0 routing violations after eight passes (45.5 min); +16.7 ps setup and +5.0 ps hold after routing (hold fell 1.0 ps from the estimate, against 6.3 ps); ECO check passed; eco_vt swapped no cell; RESULT_ROW |
+| signoff-17, ECO of 019133e | from signoff-17's routed database | 1,203 clock nets kept their wires; 0 routing violations after eight passes (45.5 min); +16.7 ps setup and +5.0 ps hold after routing (hold fell 1.0 ps from the estimate, against 6.3 ps); ECO check passed; eco_vt swapped no cell; on the final layout sign-off's slack (+16.7 ps SS, +5.0 ps FF), the own clock-tree (clk_core skew 69.9 ps at SS), pin-window (margin +8.4 ps SS) and west-ports checks passed; the rest of sign-off unfinished at this record |
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
