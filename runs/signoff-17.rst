@@ -169,10 +169,12 @@ Item                          Result
 ============================  ============================================
 Sign-off: slack               pass (36 of 36); clk_core setup at SS
                               +16.7 ps, hold at FF +5.0 ps in both modes
-Sign-off: lvs, electrical,    pass
-parasitics, corners, grid,
-placement, size, structure,
-design, crossings
+Sign-off: lvs, routing,       pass
+electrical, parasitics,
+corners, grid, placement,
+size, structure, design,
+crossings, equiv, bench,
+coverage
 Own: clock trees              clk_core 320.2 ps insertion, 69.9 ps skew at
                               SS; 236.3 and 59.5 at FF; tx_clk 38.7 and
                               hclk 4.7 ps of skew at SS; pass
@@ -181,6 +183,8 @@ Own: lane pin window          margin +8.4 ps at SS and +12.7 ps at FF;
                               29.0 ps at FF; pass
 Own: west ports               pass (table below)
 Own: cells and outline        pass, SLVT 3.35% of cells
+Own: scan shift               pass, 8 chains, 2,294 shift cycles at 5 ns
+Own: four-state, netlist      pass
 ============================  ============================================
 
 The west port registers on the final layout, against the mean clk_core
@@ -208,11 +212,10 @@ runs holds these rows with the earlier builds'.
 - This is not a clean build of 019133e: its stages up to detailed route
   ran at 50db45b, whose scripts for them are the same, and the ECO and
   what follows ran at 019133e in the same build folder.
-- The rest of sign-off (bench, coverage, mutants, gatesim, rtl, equiv,
-  macros, routing, power, ir, drc, clocks, sdc, constrained, exceptions)
-  and the own scan-shift, four-state and slot_sync latency simulations
-  were still running when this record was written, so their results and
-  the verdict are not in it.
+- The rest of sign-off (mutants, gatesim, rtl, macros, power, ir, drc,
+  clocks, sdc, constrained, exceptions) and the own slot_sync latency and
+  RTL four-state simulations were still running when this record was
+  written, so their results and the verdict are not in it.
 - ``make release`` and ``make handoff`` did not run.
 - The ECO's routing with the clock wires kept has run once. Its first
   pass read 16,609 violations, eight times as many as with every wire

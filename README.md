@@ -68,8 +68,9 @@ except the nets from the clock pins to their first buffers. Run from
 signoff-17's routed database, its ECO routed clean and read +16.7 ps of
 setup and +5.0 ps of hold (the whole block's routing: +13.1 and -0.3 ps),
 and its check passed. On its final layout sign-off's slack check passed
-(+16.7 ps of setup at SS, +5.0 ps of hold at FF), as did the own
-clock-tree, lane pin-window and west-ports checks; the rest of that
+(+16.7 ps of setup at SS, +5.0 ps of hold at FF), as did its routing,
+lvs, equiv, bench and coverage checks and the own clock-tree, lane
+pin-window, west-ports, cells, scan-shift and four-state checks; the rest of that
 sign-off had not ended when this was written (signoff-17's record). This
 is not a clean build of main, and two clean builds of it are still to
 come.
