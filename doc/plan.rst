@@ -628,10 +628,10 @@ both corners, come within a few ps of the mean at each rather than on it.
 Every tap hangs on the root net before any is set, and the mean is measured
 again before each group, because each tap's branch loads the root net and
 slows the taps and the tree behind it. A second pass sizes a group's last
-buffer again where a later group's chain moved it by more than 2 ps. The
-flow of release 1.0.1 (commit 2e3ca72) still set the taps one at a time
-against a mean measured once, and its request registers came out 19 ps after
-the mean at FF (run signoff-08). The registers stay where
+buffer again where a later group's chain moved it by more than 2 ps. An
+earlier flow (commit 2e3ca72) still set the taps one at a time against a
+mean measured once, and its request registers came out 19 ps after the mean
+at FF (run signoff-08). The registers stay where
 placement puts them: beside the payload SRAMs, under the pins of the
 response bits, and next to the logic the request registers feed.
 

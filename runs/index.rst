@@ -253,3 +253,23 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing
      - not recorded
      - signoff-18.rst
+   * - signoff-19
+     - 233c435 (release 1.0.1 flow), 84a863e (RTL)
+     - sign-off verdict (PASS), final layout; make own passed; hand-off views read back
+     - +9.6 (sign-off, lane outputs); +16.7 on registers
+     - 0
+     - +5.0 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,248 (sign-off)
+     - signoff-19.rst
+   * - signoff-20
+     - as signoff-19 (second clean build)
+     - detailed route (the first was killed for want of memory; the second was running at this record)
+     - -2.6 (global route)
+     - not recorded
+     - +2.4 (FF, global route)
+     - 0
+     - not reached (detailed route running at this record)
+     - not recorded
+     - signoff-20.rst

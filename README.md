@@ -9,39 +9,39 @@ slot on four 64-bit DDR lanes with forwarded clocks. Acknowledgments retire the
 segments and one completion leaves per message. The block holds nine SRAM
 macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 
-![Final layout of release 1.0, run signoff-05](runs/signoff-05.png)
+![Final layout of run signoff-19, the layout for release 1.0.1](runs/signoff-19.png)
 
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
 
 ## Targets
 
-The figures below come from run signoff-05 (final layout after eco_vt,
-sign-off with `--record` and `make own` of commit 115d418) unless the source
+The figures below come from run signoff-19 (a clean build of commit 233c435:
+final layout, sign-off with `--record` and `make own`) unless the source
 says otherwise. Timing, power and IR figures rest on the SRAMs' abstract,
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, SS | 0 ps at sign-off | +4.6 ps | signoff-05, sign-off |
-| Hold, FF | 0 ps at sign-off | +2.7 ps (func), +2.7 ps (shift) | signoff-05, sign-off |
-| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.8 to +12.1 ps (margin +8.2), FF -9.3 to +8.7 ps (margin +12.7) | signoff-05, own script; sign-off passes |
-| Lane-to-lane tx_fclk skew | 120 ps | 38.3 ps (SS), 28.4 ps (FF) | signoff-05, own script |
-| Skew per domain | 80 ps | 68.8 ps clk_core, 38.7 tx_clk, 4.5 hclk (SS); 66.9, 38.4, 4.5 (FF) | signoff-05, own script |
-| Insertion per domain | 350 ps | 292.3 ps clk_core, 172.0 tx_clk, 72.2 hclk (SS) | signoff-05, own script |
-| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 46.8 ps | signoff-05, sign-off |
-| Signal slew | 320 ps (sign-off) | no miss | signoff-05, sign-off |
-| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL and the final netlist, zero delay and with SS and FF layout delays | signoff-05, own script |
-| Slot period at full load | 36 tx_clk cycles | 36 | signoff-05, bench |
-| SLVT share | 28% | 3.2% of cells | signoff-05, own script |
-| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | 33,114.1 um2, 1.591 | signoff-05, sign-off |
-| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-05 |
-| DRC | no violation | none in the 69 of 345 windows that the deck ran | signoff-05, sign-off |
-| Placed instances | about 50,000 | 58,870 placed cells at sign-off | signoff-05, sign-off |
-| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.08% (7.53 mV) VDD, 1.10% (7.69 mV) VSS | signoff-05, sign-off |
-| Power, typical corner | none set | 81.3 mW, 12.8 mW of it in the clock network | signoff-05, sign-off |
-| Coverage, lines and branches | 90% | 99.50% lines, 99.58% branches | signoff-05, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 in control logic (90%); the four survivors have written arguments (tb/mutants.rst) | signoff-05, sign-off |
+| Setup, SS | 0 ps at sign-off | +16.7 ps at registers and macro pins (tracker_sram addr_in[5]), +9.6 ps at the lane outputs (tx_data2[19]) | signoff-19, sign-off |
+| Hold, FF | 0 ps at sign-off | +5.0 ps (func), +5.0 ps (shift) | signoff-19, sign-off |
+| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.6 to +12.4 ps (margin +8.4), FF -9.3 to +8.7 ps (margin +12.7) | signoff-19, own script; sign-off passes |
+| Lane-to-lane tx_fclk skew | 120 ps | 38.7 ps (SS), 29.0 ps (FF) | signoff-19, own script |
+| Skew per domain | 80 ps | 69.9 ps clk_core, 38.7 tx_clk, 4.7 hclk (SS); 59.5, 39.0, 4.7 (FF) | signoff-19, own script |
+| Insertion per domain | 350 ps | 320.2 ps clk_core, 172.4 tx_clk, 73.6 hclk (SS) | signoff-19, own script |
+| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 45.0 ps | signoff-19, sign-off |
+| Signal slew | 320 ps (sign-off) | no miss | signoff-19, sign-off |
+| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL and the final netlist, zero delay and with SS and FF layout delays | signoff-19, own script |
+| Slot period at full load | 36 tx_clk cycles | 36 | signoff-19, bench |
+| SLVT share | 28% | 3.35% of cells | signoff-19, own script |
+| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | 33,114.1 um2, 1.591 | signoff-19, sign-off |
+| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-19 |
+| DRC | no violation | none in the 69 of 345 windows that the deck ran | signoff-19, sign-off |
+| Placed instances | about 50,000 | 59,369 placed cells at sign-off | signoff-19, sign-off |
+| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.08% (7.53 mV) VDD, 1.06% (7.41 mV) VSS | signoff-19, sign-off |
+| Power, typical corner | none set | 81.8 mW, 13.1 mW of it in the clock network | signoff-19, sign-off |
+| Coverage, lines and branches | 90% | 99.50% lines, 99.58% branches | signoff-19, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 in control logic (90%); the four survivors have written arguments (tb/mutants.rst) | signoff-19, sign-off |
 
 ## Status
 
@@ -50,32 +50,23 @@ on another machine stopped at the eco_vt stage with no sign-off verdict (run
 signoff-07): eco_vt looked cells up by STA's names, which the database spells
 differently for bus bits, and that build's ECO had handed on a hold miss of
 0.13 ps on rdreq_ready. Release 1.0.1 changes the flow, not the RTL, so that
-the build reproduces. It is not released. A clean build of commit
-bffc0e3's flow (run signoff-13, with the finish stage of 7753a81) ended in
-SIGNOFF PASS, but two of the project's own checks failed on it: clk_core
-skew was 87.8 ps at SS against the specification's 80 ps, and the west port
-registers lay more than 10 ps from their aims at SS. Two clean builds of
-144af96 (signoff-15, signoff-16) stopped at the ECO check on a hold buffer
-that the ECO had put on rdreq_ready's 105 um net. Two clean builds of
-50db45b (flow da2011e, runs signoff-17 and signoff-18), whose request taps
-sit where that path's hold has room, were equal to the byte in every stage
-database from synthesis to detailed route, global route's bytes aside.
-signoff-17's ECO check then stopped it on a hold miss of -0.3 ps at FF on a
-scan path whose capture clock arrived 6.5 ps later once the ECO had routed
-the clock nets again, and signoff-18 was stopped after detailed route.
-Main (019133e) keeps the wires of the clock nets in the ECO's routing,
-except the nets from the clock pins to their first buffers. Run from
-signoff-17's routed database, its ECO routed clean and read +16.7 ps of
-setup and +5.0 ps of hold (the whole block's routing: +13.1 and -0.3 ps),
-and its check passed. On its final layout sign-off's slack check passed
-(+16.7 ps of setup at SS, +5.0 ps of hold at FF), as did its routing,
-lvs, equiv, bench and coverage checks and the own clock-tree, lane
-pin-window, west-ports, cells, scan-shift and four-state checks; the rest of that
-sign-off had not ended when this was written (signoff-17's record). This
-is not a clean build of main, and two clean builds of it are still to
-come.
-Main differs
-from release 1.0's flow as follows.
+the build reproduces. Its flow is that of commit 233c435.
+
+Run signoff-19, a clean build of 233c435 from an empty build folder in its
+own clone at 14 threads, ended in SIGNOFF PASS (27 passed) with setup
++16.7 ps at SS on registers and macro pins, +9.6 ps at the lane outputs and
+hold +5.0 ps at FF, and `make own` passed. `make release` on its layout
+ended in SIGNOFF PASS with 28 passed, and `make handoff` built every view
+from it and read each one back. From the tree stage to the final
+layout, every stage database but global route's equals signoff-17's with
+the ECO of 019133e. Release 1.0.1 is not released yet:
+the second clean build of the same commit (signoff-20) had its detailed
+route killed by the kernel's out-of-memory killer while signoff-19's
+sign-off, own checks and hand-off ran beside it. Its second detailed route
+was still running when this was written, and its ECO, sign-off and own
+checks are still to run.
+
+Release 1.0.1's flow differs from release 1.0's as follows.
 
 - eco_vt takes each cell's database instance from STA's object.
 - The 623 west port registers are clocked from taps of their own, set
@@ -123,6 +114,8 @@ The runs of this flow so far:
 | signoff-18 | 50db45b | second clean build; placement equal to signoff-17's this time; stopped after detailed route |
 | signoff-17, ECO of 960db8c | from signoff-17's routed database | 1,210 clock nets kept their wires; the router stopped after its fourth pass with DRT-0206 on the hclk pin's net (as in signoff-04); stopped by hand when the ECO fell back to routing the whole block |
 | signoff-17, ECO of 019133e | from signoff-17's routed database | 1,203 clock nets kept their wires; 0 routing violations after eight passes (45.5 min); +16.7 ps setup and +5.0 ps hold after routing (hold fell 1.0 ps from the estimate, against 6.3 ps); ECO check passed; eco_vt swapped no cell; on the final layout sign-off's slack (+16.7 ps SS, +5.0 ps FF), the own clock-tree (clk_core skew 69.9 ps at SS), pin-window (margin +8.4 ps SS) and west-ports checks passed; the rest of sign-off unfinished at this record |
+| signoff-19 | 233c435 (release 1.0.1) | clean build; placement took the other orientation of the two mirrored registers (319,766.6 um), and every database from the tree stage to the final layout but global route's equals signoff-17's with the ECO of 019133e; ECO +16.7 ps setup and +5.0 ps hold after routing, check passed, eco_vt swapped no cell; SIGNOFF PASS, 27 passed (setup +16.7 ps at SS on registers, +9.6 ps at the lane outputs, hold +5.0 ps at FF); `make own` passed; `make release` 28 passed; `make handoff` read back every view |
+| signoff-20 | 233c435 | second clean build; databases to global route equal to signoff-19's (global route's bytes aside); its first detailed route was killed by the kernel's out-of-memory killer 55 minutes in, with signoff-19's sign-off, own checks and hand-off beside it; the second was running at this record; ECO, sign-off and own checks still to run |
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
@@ -137,28 +130,28 @@ Closed:
 - DRC: no marker in the deck's windows. The V1.S.2 marker of signoff-04 came
   from router vias beside the clock gates' pin cuts, which V1 obstructions
   now keep away during routing.
+- Release 1.0.1, first of its two clean builds: signoff-19 ended in SIGNOFF
+  PASS (27 passed) and passed `make own`, `make release` on its layout
+  passed (28 passed), and its hand-off views were built and read back.
 - Electrical: no slew, capacitance or fanout miss; clock-pin slew at TT
-  46.8 ps (signoff-05).
+  45.0 ps (signoff-19).
 - Outline: die area and aspect meet the goals.
 - Specification, review table, reference model and testbench (12 runs).
   Coverage, mutants, gatesim, rtl and equivalence pass (see the table).
 - The project's own checks: clock skew and insertion, lane pin window, cells
   and outline, scan shift (8 chains, 2,294 cycles), four-state simulation
   and slot_sync latency on the RTL and on the final netlist with and
-  without SS and FF layout delays (signoff-05).
+  without SS and FF layout delays (signoff-05 and signoff-19), and the west
+  port registers' clock against their aims (signoff-19).
 - The cause of signoff-07's stop, confirmed on this machine and fixed.
 
 Open:
 
-- Release 1.0.1 is not released. signoff-13 (and signoff-14, the same
-  commit) passed sign-off but missed the own clk_core skew and west port
-  checks; signoff-15 and signoff-16 (commit 144af96) stopped at the ECO
-  check and in detailed route, and signoff-17 and signoff-18 (commit
-  50db45b) at the ECO check and after detailed route. Still to come: two
-  clean builds of main's
-  flow that pass sign-off and `make own`, `make release` and `make
-  handoff` on one of them, and the integration notes and pin-window report
-  on its layout (both still describe signoff-05).
+- Release 1.0.1 is not released. Its first clean build (signoff-19)
+  passed sign-off and `make own`; the second (signoff-20) still has its
+  ECO, sign-off and own checks to run, after its first detailed route was
+  killed for want of memory. The integration notes and the lane pin-window report
+  (runs/signoff-19-pin-window.rst) describe signoff-19's layout.
 - The response paths' hold comes from a delay cell by design after each
   response port buffer, not from the clock: with the derates on both clock
   paths, hold at FF with the flow's 6 ps margin needs their registers about
@@ -168,10 +161,12 @@ Open:
 - The request paths' setup rests on rdreq_ready's 105 um net, whose layers
   global route decides: on M2/M3 (signoff-10, signoff-11) its paths read
   about 15 ps less than on M4/M5. Global route now repairs setup to 20 ps,
-  and signoff-13 read +34.7 ps on these paths at SS on its final layout.
+  and signoff-19 read +23.3 ps on the request paths at SS on its final
+  layout.
 - The west taps are set at the tree stage, on placement's wire estimate,
   and allow a fixed 6 ps for the drift to the final extraction, measured in
-  one build (signoff-13).
+  one build (signoff-13). In signoff-19 both groups sat 1.3 to 2.0 ps later
+  than their aims on the final layout.
 - Placement does not repeat exactly: optimize_mirroring, even on one
   thread, set two response registers' orientation differently in signoff-15
   than in signoff-13 and signoff-16. The tool keeps its net boxes in a hash
@@ -183,18 +178,18 @@ Open:
   stopped in the router's third pass (DRT-0206, DRT-1231), so it routes the
   signal nets of the whole block again. With the clock nets' wires kept as
   well as the hclk pin's net, the router stopped with DRT-0206 on that net
-  (signoff-17, commit 960db8c). Main keeps the clock nets' wires but for
-  those of the clock pins, which routed clean once (signoff-17, 019133e);
-  its first pass then reads about 16,600 violations against 2,200 with
-  every wire routed again, and it has not been run in a clean build.
+  (signoff-17, commit 960db8c). Release 1.0.1 keeps the clock nets' wires
+  but for those of the clock pins, which routed clean in signoff-17's run
+  of 019133e's ECO and in the clean build signoff-19; its first pass reads
+  about 16,600 violations against 2,200 with every wire routed again.
 - The ECO's hold buffers are chosen before their nets have wires. On a
   long net this can cost far more setup than the estimate shows (signoff-15:
   an HB4xp67 on rdreq_ready's 105 um net, 130.5 ps once routed); the ECO
   check stops such a build, and the west taps are aimed so that those paths
   need no hold buffer.
-- The plan gives the block 1.0% of the IR-drop budget; signoff-05 reads
-  1.08% (7.53 mV) on VDD and 1.10% (7.69 mV) on VSS, within the
-  specification's 3%.
+- The plan gives the block 1.0% of the IR-drop budget; signoff-19 reads
+  1.08% (7.53 mV) on VDD and 1.06% (7.41 mV) on VSS (signoff-05: 1.08% and
+  1.10%), within the specification's 3%.
 - The DRC deck samples 69 of the die's 345 windows per draw.
 
 ## Release 1.0
@@ -242,7 +237,7 @@ timing is the flat timing of the whole block.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/txseg |
-| `make cts`, `grt`, `route`, `eco` | clock trees (with the west port registers' own taps) and repair, global route, detailed route, then the timing and slew ECO on the routed database, which routes the whole block again along its global routes and stops the build unless 3 ps of setup and 1 ps of hold remain (eco_check), and threshold-voltage swaps of the last setup misses (stage eco_vt, no routing) |
+| `make cts`, `grt`, `route`, `eco` | clock trees (with the west port registers' own taps) and repair, global route, detailed route, then the timing and slew ECO on the routed database, which keeps the clock nets' wires, routes the signal nets again along their global routes and stops the build unless 3 ps of setup and 1 ps of hold remain (eco_check), and threshold-voltage swaps of the last setup misses (stage eco_vt, no routing) |
 | `make finish` | fill, final database, netlist, parasitics and GDS |
 | `make signoff` | every stage, then `signoff run` on the whole design and the project's own checks (`RECORD=--record` writes the run's figures to runs/signoff.csv) |
 | `make release` | sign-off's release bars on the final layout, after a recorded run |
