@@ -265,11 +265,11 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - signoff-19.rst
    * - signoff-20
      - as signoff-19 (second clean build)
-     - detailed route (the first was killed for want of memory; the second was running at this record)
+     - detailed route (the first was killed for want of memory); routed database equal to signoff-19's
      - -2.6 (global route)
      - not recorded
      - +2.4 (FF, global route)
      - 0
-     - not reached (detailed route running at this record)
+     - 0 after detailed routing
      - not recorded
      - signoff-20.rst

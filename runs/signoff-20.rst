@@ -1,6 +1,6 @@
-=====================================================================
-signoff-20: second clean build of 233c435, in detailed route
-=====================================================================
+=========================================================================
+signoff-20: second clean build of 233c435, stopped after detailed route
+=========================================================================
 
 1 Run
 =====
@@ -30,9 +30,7 @@ tree repair         equal, and equal to signoff-17's
 global route        differs in bytes, as in every earlier pair of builds; its
                     worst-path and setup reports are equal to signoff-19's,
                     with 558 hold buffers in both
-detailed route      not yet written: the second run was in its third pass
-                    when this record was written (its first two passes read
-                    15,933 and 2,173 violations, as signoff-19's did)
+detailed route      equal (second run), and equal to signoff-17's
 ==================  ===========================================================
 
 3 Detailed route killed
@@ -57,11 +55,14 @@ signoff-19's release run beside it at a lower priority and with the
 highest out-of-memory score, so that the kernel would end the release run
 first. Its inputs were unchanged, so no earlier stage ran again. Its first
 pass read 15,933 violations, as signoff-19's did, and took twice as long
-beside the release run (25.9 against 13.5 minutes).
+beside the release run (25.9 against 13.5 minutes). The stage took 75.4
+minutes, its passes read 15,933, 2,173, 1,464, 86, 2, 2 and 0 violations,
+and its database equals signoff-19's.
 
 4 Not done
 ==========
 
-The ECO, eco_vt, fill, GDS, sign-off and the own checks had not run when
-this record was written. They are the remaining stages of ``make finish``
-and ``make signoff`` in the same build folder.
+The ECO, eco_vt, fill, GDS, sign-off and the own checks did not run: the
+ECO takes about an hour, which did not fit before the session's end. They
+are the remaining stages of ``make finish`` and ``make signoff`` in the
+same build folder.

@@ -63,8 +63,8 @@ the ECO of 019133e. Release 1.0.1 is not released yet:
 the second clean build of the same commit (signoff-20) had its detailed
 route killed by the kernel's out-of-memory killer while signoff-19's
 sign-off, own checks and hand-off ran beside it. Its second detailed route
-was still running when this was written, and its ECO, sign-off and own
-checks are still to run.
+gave a database equal to signoff-19's, and its ECO, sign-off and own checks
+are still to run.
 
 Release 1.0.1's flow differs from release 1.0's as follows.
 
@@ -115,7 +115,7 @@ The runs of this flow so far:
 | signoff-17, ECO of 960db8c | from signoff-17's routed database | 1,210 clock nets kept their wires; the router stopped after its fourth pass with DRT-0206 on the hclk pin's net (as in signoff-04); stopped by hand when the ECO fell back to routing the whole block |
 | signoff-17, ECO of 019133e | from signoff-17's routed database | 1,203 clock nets kept their wires; 0 routing violations after eight passes (45.5 min); +16.7 ps setup and +5.0 ps hold after routing (hold fell 1.0 ps from the estimate, against 6.3 ps); ECO check passed; eco_vt swapped no cell; on the final layout sign-off's slack (+16.7 ps SS, +5.0 ps FF), the own clock-tree (clk_core skew 69.9 ps at SS), pin-window (margin +8.4 ps SS) and west-ports checks passed; the rest of sign-off unfinished at this record |
 | signoff-19 | 233c435 (release 1.0.1) | clean build; placement took the other orientation of the two mirrored registers (319,766.6 um), and every database from the tree stage to the final layout but global route's equals signoff-17's with the ECO of 019133e; ECO +16.7 ps setup and +5.0 ps hold after routing, check passed, eco_vt swapped no cell; SIGNOFF PASS, 27 passed (setup +16.7 ps at SS on registers, +9.6 ps at the lane outputs, hold +5.0 ps at FF); `make own` passed; `make release` 28 passed; `make handoff` read back every view |
-| signoff-20 | 233c435 | second clean build; databases to global route equal to signoff-19's (global route's bytes aside); its first detailed route was killed by the kernel's out-of-memory killer 55 minutes in, with signoff-19's sign-off, own checks and hand-off beside it; the second was running at this record; ECO, sign-off and own checks still to run |
+| signoff-20 | 233c435 | second clean build; databases to global route equal to signoff-19's (global route's bytes aside); its first detailed route was killed by the kernel's out-of-memory killer 55 minutes in, with signoff-19's sign-off, own checks and hand-off beside it; the second gave a routed database equal to signoff-19's; ECO, sign-off and own checks still to run |
 
 RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline is a
