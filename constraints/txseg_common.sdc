@@ -170,7 +170,15 @@ foreach {launch capture} {clk_core tx_clk  tx_clk clk_core  clk_core hclk  hclk 
 
 # The raw resets are asynchronous. Each enters its own domain's synchronizer
 # and a peer flag synchronizer in the domains listed with it, so each path is
-# bounded by one period of the capturing clock, without hold.
+# bounded by one period of the capturing clock, without hold. rst_core_n also
+# gates the clk_core handshake ports: desc_ready, rdreq_valid, ack_ready and
+# cpl_valid on their way out, and desc_valid, rdreq_ready, ack_valid and
+# cpl_ready on their way in. The same bound covers these paths, to the output
+# ports within their budgets and to the registers behind the inputs: the
+# pin's fall is asynchronous to clk_core, so the gate closes the ports from
+# the first edge that it meets in time, and its rise changes no port, since
+# the domain reset still holds every valid and ready that the core drives low
+# for the synchronizer's and pipeline's cycles after it.
 foreach {reset clocks} {rst_core_n {clk_core tx_clk hclk}  tx_rst_n {tx_clk clk_core}  hresetn {hclk clk_core}} {
   foreach clock $clocks {
     set_max_delay -ignore_clock_latency -from [get_ports $reset] -to [get_clocks $clock] $period($clock)

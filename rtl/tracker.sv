@@ -236,25 +236,57 @@ module tracker
     .count     (spill_count)
   );
 
-  // An aborted message that is still being cut finishes only through a
-  // second look, queued behind any cut that the cursor made before it saw
-  // trk_stop. Finishing it at once could free the entry under that cut.
-  logic       check_push;
-  logic [7:0] check_head;
-  logic [2:0] check_count;
+  // An aborted message that is still being cut, or whose finish found no
+  // room in the completion queue, finishes only through a second look. Its
+  // request is one flag per entry, so any number of messages can wait for
+  // room without holding up the ops behind them. The look is queued behind
+  // any cut that the cursor made before it saw trk_stop, since cuts go first;
+  // finishing at once could free the entry under that cut. The next flag to
+  // look at is chosen a cycle ahead, lowest index first.
+  logic         check_push;
+  logic [255:0] check_flags;
+  logic         check_valid;
+  logic [7:0]   check_head;
+  logic         check_found;
+  logic [7:0]   check_next;
 
-  tracker_fifo #(
-    .WIDTH (8),
-    .DEPTH (QUEUE_DEPTH)
-  ) rechecks (
-    .clk       (clk),
-    .reset     (reset),
-    .push      (check_push),
-    .push_data (pushed_index),
-    .pop       (grant_check),
-    .head      (check_head),
-    .count     (check_count)
-  );
+  always_comb begin
+    check_found = 1'b0;
+    check_next  = '0;
+    for (int entry = 255; entry >= 0; entry--) begin
+      if (check_flags[entry]) begin
+        check_found = 1'b1;
+        check_next  = 8'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_flags <= '0;
+      check_valid <= 1'b0;
+    end else begin
+      if (grant_check) begin
+        check_flags[check_head] <= 1'b0;
+      end
+      if (check_push) begin
+        check_flags[pushed_index] <= 1'b1;
+      end
+      // A granted head is used up, and the next one is chosen from the flags
+      // once its own flag has cleared.
+      if (check_valid) begin
+        check_valid <= ~grant_check;
+      end else begin
+        check_valid <= check_found;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~check_valid) begin
+      check_head <= check_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -329,7 +361,6 @@ module tracker
 
   logic [QUEUE_BITS-1:0] queue_count;
   logic                  port_free;
-  logic                  recheck_room;
   logic                  room;
   logic                  issue;
   operation_t            issue_operation;
@@ -337,14 +368,13 @@ module tracker
 
   // A write-back owns the port, and every op that can finish a message
   // needs space reserved in both queues for it and the ops ahead of it. An
-  // initialization that cannot finish and a sent outcome go ahead without that
-  // space, so a stalled completion port holds up neither intake nor frames. A
-  // message that such an outcome would finish is rechecked instead.
+  // initialization that cannot finish and every frame outcome go ahead without
+  // that space, so a stalled completion port holds up neither intake nor
+  // frames. A message that an outcome would finish without that space is
+  // flagged for a second look instead.
   assign port_free    = ~(w_valid & w_write);
-  assign recheck_room = {1'b0, check_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH);
   assign room         = ({1'b0, queue_count} + {2'b0, u_valid} + {2'b0, w_valid} < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
-                      & ({1'b0, spill_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH))
-                      & recheck_room;
+                      & ({1'b0, spill_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH));
 
   always_comb begin
     grant_link  = 1'b0;
@@ -361,9 +391,9 @@ module tracker
         grant_init = 1'b1;
       end else if (cut_held) begin
         grant_cut = 1'b1;
-      end else if ((check_count != 3'd0) & room) begin
+      end else if (check_valid & room) begin
         grant_check = 1'b1;
-      end else if (out_held & (room | (out_sent & recheck_room))) begin
+      end else if (out_held) begin
         grant_out = 1'b1;
       end else if (abort_held & room) begin
         grant_abort = 1'b1;

@@ -58,6 +58,7 @@ module transfer (
 
   logic [15:0] slot_lead;
   logic        slot_started;
+  logic        read_deadline;
   logic        all_returned;
   logic        staging_room;
   logic        decidable;
@@ -70,8 +71,11 @@ module transfer (
   logic [1:0]  start_entry;
 
   // The slot has started once the core's count has passed it, modulo 2^16.
-  assign slot_lead    = head_slot - slots_started;
-  assign slot_started = slot_lead >= 16'h8000;
+  // The read deadline is the start of the slot two before the frame's own:
+  // a lead of 1 or less, or a negative one.
+  assign slot_lead     = head_slot - slots_started;
+  assign slot_started  = slot_lead[15];
+  assign read_deadline = slot_lead[15] | (slot_lead[14:1] == 14'd0);
 
   always_comb begin
     all_returned = 1'b1;
@@ -87,7 +91,10 @@ module transfer (
   assign staging_room = (write_pointer - report_pointer + 3'(draining)) != 3'd4;
   assign decidable    = head_valid & head_closed;
   assign empty_frame  = head_segments == 3'd0;
-  assign late         = slot_started | head_void;
+  // A frame is late once its own slot has started, or when its reads have not
+  // all returned by the read deadline. Either way it is dropped without a
+  // move, so complete frames behind it move in time for their own slots.
+  assign late         = slot_started | head_void | (read_deadline & ~all_returned);
 
   assign move_start   = decidable & ~empty_frame & ~late & all_returned
                       & staging_room & ~tx_peer_reset & ~abort_active & ~move_busy

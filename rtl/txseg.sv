@@ -240,17 +240,41 @@ module txseg
   logic [31:0]  csr_rsp_rdata;
   logic         csr_rsp_error;
 
+  // The clk_core handshake ports are closed while the rst_core_n pin is low.
+  // At power-up the domain reset passes its synchronizer and pipeline only
+  // some cycles after the first clk_core edge, and until then the core runs
+  // from its power-up state. Each valid and ready that the block drives on
+  // these ports is gated with the pin, and so is the matching one that it
+  // takes, so that the core and its peer agree that nothing passed.
+  logic desc_valid_open;
+  logic desc_ready_core;
+  logic rdreq_valid_core;
+  logic rdreq_ready_open;
+  logic ack_valid_open;
+  logic ack_ready_core;
+  logic cpl_valid_core;
+  logic cpl_ready_open;
+
+  assign desc_valid_open  = desc_valid & rst_core_n;
+  assign desc_ready       = desc_ready_core & rst_core_n;
+  assign rdreq_valid      = rdreq_valid_core & rst_core_n;
+  assign rdreq_ready_open = rdreq_ready & rst_core_n;
+  assign ack_valid_open   = ack_valid & rst_core_n;
+  assign ack_ready        = ack_ready_core & rst_core_n;
+  assign cpl_valid        = cpl_valid_core & rst_core_n;
+  assign cpl_ready_open   = cpl_ready & rst_core_n;
+
   scheduler #(
     .DESTINATIONS (DESTINATIONS)
   ) scheduler (
     .clk                     (clk_core),
     .rst                     (core_reset),
     .scan_en                 (scan_en),
-    .desc_valid              (desc_valid),
-    .desc_ready              (desc_ready),
+    .desc_valid              (desc_valid_open),
+    .desc_ready              (desc_ready_core),
     .desc_data               (desc_data),
-    .rdreq_valid             (rdreq_valid),
-    .rdreq_ready             (rdreq_ready),
+    .rdreq_valid             (rdreq_valid_core),
+    .rdreq_ready             (rdreq_ready_open),
     .rdreq_data              (rdreq_data),
     .frame_free_valid        (frame_free_valid),
     .frame_free_index        (frame_free_index),
@@ -415,11 +439,11 @@ module txseg
     .trk_abort_ready          (trk_abort_ready),
     .trk_abort_index          (trk_abort_index),
     .trk_abort_id             (trk_abort_id),
-    .ack_valid                (ack_valid),
-    .ack_ready                (ack_ready),
+    .ack_valid                (ack_valid_open),
+    .ack_ready                (ack_ready_core),
     .ack_data                 (ack_data),
-    .cpl_valid                (cpl_valid),
-    .cpl_ready                (cpl_ready),
+    .cpl_valid                (cpl_valid_core),
+    .cpl_ready                (cpl_ready_open),
     .cpl_data                 (cpl_data),
     .messages_completed_pulse (messages_completed),
     .messages_aborted_pulse   (messages_aborted),
