@@ -371,7 +371,10 @@ module tracker
   // initialization that cannot finish and every frame outcome go ahead without
   // that space, so a stalled completion port holds up neither intake nor
   // frames. A message that an outcome would finish without that space is
-  // flagged for a second look instead.
+  // flagged for a second look instead. Outcomes rank first, so that a sent
+  // segment is recorded within a fixed time of its trailer however busy
+  // intake and the cursors are; an initialization still goes ahead of the
+  // cuts of its message.
   assign port_free    = ~(w_valid & w_write);
   assign room         = ({1'b0, queue_count} + {2'b0, u_valid} + {2'b0, w_valid} < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
                       & ({1'b0, spill_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH));
@@ -387,14 +390,14 @@ module tracker
     if (port_free) begin
       if ((spill_count != 3'd0) & (list_count != 9'd0)) begin
         grant_link = 1'b1;
+      end else if (out_held) begin
+        grant_out = 1'b1;
       end else if (init_held & (room | ~init_abort_now)) begin
         grant_init = 1'b1;
       end else if (cut_held) begin
         grant_cut = 1'b1;
       end else if (check_valid & room) begin
         grant_check = 1'b1;
-      end else if (out_held) begin
-        grant_out = 1'b1;
       end else if (abort_held & room) begin
         grant_abort = 1'b1;
       end else if (ack_held & room) begin

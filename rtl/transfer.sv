@@ -71,11 +71,37 @@ module transfer (
   logic [1:0]  start_entry;
 
   // The slot has started once the core's count has passed it, modulo 2^16.
-  // The read deadline is the start of the slot two before the frame's own:
-  // a lead of 1 or less, or a negative one.
-  assign slot_lead     = head_slot - slots_started;
-  assign slot_started  = slot_lead[15];
-  assign read_deadline = slot_lead[15] | (slot_lead[14:1] == 14'd0);
+  assign slot_lead    = head_slot - slots_started;
+  assign slot_started = slot_lead[15];
+
+  // Cycles since the count last stepped, saturating
+  logic [15:0] slots_previous;
+  logic [5:0]  slot_age;
+  logic        slot_aged;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slots_previous <= '0;
+      slot_age       <= '0;
+    end else begin
+      slots_previous <= slots_started;
+      if (slots_started != slots_previous) begin
+        slot_age <= 6'd1;
+      end else if (slot_age != 6'h3F) begin
+        slot_age <= slot_age + 6'd1;
+      end
+    end
+  end
+
+  // The read deadline falls READ_DEADLINE_CYCLES after the core sees the
+  // start of slot f-3, just after the latest cycle in which a frame whose
+  // host keeps the read bound can have all its reads. A later deadline would
+  // let a late frame start its move after any such frame, and take slack
+  // from the moves behind it.
+  localparam logic [5:0] READ_DEADLINE_CYCLES = 6'd29;
+
+  assign slot_aged     = (slots_started == slots_previous) & (slot_age >= READ_DEADLINE_CYCLES);
+  assign read_deadline = slot_lead[15] | (slot_lead[14:1] == 14'd0) | ((slot_lead[14:0] == 15'd2) & slot_aged);
 
   always_comb begin
     all_returned = 1'b1;
