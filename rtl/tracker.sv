@@ -374,7 +374,9 @@ module tracker
   // flagged for a second look instead. Outcomes rank first, so that a sent
   // segment is recorded within a fixed time of its trailer however busy
   // intake and the cursors are; an initialization still goes ahead of the
-  // cuts of its message.
+  // cuts of its message. An acknowledgment also waits until no outcome is
+  // held or queued, so that it never overtakes the sent outcome of a frame
+  // that is reported behind dropped ones.
   assign port_free    = ~(w_valid & w_write);
   assign room         = ({1'b0, queue_count} + {2'b0, u_valid} + {2'b0, w_valid} < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
                       & ({1'b0, spill_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH));
@@ -400,7 +402,7 @@ module tracker
         grant_check = 1'b1;
       end else if (abort_held & room) begin
         grant_abort = 1'b1;
-      end else if (ack_held & room) begin
+      end else if (ack_held & room & ~out_held & ~trk_out_valid) begin
         grant_ack = 1'b1;
       end
     end
