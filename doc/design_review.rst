@@ -9,9 +9,10 @@ The plan was reviewed against the statement of work by working concrete cases
 through it and recomputing its budgets. Findings L1 to O8 come from the review
 of the plan, numbered by kind (L for limits and errors, B for budgets, O for
 ordinary operation), R2-1 to R2-5 from the second review of the changed
-architecture, and V1 to V5 from verification and layout runs. Every finding is listed below with its failing case, its
-severity, the fix or the reason for none, and the run that covers it. Bench
-runs are named as in the testbench.
+architecture, V1 to V9 from verification and layout runs, and S1 from a check
+of the interface specification against the RTL. Every finding is listed below
+with its failing case, its severity, the fix or the reason for none, and the
+run that covers it. Bench runs are named as in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,74 @@ runs are named as in the testbench.
      - Every crossing is bounded by the shorter of its two periods, with the
        reason beside each constraint.
      - sign-off's crossings and exceptions checks (signoff-04)
+   * - V6
+     - cpl_ready held low while frames are voided by a tx reset or dropped by
+       a late host. A not-sent outcome that would finish its message waited
+       for room in the completion queue and held every outcome behind it, the
+       release of staging entries, the walk after the reset and the drops.
+       Sent outcomes were recorded about 142 cycles after their trailers, so
+       acknowledgments taken in between changed nothing and their messages
+       never completed.
+     - high
+     - Every frame outcome is taken without waiting for room. A not-sent
+       outcome that would finish its message while the queue is full sets
+       that entry's second-look flag, one per tracker entry, and the message
+       finishes through a later look once room opens, lowest index first.
+     - backpressure (completion queue held: cpl_ready low across a tx reset,
+       every slot from 13 on full, and messages acknowledged once each
+       completing)
+   * - V7
+     - One frame in 30 has its last read held back to near its slot start. The
+       frames behind it moved in slot order only after the core saw the
+       previous slot start, too late for the read-ahead point, so the next 11
+       to 22 frames were discarded although their reads had long returned.
+     - high
+     - A frame with a read still outstanding 29 cycles after the core sees
+       slot f-3 start is dropped without a move. Under the bound every frame
+       can start its move at least 2.2 cycles before that deadline. A late
+       frame that is still moved starts at most 4.2 cycles after such a frame
+       could, which leaves every move behind it at least 2.0 cycles of slack
+       (the interface specification, section 7.3).
+     - late (late frame: the last beat from 70 cycles before to 30 cycles
+       after the slot start, only the late frame lost)
+   * - V8
+     - Power-up from a random state with every reset pin low and every clock
+       running. The core ran from its power-up state until the domain reset
+       had passed its synchronizer and pipeline, up to 12 clk_core cycles,
+       and handed over read requests and completions and took descriptors
+       and acknowledgments while rst_core_n was low.
+     - high
+     - rst_core_n gates desc_ready, rdreq_valid, ack_ready and cpl_valid at
+       the ports, and the matching desc_valid, rdreq_ready, ack_valid and
+       cpl_ready, timed by the reset's bound of one clk_core period.
+     - every run (power-up port judgement from the first clk_core edge, and
+       in the core resets of reset_core, reset_all and acks), on the RTL and
+       in gatesim's reruns from random starts and all ones
+   * - V9
+     - Intake and the cursors busy, as in backpressure. Initializations, cuts
+       and second looks ranked above frame outcomes in the tracker, and a
+       burst of them held a sent outcome 35.45 cycles after its trailer had
+       left the pins, against the 32 cycles within which an acknowledgment
+       must count.
+     - medium
+     - Frame outcomes rank first after the free-list link. A sent segment is
+       then recorded within 30.4 cycles of its trailer, or within 85 cycles
+       when the outcomes of dropped frames are ahead of it, and an
+       acknowledgment waits while any outcome is held or queued, so one
+       presented 32 or more cycles after the trailer always counts (the
+       interface specification, section 6.4).
+     - backpressure (messages acknowledged once, 40 to 80 cycles after their
+       trailer, must complete). No run places the outcomes of dropped frames
+       just ahead of a sent frame's with a single acknowledgment 32 to 40
+       cycles after its trailer.
+   * - S1
+     - The interface specification left seven points open or inexact: the
+       order of an ABORT against acknowledgments, an ABORT write held by a
+       full completion queue, the outcome of the frame on the wire at a tx
+       reset, the build order and places of a frame's segments, when a frame
+       holds fewer than four segments, the AHB outputs in the first cycles of
+       hresetn, and the outputs at power-up.
+     - low
+     - Each point now states the outcome, or that the order is free, as the
+       RTL already behaved.
+     - no new run, since the RTL did not change for them

@@ -308,6 +308,11 @@ The following rules apply to the chip and the host.
 - At power-up all three resets must be asserted together with every clock
   running. The host must then write the whole calendar and set
   CONTROL.ENABLE.
+- At power-up tx_valid, tx_data, tx_fclk and hreadyout are undefined until
+  their domain is in reset, within the minimum length above. The rst_core_n
+  pin closes the four clk_core handshake ports (desc, ack, rdreq and cpl)
+  directly, so no transfer passes on them from the first clk_core edge at
+  power-up, or from one clk_core period after the pin falls later on.
 - After every rst_core_n the host must set ENABLE again. The calendar keeps
   its contents through that reset.
 - tx_rst_n must stay high for at least 2,880 tx_clk cycles between two
@@ -335,8 +340,12 @@ Latency counts from the first cycle in which rdreq_valid is high with the
 read. The bound assumes that rdreq_ready is high whenever rdreq_valid is, and
 a host that holds rdreq_ready low must return its reads that much sooner.
 Every read must return in full, and no beat may come for a tag with no read
-outstanding. Beyond the bound a late frame is dropped or discarded, its slot
-leaves empty and its messages complete ABORTED.
+outstanding. Beyond the bound, a frame whose reads have not all returned
+29 clk_core cycles after the core sees the start of the slot three before its
+own is dropped without a move. Its slot leaves empty and its messages
+complete ABORTED, and the frames whose reads return within the bound keep
+their slots. A frame is discarded after its move only when fill comes faster
+than B in W or a tx reset voids it (interface specification, section 7.3).
 
 9 Test
 ======

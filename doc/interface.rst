@@ -371,9 +371,10 @@ IDLE and BUSY transfers get a zero-wait OKAY. hburst, hprot and hmastlock are
 ignored, and each beat of a burst is taken as a single transfer.
 
 The counters are 32 bits wide, clear on rst_core_n and wrap. A frame counts as
-sent when its trailer has left the pins. Once every frame that was built with
-a segment has been decided, FRAMES_SENT + FRAMES_DROPPED + FRAMES_DISCARDED
-equals the number of such frames since rst_core_n.
+sent when its trailer has left the pins, unless a tx reset voids it first
+(section 9.1). Once every frame that was built with a segment has been
+decided, FRAMES_SENT + FRAMES_DROPPED + FRAMES_DISCARDED equals the number of
+such frames since rst_core_n.
 
 The calendar is not cleared by any reset and holds no defined content after
 power-up. The host must write every calendar word before it sets ENABLE.
@@ -400,11 +401,18 @@ carry the same ID one after the other within that rule.
 ----------------------
 
 The messages of a destination are cut in the order their descriptors were
-taken. Frame p holds up to four segments of its slot's destination, in cutting
-order, and may hold segments of several messages. Each segment is one read of
-1 to 4 beats, tagged with its place in the payload buffer. Reads leave in the
-order they are cut. Responses may return in any order between tags, and the
-beats of one tag return in order.
+taken. Frames are built one at a time in slot order. Frame p holds up to four
+segments of its slot's destination, in cutting order, and may hold segments of
+several messages. A frame goes on with the next message of its ring until it
+holds four segments. It holds fewer only when the ring holds no further
+message as its current one is fully cut or aborted, so a descriptor taken
+while the frame is being cut may join it or wait for the next frame.
+
+Each segment is one read of 1 to 4 beats, tagged with its place in the payload
+buffer. The k segments of a frame take places and lanes 0 to k-1, and reads
+leave in the order they are cut, so the reads of a frame leave together and in
+cutting order. Responses may return in any order between tags, and the beats
+of one tag return in order.
 
 With ENABLE low the timeline builds no frame. Frames that are already built go
 on to their outcome.
@@ -416,9 +424,10 @@ Every frame that holds a segment is decided exactly once, with one of the
 outcomes below.
 
 - Sent. The frame reached staging and its trailer left the pins.
-- Dropped. The core saw the frame's slot start before the frame's move began
-  (for example, a read was still outstanding). The frame never reaches
-  staging.
+- Dropped. A read of the frame was still outstanding at its read deadline,
+  29 clk_core cycles after the core saw slot f-3 start, f being the frame's
+  own slot, or slot f started before the frame's move began (section 7.3).
+  The frame never reaches staging.
 - Discarded. The frame reached staging but was not sent. Its move ended after
   the transmitter's read-ahead point, or a tx reset voided it.
 
@@ -438,11 +447,45 @@ sent for that message. A stale, lower or equal acknowledgment, one for an
 index or ID that does not match, and one beyond the highest segment sent change
 nothing. ack_ready may be low while the tracker is busy.
 
-The tracker records a sent segment within 32 clk_core cycles of its slot's
-trailer leaving the pins. An acknowledgment presented before that can find its
-segment beyond the highest sent and change nothing, while one presented 32 or
-more cycles after the trailer always counts. The receive path's round trip
-through the fabric is far longer.
+An acknowledgment presented 32 or more clk_core cycles after its segment's
+trailer has left the pins always counts. One presented earlier can find its
+segment beyond the highest sent and change nothing. The receive path's round
+trip through the fabric is far longer. The tracker takes an acknowledgment
+only while no frame outcome is held or queued for it, and a frame's outcome
+is in the decision queue within 6.4 cycles of its trailer (the first two
+steps below and the cycle of the push), so the acknowledgment never overtakes
+it.
+
+The tracker records a sent segment within 32 cycles of the trailer, unless
+the outcomes of dropped frames are reported just ahead of it.
+
+Frame outcomes rank first among the tracker's updates, after the free-list
+link. Each update's write-back takes the tracker SRAM port two cycles after
+its read, and the outcome holding register takes the next segment only in the
+cycle after a grant, so the segments of a frame are granted at best every
+3 cycles. An update of lower rank can take the cycle in between, which makes
+4 cycles, and a link can follow each of the two updates when it finishes a
+message, which makes 6. The figure is the sum of the steps below for the last
+of four segments, in clk_core cycles.
+
+===============================================================  ======
+Step                                                             Cycles
+===============================================================  ======
+Finished count steps, one tx_clk cycle after the trailer leaves  1.4
+Crossing path, two synchronizer flops and the core's copy        4
+Decision queue to the outcome holding register                   2
+First segment, behind write-backs and links already due          4
+Three further segments                                           18
+Read of the update at the end of its grant cycle                 1
+Total                                                            30.4
+===============================================================  ======
+
+The outcomes of dropped frames are reported when their last read returns and
+take the same path. Up to nine of their segments can be ahead of a sent
+frame's first, one in the holding register and two frames in the decision
+queue, and each adds up to 6 cycles, so a sent segment behind them is
+recorded within 85 cycles. Acknowledgments wait for it. Frames are dropped
+only by a host beyond the bound (section 7.3) or a tx reset (section 9.1).
 
 6.5 Completions
 ---------------
@@ -456,14 +499,16 @@ rst_core_n intervenes.
 Completions leave in the order in which messages finish, and the order between
 messages is free. A finished message's completion enters a queue of four
 completions behind cpl_data, and its tracker entry returns to the free pool in
-the same cycle. An initialization of a valid destination and an outcome that
-records a segment as sent never wait for room in that queue. An update that
-can finish a message (an acknowledgment, a not-sent outcome, an ABORT or the
-initialization of an invalid destination) waits while the queue is full,
-so during back-pressure on cpl_ready at most five completions wait, and entries
-are freed only as completions leave.
-After rst_core_n the free pool hands out entries 0 to 255 in order, and after
-that in the order in which they were freed.
+the same cycle. An acknowledgment, an ABORT or the initialization of an invalid
+destination that can finish a message waits while the queue is full. Frame
+outcomes, sent or not, and the initialization of a valid destination never
+wait for room. A not-sent outcome that would finish its message while the
+queue is full is taken all the same, and the message finishes through a second
+look once room opens. Any number of messages can wait for their second look,
+and they finish lowest tracker index first. During back-pressure on cpl_ready
+at most five completions wait, and entries are freed only as completions
+leave. After rst_core_n the free pool hands out entries 0 to 255 in order, and
+after that in the order in which they were freed.
 
 6.6 ABORT register
 ------------------
@@ -471,10 +516,13 @@ that in the order in which they were freed.
 A write to ABORT aborts the message in tracker entry INDEX, through the same
 path as a dropped frame, if the entry is live, holds message ID and the
 message is fully cut. It is ignored otherwise, and in particular for a message
-that is still being cut. The write is answered OKAY in either case. An aborted
-message completes ABORTED as soon as no read, payload frame or staging frame
-holds one of its segments, which for a message whose segments have all been
-sent is at once. A segment that is already in a frame is still sent.
+that is still being cut. The write is answered OKAY in either case, once the
+tracker holds the ABORT. While an earlier ABORT waits for room in the
+completion queue (section 6.5), a further write to ABORT is held in its data
+phase, with hreadyout low, until that room opens. An aborted message
+completes ABORTED as soon as no read, payload frame or staging frame holds one
+of its segments, which for a message whose segments have all been sent is at
+once. A segment that is already in a frame is still sent.
 
 7 Host contract
 ===============
@@ -582,17 +630,59 @@ frame can be late, and it has the outcome of section 7.3.
 7.3 Beyond the bound
 --------------------
 
-A host outside the bound can make a frame late. A frame whose move has not
-begun when the core sees its slot start is dropped, and a frame whose move
-ends after the read-ahead point is discarded. The slot leaves empty, and each
-such frame adds one to FRAMES_DROPPED or FRAMES_DISCARDED. Every message with
-a segment in it is aborted when the frame is reported (section 6.3), no
-further segment of it is cut after that, and its ABORTED completion leaves once
-its last read has returned and no payload or staging frame holds one of its
-segments. Each adds one to MESSAGES_ABORTED. A payload
-frame is held until its last read has returned, so a read that never returns
-keeps its frame out of the pool for good. Frames whose reads return within the
-bound are not affected.
+A host outside the bound can make a frame late. Frames are judged in slot
+order at the head of the move order. Frame f is dropped without a move when it
+is at the head with a read still outstanding at or after its read deadline, 29
+clk_core cycles after the core sees slot f-3 start, or when the core sees slot
+f start before its move begins. A frame that is moved but whose move ends
+after the read-ahead point is discarded. The slot leaves empty, and each such
+frame adds one to FRAMES_DROPPED or FRAMES_DISCARDED. Every message with a
+segment in it is aborted when the frame is reported (section 6.3), no further
+segment of it is cut after that, and its ABORTED completion leaves once its
+last read has returned and no payload or staging frame holds one of its
+segments. Each adds one to MESSAGES_ABORTED. A payload frame is held until its
+last read has returned, so a read that never returns keeps its frame out of
+the pool for good.
+
+The slot count steps 2 tx_clk cycles (2.7 clk_core cycles) before the header
+of its slot reaches the pins, and reaches the core through the bounded
+crossing path, two synchronizer flops and a register, so the core sees slot s
+start between t\ :sub:`s` - 0.7 and t\ :sub:`s` + 1.3. With
+3P = 146.37 cycles, the read deadline of frame f falls between
+t\ :sub:`f` - 118.1 and t\ :sub:`f` - 116.1. Under the bound every frame has
+its reads by t\ :sub:`f` - 123.3 (section 7.2) and can be moved 3 cycles
+later, at t\ :sub:`f` - 120.3, which is 2.2 cycles before the earliest
+deadline, so no frame within the bound is dropped.
+
+When a late frame is dropped, the frames behind it move as if its slot were
+empty. A late frame whose reads have all returned by its deadline is moved.
+Its move begins by t\ :sub:`f` - 116.1, at most 4.2 cycles after a frame
+within the bound could begin, and publishes it by t\ :sub:`f` - 76.1 + F. A
+single move meets at most B fill beats, so the late frame itself is in time.
+The moves that follow it can lose up to 4.2 cycles of the slack of section
+7.2, step 8. The table gives the slack that remains, in clk_core cycles, with
+every other frame completing at T = 440 ns and fill at the limit of B in W.
+The run of n moves begins with the late frame's own.
+
+=====================  =======  =============  ===============  ============  =====
+Frame                  Moves n  Span (cycles)  Move (11 + 32n)  Fill at most  Slack
+=====================  =======  =============  ===============  ============  =====
+the late frame         1        111.0          43               50.0          18.0
+first after the late   2        159.8          75               50.8          34.0
+second after the late  3        208.6          107              99.6          2.0
+third after the late   4        257.3          139              100.0         18.3
+fourth after the late  5        306.1          171              101.1         34.0
+fifth after the late   6        354.9          203              149.9         2.0
+=====================  =======  =============  ===============  ============  =====
+
+The slack repeats with a period of three moves and stays positive. Its least
+value, 2.0 cycles, is reached by the second and fifth frames after the late
+one, and it grows by about 0.37 cycles with each later period. Behind a late
+frame this is the allowance for error in the working figure of section 7.2,
+in place of 5.7 cycles. Frames whose reads return within the bound are not
+affected, the frame right after a late one included. With fill within B in W
+every moved frame is in time, so a frame is discarded only when the host
+returns fill faster than that or a tx reset voids it (section 9.1).
 
 8 Where requests meet
 =====================
@@ -627,7 +717,10 @@ address or resource, or states that their order is free.
    * - tracker entry
      - ABORT and the acknowledgment that completes the message
      - Whichever is taken first decides. The message completes OK or ABORTED,
-       exactly once, and the later request changes nothing.
+       exactly once, and the later request changes nothing. An ABORT is taken
+       before every acknowledgment that the port accepts after the write has
+       been answered. Against one accepted while the write is under way, the
+       order is free.
    * - tracker entry
      - ABORT of a message still being cut
      - Ignored.
@@ -664,6 +757,13 @@ address or resource, or states that their order is free.
      - The move finishes. The transmitter does not send the frame, and it is
        discarded.
    * - payload frame
+     - last read of a frame returning and its read deadline
+     - The deadline is the 29th clk_core cycle after the one in which the
+       core sees slot f-3 start. The frame is moved if its reads have all
+       returned (3 cycles after the last beat is on the port) by its deadline,
+       or by the later cycle in which it reaches the head of the move order.
+       Otherwise it is dropped without a move.
+   * - payload frame
      - core drop and start of the move
      - Each frame is decided once. The core drops a frame only if its move has
        not started, and the transmitter decides every frame that reached
@@ -696,8 +796,9 @@ domain accepts a transfer.
        slot count runs on. The AHB slave answers ERROR to every access. A
        calendar write under way is written whole or not at all, even when it
        is answered ERROR.
-     - desc_ready and ack_ready low. rdreq_valid and cpl_valid low. rdrsp
-       beats are ignored.
+     - desc_ready and ack_ready low. rdreq_valid and cpl_valid low.
+       desc_valid, ack_valid, rdreq_ready, cpl_ready and rdrsp beats are
+       ignored.
    * - tx_rst_n
      - The slot count and finished count restart at 0. tx_valid, tx_data and
        tx_fclk are held low. slot_sync is ignored.
@@ -711,11 +812,28 @@ domain accepts a transfer.
      - Core and tx go on, and CONTROL keeps its value. An access that the core
        has already taken completes whole there and is not acknowledged, and
        one that it has not yet taken is dropped.
-     - hreadyout high and hresp OKAY while hresetn is low (section 9.4).
+     - hreadyout high and hresp OKAY from at most 4 hclk cycles after
+       hresetn falls until it rises (section 9.4).
+
+The rst_core_n pin gates the four clk_core handshakes directly, ahead of the
+core's own reset. desc_ready, ack_ready, rdreq_valid and cpl_valid are held low
+at the ports, and desc_valid, ack_valid, rdreq_ready and cpl_ready are masked
+where they enter. No transfer passes on desc, ack, rdreq or cpl at a clk_core
+edge that comes one clk_core period or more after the pin falls.
 
 Note that a tx reset makes every frame built before it void, because the slot
 numbers that they carry restart. The frames are reported as dropped or
 discarded, and the messages in them end ABORTED.
+
+A frame is on the wire from its header to its second guard word. A tx reset
+also voids the frame on the wire, even when it still reaches the pins whole
+before the tx domain enters reset. The core judges this by the transmitter's
+finished count, which passes a frame as its second guard word reaches the pins
+and crosses to clk_core apart from the reset. A frame is therefore counted
+discarded, and its messages end ABORTED, when tx_rst_n falls more than
+2 clk_core cycles before its second guard word reaches the pins, and it counts
+as sent when the pin falls more than 2 clk_core cycles after that. Between the
+two, either outcome can occur.
 
 tx_rst_n must stay high for at least 2,880 tx_clk cycles (80 slots at full
 load) between two assertions, because each tx reset adds reads that the host
@@ -732,6 +850,12 @@ Resets asserted together, or overlapping, have the effects of each alone. At
 power-up all three must be asserted with every clock running, and the calendar
 must then be written before ENABLE is set. The pins may be released in any
 order.
+
+At power-up, tx_valid, tx_data, tx_fclk and hreadyout are undefined until their
+domain is in reset, within the minimum length of section 9.3. The clk_core
+handshake ports are closed from the first clk_core edge, because rst_core_n
+gates them directly (section 9.1), so no transfer passes on desc, ack, rdreq
+or cpl at any edge at which rst_core_n is low.
 
 9.3 Minimum length
 ------------------
@@ -774,9 +898,9 @@ slot_sync pulse that comes before the tx domain has left reset is ignored.
 After rst_core_n the core has no read outstanding and ENABLE is 0, so no read
 leaves until the host sets ENABLE.
 
-While hresetn is low the AHB slave keeps hreadyout high and hresp OKAY. A
-NONSEQ or SEQ transfer that the slave sees after hresetn has risen but while
-its own reset is still active is held in its data phase, with hreadyout low,
-until the reset ends, and is then served like any other access. The AHB slave
-answers accesses normally from the first access that starts after it has seen
-the core leave reset.
+From at most 4 hclk cycles after hresetn falls until it rises, the AHB slave
+keeps hreadyout high and hresp OKAY. A NONSEQ or SEQ transfer that the slave
+sees after hresetn has risen but while its own reset is still active is held
+in its data phase, with hreadyout low, until the reset ends, and is then
+served like any other access. The AHB slave answers accesses normally from
+the first access that starts after it has seen the core leave reset.

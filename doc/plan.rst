@@ -104,7 +104,10 @@ modules, one module per file.
      - Moves complete frames into staging in slot order. Payload read, payload
        face register, mid-die register with zero fill, staging face register,
        staging write. Computes each segment's CRC-32 from the registered
-       256-bit stream word.
+       256-bit stream word. A frame with a read still outstanding
+       29 cycles after the core sees slot f-3 start, or whose own slot has
+       started, is dropped without a move, so an incomplete frame never holds
+       up the frames behind it.
    * - transmitter
      - tx_clk
      - staging files (read)
@@ -120,7 +123,13 @@ modules, one module per file.
      - One entry per outstanding message, from a free pool of 256. Every
        update (initialization, cut, outcome, acknowledgment, abort) passes one
        three-cycle read, update and write-back pipeline with an address-match
-       bypass. Issues the completions through a four-entry queue.
+       bypass. Issues the completions through a four-entry queue. Frame
+       outcomes rank first after the free-list link and never wait for room
+       in the queue. An aborted message that an outcome leaves with nothing
+       outstanding while it is still being cut, or while the queue is full,
+       is finished by a second look, requested by one flag per entry
+       (256 flops) and taken lowest index first once room opens. An
+       acknowledgment waits while a frame outcome is held or queued.
    * - host interface
      - hclk
      - none
@@ -157,8 +166,9 @@ Staging files, read side   32 tx_clk      36 tx_clk  one word a lane a cycle
 Response port              16             48.8       16 beats of 64 bytes
 Read request port          4              48.8       one read per segment
 Cursor of one destination  8              48.8       four segments, one every other cycle
-Tracker pipeline           about 16       48.8       cuts, outcomes, acknowledgments and
-                                                     initializations, one a cycle
+Tracker pipeline           about 32       48.8       about 16 cuts, outcomes, acknowledgments
+                                                     and initializations, each taking the
+                                                     SRAM port for its read and write-back
 =========================  =============  =========  ==========================================
 
 Note that the staging write side is the tightest. When every fill beat lands
@@ -319,6 +329,15 @@ pipeline must therefore satisfy
 With S = 2 this needs Q_core ≥ 7 (against hclk, and 3 against tx_clk),
 Q_tx ≥ 1 and Q_h ≥ 0. The block uses Q_core = 8, Q_tx = 2 and Q_h = 1, the
 last being the least that the wrapper allows.
+
+The domain reset reaches the core S + Q_core + 2 = 12 cycles after the pin
+falls at the latest, and at power-up the core runs from its random state
+until then. The rst_core_n pin therefore also gates the four clk_core
+handshakes at the ports: desc_ready, rdreq_valid, ack_ready and cpl_valid on
+their way out, and desc_valid, rdreq_ready, ack_valid and cpl_ready on their
+way in. These paths are timed by the reset's bound of one clk_core period.
+The pin's rise opens no port, because the domain reset still holds every
+valid and ready that the core drives low until it ends.
 
 hresetn also passes a two-stage synchronizer of its own in hclk
 (``hclk_release_sync``). It shows the AHB slave that the pin has risen before
