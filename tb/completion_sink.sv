@@ -21,7 +21,7 @@ module completion_sink (
   int          stalled    = 0;
 
   initial begin
-    cpl_ready = 1'b0;
+    cpl_ready = 1'b1;
   end
 
   always @(posedge clk_core) begin
@@ -32,7 +32,7 @@ module completion_sink (
         error($sformatf("cpl_data changed from 0x%016h while waiting for cpl_ready", held_data));
       end
     end
-    if (!rst_core_n && $realtime - core_reset_time > CORE_SETTLE_CYCLES * core_period_ns && cpl_valid) begin
+    if (core_ports_closed() && cpl_valid) begin
       error("cpl_valid high while rst_core_n is low");
     end
     if (cpl_valid && cpl_ready) begin
@@ -47,7 +47,7 @@ module completion_sink (
 
     #(0.35 * core_period_ns);
 
-    cpl_ready = $realtime >= cpl_stall_until_ns && chance(cpl_ready_percent);
+    cpl_ready = ($realtime >= cpl_stall_until_ns && chance(cpl_ready_percent)) || !rst_core_n;
   end
 
 endmodule

@@ -29,7 +29,7 @@ module host_memory (
   int                            window_beats = 0;
 
   initial begin
-    rdreq_ready = 1'b0;
+    rdreq_ready = 1'b1;
     rdrsp_valid = 1'b0;
     rdrsp_data  = '0;
     rdrsp_tag   = '0;
@@ -117,7 +117,7 @@ module host_memory (
     end
     held_valid = rdreq_valid && !rdreq_ready;
     held_data  = rdreq_data;
-    if (!rst_core_n && $realtime - core_reset_time > CORE_SETTLE_CYCLES * core_period_ns && rdreq_valid) begin
+    if (core_ports_closed() && rdreq_valid) begin
       error("rdreq_valid high while rst_core_n is low");
     end
 

@@ -42,9 +42,9 @@ module lane_receiver (
   longint       last_pulse_cycle  = 0;
   real          edge_time         = -1.0;
   int           reset_cycles      = 0;
-  // The lane outputs are undefined until the power-up reset has been low for
-  // TX_SETTLE_CYCLES: a gate netlist started from a random state may drive
-  // anything before then, so nothing is judged until it has settled
+  // At power-up the lane outputs are undefined until the tx domain is in
+  // reset, which tx_rst_n reaches within its minimum length, so they are
+  // judged from the first sample after that length.
   bit           powered_up        = 0;
   int           release_cycles    = 0;
   bit           in_reset          = 0;
@@ -82,7 +82,7 @@ module lane_receiver (
     if (!tx_rst_n) begin
       reset_cycles++;
       release_cycles = 0;
-      if (reset_cycles > TX_SETTLE_CYCLES) begin
+      if (reset_cycles >= TX_RESET_CYCLES) begin
         powered_up = 1;
       end
       // The pin reaches the transmitter through its reset synchronizer, so a
@@ -109,6 +109,7 @@ module lane_receiver (
         pulses.push_back(pulse);
       end
     end else begin
+      powered_up   = 1;
       in_reset     = 0;
       reset_cycles = 0;
       release_cycles++;

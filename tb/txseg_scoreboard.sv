@@ -22,7 +22,8 @@ package txseg_scoreboard;
   localparam real TX_PERIOD_NS         = 1.204703;
   // Minimum lengths, in whole cycles of the slowest clock each reaches
   localparam real CORE_RESET_NS        = 5 * HCLK_PERIOD_NS;
-  localparam real TX_RESET_NS          = 7 * TX_PERIOD_NS;
+  localparam int  TX_RESET_CYCLES      = 7;
+  localparam real TX_RESET_NS          = TX_RESET_CYCLES * TX_PERIOD_NS;
   localparam real HOST_RESET_NS        = 5 * HCLK_PERIOD_NS;
   localparam real ALL_RESET_NS         = 5 * HCLK_PERIOD_NS;
 
@@ -190,8 +191,11 @@ package txseg_scoreboard;
     return created;
   endfunction
 
-  // Every so many messages get one acknowledgment only, with no resend
-  int single_ack_period = 0;
+  // Every so many messages get one acknowledgment only, with no resend, sent
+  // this long after the trailer of the frame that completes the message
+  int  single_ack_period = 0;
+  real single_ack_min_ns = 70.0;
+  real single_ack_max_ns = 140.0;
 
   function automatic void post(message item);
     if (single_ack_period > 0 && item.serial % single_ack_period == 0) begin
@@ -220,8 +224,8 @@ package txseg_scoreboard;
     item.accept_time = $realtime;
     item.epoch       = epoch;
     if (core_in_reset) begin
-      if ($realtime - core_reset_time > CORE_SETTLE_CYCLES * core_period_ns) begin
-        error($sformatf("descriptor accepted while rst_core_n has been low %0.1f ns", $realtime - core_reset_time));
+      if (core_ports_closed()) begin
+        error($sformatf("descriptor %s accepted while rst_core_n is low", item.describe()));
       end
       lose(item);
       return;
@@ -291,6 +295,10 @@ package txseg_scoreboard;
   int           reads_total       = 0;
   real          worst_read_ns     = 0.0;
 
+  // Last read of one message, returned no earlier than a set time
+  int           held_serial       = -1;
+  real          held_until_ns     = 0.0;
+
   function automatic void host_clear();
     for (int tag = 0; tag < 64; tag++) begin
       tag_busy[tag]  = 0;
@@ -299,11 +307,12 @@ package txseg_scoreboard;
     reads_outstanding = 0;
   endfunction
 
-  // The core's outputs are undefined until the power-up reset has been low for
-  // CORE_SETTLE_CYCLES: a gate netlist started from a random state may hand
-  // over anything before then, so nothing it hands over is judged
-  function automatic bit powering_up();
-    return core_in_reset && core_reset_time == 0.0 && $realtime <= CORE_SETTLE_CYCLES * core_period_ns;
+  // The clk_core handshake ports are closed at every edge that finds
+  // rst_core_n low, from the first edge of the power-up reset on. An edge in
+  // the very time step of the fall is left unjudged, since its order against
+  // the pin is not defined.
+  function automatic bit core_ports_closed();
+    return core_in_reset && $realtime > core_reset_time;
   endfunction
 
   // A read request accepted at the port
@@ -317,11 +326,9 @@ package txseg_scoreboard;
     tag     = int'(request.tag);
     owner   = null;
     segment = -1;
-    if (powering_up()) begin
+    if (core_ports_closed()) begin
+      error($sformatf("read request 0x%016h accepted while rst_core_n is low", data));
       return;
-    end
-    if (core_in_reset && $realtime - core_reset_time > CORE_SETTLE_CYCLES * core_period_ns) begin
-      error("read request accepted while rst_core_n is low");
     end
     if (tag_busy[tag]) begin
       error($sformatf("read request names tag %0d, which is still outstanding", tag));
@@ -389,6 +396,10 @@ package txseg_scoreboard;
     tag_request_time[tag] = first_cycle;
     tag_ready_time[tag]   = first_cycle + uniform(host_latency_min_ns, host_latency_max_ns);
     tag_exempt[tag]       = !host_within_contract;
+    if (owner != null && owner.serial == held_serial && segment == owner.segments() - 1) begin
+      tag_ready_time[tag] = held_until_ns;
+      tag_exempt[tag]     = 1;
+    end
     reads_outstanding++;
     reads_total++;
     if (owner != null && segment >= 0) begin
@@ -455,6 +466,15 @@ package txseg_scoreboard;
     calendar_known[entry] = 1;
   endfunction
 
+  // Drops the values that no slot can still be built from
+  function automatic void calendar_settled();
+    for (int entry = 0; entry < CALENDAR_SLOTS; entry++) begin
+      while (calendar_history[entry].size() > 0 && calendar_history[entry][0].held_until < $realtime - calendar_settle_ns) begin
+        void'(calendar_history[entry].pop_front());
+      end
+    end
+  endfunction
+
   function automatic bit calendar_held(int entry, logic [7:0] value);
     if (!calendar_known[entry]) begin
       return 0;
@@ -516,6 +536,9 @@ package txseg_scoreboard;
   int    measure_full       = 0;
   int    must_carry_slot    = -1;
   string must_carry_reason  = "";
+
+  // Slots whose frame may be lost while every other slot must be full
+  bit    slot_excused [int];
 
   // Slots before this one started with a lead below 14 once building began
   int    silent_before      = LEAD_MIN - 1;
@@ -729,7 +752,8 @@ package txseg_scoreboard;
         measure_full++;
       end
     end
-    if (slot_number >= full_first && slot_number <= full_last && frame.present() != SEGMENTS) begin
+    if (slot_number >= full_first && slot_number <= full_last && frame.present() != SEGMENTS
+        && !slot_excused.exists(slot_number)) begin
       item = ready_message(slot_number, sync_time);
       if (item != null) begin
         error($sformatf("%s left with %0d segments while %s was waiting", where, frame.present(), item.describe()));
@@ -756,7 +780,7 @@ package txseg_scoreboard;
       if (item.single_ack) begin
         if (item.delivered == item.segments() && !item.single_ack_sent) begin
           item.single_ack_sent = 1;
-          ack_push($realtime + 40.0 + uniform(ack_delay_min_ns, ack_delay_max_ns), item.acknowledgment(item.segments() - 1),
+          ack_push($realtime + uniform(single_ack_min_ns, single_ack_max_ns), item.acknowledgment(item.segments() - 1),
                    item.serial, 0);
         end
       end else if (item.delivered > 0 && !item.acks_withheld) begin
@@ -791,7 +815,7 @@ package txseg_scoreboard;
         return;
       end
       item      = found;
-      full_due  &= candidate >= full_first && candidate <= full_last;
+      full_due  &= candidate >= full_first && candidate <= full_last && !slot_excused.exists(candidate);
       carry_due &= candidate >= must_carry_slot;
     end
     if (full_due) begin
@@ -878,8 +902,8 @@ package txseg_scoreboard;
     message item;
     int     segment;
     acks_sent++;
-    if (core_in_reset && $realtime - core_reset_time > CORE_SETTLE_CYCLES * core_period_ns) begin
-      error("acknowledgment accepted while rst_core_n is low");
+    if (core_ports_closed()) begin
+      error($sformatf("acknowledgment 0x%08h accepted while rst_core_n is low", accepted.data));
     end
     if (!by_serial.exists(accepted.serial)) begin
       return;
@@ -928,20 +952,14 @@ package txseg_scoreboard;
     string       problem;
     fields = completion_t'(data);
     result = fields.status == STATUS_ABORTED ? OUTCOME_ABORTED : OUTCOME_OK;
-    if (powering_up()) begin
+    if (core_ports_closed()) begin
+      error($sformatf("completion 0x%016h handed over while rst_core_n is low", data));
       return;
-    end
-    if (core_in_reset && $realtime - core_reset_time > CORE_SETTLE_CYCLES * core_period_ns) begin
-      error("completion handed over while rst_core_n is low");
     end
     if (fields.zero_high != 0 || fields.zero_mid != 0 || fields.zero_low != 0) begin
       error($sformatf("completion 0x%016h has reserved bits set", data));
     end
     if (!live_by_id.exists(int'(fields.id))) begin
-      // The core may finish a message in the cycles before it sees its reset
-      if (lost_by_id.exists(int'(fields.id)) && $realtime - core_reset_time <= CORE_SETTLE_CYCLES * core_period_ns) begin
-        return;
-      end
       error($sformatf("completion 0x%016h (id 0x%04h, status %0d) names no live message", data, fields.id,
                       fields.status));
       return;

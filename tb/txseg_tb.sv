@@ -580,10 +580,10 @@ module txseg_tb;
     tx_in_reset     = 1;
     tx_reset_time   = 0.0;
     test_mode       = power_up_in_test_mode;
-    #(ALL_RESET_NS + 3.7);
+    #(ALL_RESET_NS + uniform(0.0, 3.7));
     if (test_mode) begin
       test_mode = 1'b0;
-      #(ALL_RESET_NS + 3.7);
+      #(ALL_RESET_NS + uniform(0.0, 3.7));
     end
     hresetn = 1'b1;
     #(1.9);
@@ -1344,6 +1344,7 @@ module txseg_tb;
     ahb_result_t result;
     logic [31:0] data;
 
+    watchdog_ns    += 40000.0;
     run_destination = 5;
     run_first       = 64;
     run_length      = 48;
@@ -1426,6 +1427,96 @@ module txseg_tb;
     wait_slots(LEAD_MAX + 8);
     drain(10000.0);
     counters_check(0);
+
+    // tx_rst_n while cpl_ready is held low, one destination in every slot
+    few_count = 1;
+    calendar_load(PATTERN_FEW);
+    #(calendar_settle_ns);
+    calendar_settled();
+    held_port_slots();
+    held_port_acks();
+    counters_check(1, 3);
+  endtask
+
+  // Messages of one slot each for destination 0, posted at once
+  task automatic held_port_post(input int count, input bit single, ref message items [$]);
+    message item;
+    for (int number = 0; number < count; number++) begin
+      item = make_message(0, 1024);
+      item.single_ack = single;
+      post(item);
+      items.push_back(item);
+    end
+  endtask
+
+  function automatic int held_port_sent(ref message items [$]);
+    int sent;
+    sent = 0;
+    foreach (items[position]) begin
+      sent += int'(items[position].delivered == items[position].segments());
+    end
+    return sent;
+  endfunction
+
+  // The frames built before the reset are voided, and the ABORTED
+  // completions of their messages wait for completion-queue room. Every slot
+  // from LEAD_FIRST_SLOT on must still carry its frame.
+  task automatic held_port_slots();
+    message items [$];
+    cpl_ready_percent = 0;
+    held_port_post(50, 0, items);
+    while (held_port_sent(items) < 8 && !stop_now) begin
+      @(posedge clk_core);
+    end
+    tx_reset();
+    must_carry(LEAD_FIRST_SLOT, "tx_rst_n with cpl_ready low");
+    full_slots_from(LEAD_FIRST_SLOT);
+    wait_slot(30);
+    cpl_ready_percent = 100;
+    drain(10000.0);
+  endtask
+
+  // Each message gets one acknowledgment, 40 to 80 clk_core cycles after its
+  // last trailer, while the voided frames' completions wait for room. Each must
+  // complete OK from that one acknowledgment and free its tracker entry. The
+  // lengths of the stalls are drawn afresh in each round.
+  task automatic held_port_acks();
+    message      items [$];
+    logic [31:0] data;
+    int          sent;
+    int          stall [3];
+    single_ack_min_ns = 40.0 * period_ns;
+    single_ack_max_ns = 80.0 * period_ns;
+    for (int round = 0; round < 2 && !stop_now; round++) begin
+      items.delete();
+      cpl_ready_percent = 0;
+      held_port_post(40, 1, items);
+      sent = 4 + int'($urandom % 7);
+      while (held_port_sent(items) < sent && !stop_now) begin
+        @(posedge clk_core);
+      end
+      tx_reset();
+      must_carry(LEAD_FIRST_SLOT, "tx_rst_n with cpl_ready low");
+      full_slots_from(LEAD_FIRST_SLOT);
+
+      // Stall, a short opening, stall again, then open for good
+      stall = '{200 + int'($urandom % 2801), int'($urandom % 301), 200 + int'($urandom % 2801)};
+      core_cycles(stall[0]);
+      cpl_ready_percent = 100;
+      core_cycles(stall[1]);
+      cpl_ready_percent = 0;
+      core_cycles(stall[2]);
+      cpl_ready_percent = 100;
+      drain(10000.0);
+      ahb.read_register(ADDR_STATUS, data);
+      if (data[24:16] != 9'd256) begin
+        error($sformatf("STATUS.FREE_ENTRIES reads %0d after every message was acknowledged once", data[24:16]));
+      end
+      note($sformatf("single acknowledgments, cpl_ready low: tx reset after %0d of 40 frames, cpl_ready low %0d, high %0d, low %0d cycles",
+                     sent, stall[0], stall[1], stall[2]));
+    end
+    single_ack_min_ns = 70.0;
+    single_ack_max_ns = 140.0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1595,6 +1686,19 @@ module txseg_tb;
   localparam int  REPORT_CORE_CYCLES = 18;
   localparam real EDGE_MARGIN_NS     = 0.1;
 
+  // Header at the pins after its slot_sync sample, in tx_clk cycles
+  localparam int  SLOT_SYNC_LATENCY  = 3;
+
+  // Fill beats behind the first late move, cycles from its last beat to its
+  // slot start at the pins, and frames of the filler message. The frame's
+  // reads count as returned 120 to 121 cycles before its slot start, 2 to 3
+  // cycles ahead of the earliest read deadline, so it is moved. About 77 fill
+  // beats in a row, beyond B in W, then carry the move past the read-ahead
+  // point.
+  localparam int  MOVE_FILL_FIRST    = 71;
+  localparam int  MOVE_BEAT_LEAD     = 124;
+  localparam int  FILLER_FRAMES      = 6;
+
   real    sync_edge_ns [$];
   message late_item;
   real    late_seen_ns = 0.0;
@@ -1646,11 +1750,74 @@ module txseg_tb;
     end
   endtask
 
-  // Each round stages one late frame, whose last read returns just before its
-  // slot starts and whose move then waits behind fill beats of a later frame.
-  // The fill grows by one beat a round, so the frame reaches the transmitter
-  // up to one clk_core cycle later each time and meets the next slot_sync.
-  task automatic run_late();
+  // One frame in LATE_PERIOD has the last read of its message held to a set
+  // point around its own slot start at the pins, from 70 clk_core cycles
+  // before it to 30 after. Each such frame is lost, and every other frame,
+  // the one right after it included, must be sent.
+  localparam int LATE_PERIOD = 30;
+
+  int late_offsets [9] = '{-70, -50, -35, -21, -10, 0, 10, 18, 30};
+
+  task automatic late_frames();
+    message held;
+    int     slot;
+    int     lost;
+    real    sync_ns;
+    few_count = 1;
+    start_traffic(PATTERN_FEW, 1);
+    length_kind                = LENGTH_ONE_SLOT;
+    backlog_special[0]         = RING_ENTRIES;
+    host_latency_min_ns        = 2.0;
+    host_latency_max_ns        = 9.0;
+    host_beat_percent          = 100;
+    full_slots_from(16);
+    wait_slot(20);
+
+    foreach (late_offsets[round]) begin
+
+      // The next message cut fills the frame built at the next slot start,
+      // for the slot LEAD_MAX - 1 beyond the count at its first read
+      held = null;
+      foreach (live_by_id[id]) begin
+        if (live_by_id[id].reads == 0 && (held == null || live_by_id[id].serial < held.serial)) begin
+          held = live_by_id[id];
+        end
+      end
+      if (held == null) begin
+        error($sformatf("round %0d: no message waiting to be cut", round));
+        break;
+      end
+      while (held.reads == 0 && !stop_now) begin
+        @(posedge clk_core);
+      end
+      slot    = slot_now() + LEAD_MAX - 1;
+      sync_ns = sync_edge_ns[$] + real'(slot - slot_now() + 1) * SLOT_WORDS * TX_PERIOD_NS;
+      held_until_ns      = sync_ns + SLOT_SYNC_LATENCY * TX_PERIOD_NS + real'(late_offsets[round]) * period_ns;
+      held_serial        = held.serial;
+      held.abort_allowed = 1;
+      held.abort_cause   = $sformatf("last read held to %0d cycles from the start of slot %0d", late_offsets[round],
+                                     slot);
+      slot_excused[slot] = 1;
+      wait_slot(slot + LATE_PERIOD - LEAD_MAX);
+    end
+
+    drain(10000.0);
+    counters_check(1);
+    lost = frames_dropped_seen + frames_discarded_seen;
+    if (lost != $size(late_offsets)) begin
+      error($sformatf("%0d frames lost (%0d dropped, %0d discarded) for %0d late frames", lost, frames_dropped_seen,
+                      frames_discarded_seen, $size(late_offsets)));
+    end
+    note($sformatf("late frames: %0d held, %0d dropped, %0d discarded", $size(late_offsets), frames_dropped_seen,
+                   frames_discarded_seen));
+  endtask
+
+  // Each round stages one frame whose last read returns just before its read
+  // deadline, so it is moved, and whose move then waits behind fill beats of
+  // a later message. The fill grows by one beat a round, so the frame reaches
+  // the transmitter one clk_core cycle later each time and crosses the
+  // slot_sync of its own slot, where it is first taken and then discarded.
+  task automatic late_moves();
     message      filler;
     int          slot;
     real         sync_ns;
@@ -1658,53 +1825,66 @@ module txseg_tb;
     logic [31:0] data;
     int          discarded;
     int          dropped;
+    int          sent;
     int          checked;
     int          reached;
     int          edges;
-    settings_normal();
+    int          fill_first;
+    int          fill_rounds;
+    int          beat_lead;
     ack_duplicate_percent = 0;
     ack_drop_percent      = 0;
     cpl_ready_percent     = 100;
     frames_lost_allowed   = 1;
-    power_up();
-    destinations_read();
-    map_check();
+    full_slots_clear();
+    slot_excused.delete();
     calendar_load(PATTERN_NONE);
-    enable();
-    sync_enable = 1;
-    discarded   = 0;
-    dropped     = 0;
-    checked     = 0;
-    reached     = 0;
+    ahb.read_register(ADDR_FRAMES_DISCARDED, data);
+    discarded = int'(data);
+    ahb.read_register(ADDR_FRAMES_DROPPED, data);
+    dropped = int'(data);
+    sent    = 0;
+    checked = 0;
+    reached = 0;
+    fill_first  = MOVE_FILL_FIRST;
+    fill_rounds = 12;
+    void'($value$plusargs("fill_first=%d", fill_first));
+    void'($value$plusargs("fill_rounds=%d", fill_rounds));
+    beat_lead = MOVE_BEAT_LEAD;
+    void'($value$plusargs("beat_lead=%d", beat_lead));
 
-    for (int fill = 0; fill < 16 && !stop_now; fill++) begin
+    for (int fill = fill_first; fill < fill_first + fill_rounds && !stop_now; fill++) begin
       slot = slot_now() + LEAD_MAX + 8;
       ahb.write_register(12'(slot % CALENDAR_SLOTS), 32'(calendar_entry(1, 0)), 3'd0);
-      ahb.write_register(12'((slot + 6) % CALENDAR_SLOTS), 32'(calendar_entry(1, 1)), 3'd0);
+      for (int frame = 4; frame < 4 + FILLER_FRAMES; frame++) begin
+        ahb.write_register(12'((slot + frame) % CALENDAR_SLOTS), 32'(calendar_entry(1, 1)), 3'd0);
+      end
       host_within_contract = 0;
       host_hold_until_ns   = 1.0e18;
       late_seen_ns         = 0.0;
       late_sync_ns         = {};
       late_item            = make_message(0, 1024);
       post(late_item);
-      filler = make_message(1, 1024);
+      filler = make_message(1, FILLER_FRAMES * 1024);
       post(filler);
       deadline = $realtime + real'(LEAD_MAX + 8) * SLOT_WORDS * TX_PERIOD_NS;
-      while ((late_item.reads < 4 || filler.reads < 4) && $realtime < deadline && !stop_now) begin
+      while ((late_item.reads < 4 || filler.reads < 4 * FILLER_FRAMES) && $realtime < deadline && !stop_now) begin
         @(posedge clk_core);
       end
-      if (late_item.reads < 4 || filler.reads < 4) begin
-        error($sformatf("round %0d: reads of slots %0d and %0d not issued", fill, slot, slot + 6));
+      if (late_item.reads < 4 || filler.reads < 4 * FILLER_FRAMES) begin
+        error($sformatf("fill %0d: reads of slots %0d and %0d to %0d not issued", fill, slot, slot + 4,
+                        slot + 3 + FILLER_FRAMES));
         break;
       end
 
-      // Last beat two to three clk_core cycles before the slot's slot_sync sample
-      wait_slot(slot - 1);
+      // Last beat beat_lead - 1 to beat_lead cycles before the slot starts at
+      // the pins, then the fill back to back
+      wait_slot(slot - 3);
       do begin
         @(posedge tx_clk);
       end while (!slot_sync && !stop_now);
-      sync_ns = $realtime + SLOT_WORDS * TX_PERIOD_NS;
-      while ($realtime + 19.0 * period_ns <= sync_ns && !stop_now) begin
+      sync_ns = $realtime + real'(3 * SLOT_WORDS + SLOT_SYNC_LATENCY) * TX_PERIOD_NS;
+      while ($realtime + real'(beat_lead + 16) * period_ns <= sync_ns && !stop_now) begin
         @(posedge clk_core);
       end
       for (int segment = 0; segment < 4; segment++) begin
@@ -1721,36 +1901,66 @@ module txseg_tb;
       end
       host_hold_until_ns = $realtime + 80.0 * period_ns;
 
-      deadline = $realtime + 12.0 * SLOT_WORDS * TX_PERIOD_NS + COMPLETION_ALLOWANCE_NS;
+      deadline = $realtime + 16.0 * SLOT_WORDS * TX_PERIOD_NS + COMPLETION_ALLOWANCE_NS;
       while ((late_item.outcome == OUTCOME_NONE || filler.outcome == OUTCOME_NONE) && $realtime < deadline
              && !stop_now) begin
         @(posedge clk_core);
       end
-      if (late_item.outcome != OUTCOME_ABORTED) begin
-        error($sformatf("round %0d: %s did not end ABORTED", fill, late_item.describe()));
+      if (late_item.outcome == OUTCOME_NONE || filler.outcome != OUTCOME_OK) begin
+        error($sformatf("fill %0d: %s and %s did not complete as due", fill, late_item.describe(), filler.describe()));
         break;
       end
+      ahb.read_register(ADDR_FRAMES_DROPPED, data);
+      if (int'(data) != dropped) begin
+        error($sformatf("fill %0d: %s, whose reads returned before its read deadline, was dropped", fill,
+                        late_item.describe()));
+      end
+      dropped = int'(data);
       ahb.read_register(ADDR_FRAMES_DISCARDED, data);
-      if (int'(data) == discarded + 1) begin
+      if (late_item.outcome == OUTCOME_OK) begin
+        sent++;
+        if (int'(data) != discarded) begin
+          error($sformatf("fill %0d: FRAMES_DISCARDED reads %0d after %s was sent", fill, data, late_item.describe()));
+        end
+      end else if (int'(data) == discarded + 1) begin
         decision_check(late_item, late_seen_ns, edges);
         checked++;
         reached += int'(edges == 2);
+      end else begin
+        error($sformatf("fill %0d: FRAMES_DISCARDED reads %0d, %0d before %s ended ABORTED", fill, data, discarded,
+                        late_item.describe()));
       end
       discarded = int'(data);
-      ahb.read_register(ADDR_FRAMES_DROPPED, data);
-      dropped = int'(data);
+      if (trace) begin
+        note($sformatf("fill %0d: %s", fill, late_item.describe()));
+      end
+
+      // Clear the round's slots. A sweep longer than the calendar would
+      // otherwise meet them again, cut the next filler into a stale slot whose
+      // reads the host holds, and lose that frame at its read deadline.
+      ahb.write_register(12'(slot % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
+      for (int frame = 4; frame < 4 + FILLER_FRAMES; frame++) begin
+        ahb.write_register(12'((slot + frame) % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
+      end
     end
     late_item            = null;
     host_within_contract = 1;
     host_hold_until_ns   = 0.0;
     drain(10000.0);
-    counters_check(1);
-    if (checked < 16) begin
-      error($sformatf("only %0d of 16 late frames were discarded, %0d dropped", checked, dropped));
+    note($sformatf("moves behind fill: %0d sent, %0d discarded, %0d decided two tx_clk edges after slot_sync", sent,
+                   checked, reached));
+    if (sent == 0 || checked == 0) begin
+      error($sformatf("fill of %0d to %0d beats gave %0d frames sent and %0d discarded, so it missed the read-ahead point",
+                      fill_first, fill_first + fill_rounds - 1, sent, checked));
     end
     if (reached == 0) begin
       error("no late frame was decided two tx_clk edges after a slot_sync sample");
     end
+  endtask
+
+  task automatic run_late();
+    late_frames();
+    late_moves();
   endtask
 
   // ---------------------------------------------------------------------------
