@@ -32,6 +32,15 @@ module ack_source (
     return item;
   endfunction
 
+  // Idle data often carries the next acknowledgment before it is due, which
+  // the block must ignore while ack_valid is low.
+  function automatic logic [31:0] idle_data();
+    if (ack_queue.size() > 0 && chance(50)) begin
+      return ack_queue[0].data;
+    end
+    return $urandom;
+  endfunction
+
   initial begin
     stray     = reset_ack();
     ack_valid = 1'b1;
@@ -67,7 +76,7 @@ module ack_source (
         offered = 1;
       end
       ack_valid = offered;
-      ack_data  = offered ? current.data : $urandom;
+      ack_data  = offered ? current.data : idle_data();
     end
   end
 

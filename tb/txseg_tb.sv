@@ -1357,10 +1357,14 @@ module txseg_tb;
     wait_slot(40);
     cpl_stall_until_ns = $realtime + 1500.0;
 
-    // Two ABORTs that name no message, while the completion queue is full
+    // Two ABORTs that name no message, late in the stall, when the completion
+    // queue is full. The first is held for room, so the second must wait in
+    // its data phase until the stall ends.
     fork
       begin
-        core_cycles(700);
+        while ($realtime < cpl_stall_until_ns - 500.0 && !stop_now) begin
+          @(posedge clk_core);
+        end
         aborts[0] = ahb.queue_transfer(1'b1, ADDR_ABORT, 3'd2, {16'h0042, 8'h0, 8'h17});
         aborts[1] = ahb.queue_transfer(1'b1, ADDR_ABORT, 3'd2, {16'h0043, 8'h0, 8'h18});
         foreach (aborts[position]) begin
@@ -1638,6 +1642,27 @@ module txseg_tb;
     length_kind = LENGTH_SHORT;
     wait_slots(40);
 
+    // Late reads again, so that part-filled frames are dropped
+    frames_lost_allowed  = 1;
+    host_within_contract = 0;
+    host_latency_min_ns  = 2.2 * HOST_LATENCY_NS;
+    host_latency_max_ns  = 2.2 * HOST_LATENCY_NS;
+    first = slot_now();
+    while (slot_now() < first + 40 && !stop_now) begin
+      expose_live("host latency beyond its budget");
+      core_cycles(20);
+    end
+    settings_normal();
+    frames_lost_allowed = 1;
+    host_hurry();
+    settings_normal();
+    frames_lost_allowed = 1;
+    expose_live("host latency beyond its budget");
+    wait_slots(LEAD_MAX + 2);
+    expose_live("host latency beyond its budget");
+    frames_lost_allowed = 0;
+    wait_slots(20);
+
     // tx reset with messages queued on a destination that has no slot yet
     traffic_active[destinations - 1] = 0;
     for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
@@ -1694,10 +1719,12 @@ module txseg_tb;
   // reads count as returned 120 to 121 cycles before its slot start, 2 to 3
   // cycles ahead of the earliest read deadline, so it is moved. About 77 fill
   // beats in a row, beyond B in W, then carry the move past the read-ahead
-  // point.
+  // point, and about 126 carry it on into the slot_sync cycle of the next
+  // slot, where the frame is a whole slot late.
   localparam int  MOVE_FILL_FIRST    = 71;
+  localparam int  MOVE_FILL_ROUNDS   = 58;
   localparam int  MOVE_BEAT_LEAD     = 124;
-  localparam int  FILLER_FRAMES      = 6;
+  localparam int  FILLER_FRAMES      = 8;
 
   real    sync_edge_ns [$];
   message late_item;
@@ -1832,6 +1859,7 @@ module txseg_tb;
     int          fill_first;
     int          fill_rounds;
     int          beat_lead;
+    watchdog_ns          += 100000.0;
     ack_duplicate_percent = 0;
     ack_drop_percent      = 0;
     cpl_ready_percent     = 100;
@@ -1847,7 +1875,7 @@ module txseg_tb;
     checked = 0;
     reached = 0;
     fill_first  = MOVE_FILL_FIRST;
-    fill_rounds = 12;
+    fill_rounds = MOVE_FILL_ROUNDS;
     void'($value$plusargs("fill_first=%d", fill_first));
     void'($value$plusargs("fill_rounds=%d", fill_rounds));
     beat_lead = MOVE_BEAT_LEAD;
