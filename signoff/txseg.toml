@@ -82,13 +82,15 @@ reason = "the descriptor's top zero field is ignored; the AHB-Lite slave answers
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Synthesis merges the top bit of each binary pointer with the same bit of its
-# Gray copy, so write_pointer[2] and finished_pointer[2] stand for Gray bits.
+# Synthesis merges the top bit of each binary pointer or count with the same
+# bit of its Gray copy, so write_pointer[2], finished_pointer[2] and
+# slot_count[15] stand for Gray bits.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["ahb_core_port.acknowledge", "ahb_slave.request", "datapath.staging_metadata.stg_wptr_gray",
           "datapath.staging_metadata.write_pointer[2]", "transmitter.finished_pointer[2]",
-          "transmitter.tx_finished_gray", "transmitter.tx_sent", "transmitter.tx_slot_gray"]
+          "transmitter.slot_count[15]", "transmitter.tx_finished_gray", "transmitter.tx_sent",
+          "transmitter.tx_slot_gray"]
 reason = "request and acknowledge toggles of the AHB port and Gray-coded staging, finished and slot pointers, each into a two-flop synchronizer"
 
 [[crossing]]
@@ -97,6 +99,18 @@ modes  = ["func"]
 from   = ["rst_core_n"]
 to     = ["core_flag_hclk.stage", "core_flag_tx.stage", "core_reset_sync.sync.stage"]
 reason = "the core reset pin enters its own reset synchronizer and the flag synchronizers of the tx and hclk domains"
+
+# The pin also gates desc_valid, rdreq_ready, ack_valid and cpl_ready on
+# their way in, so the registers behind them can take its fall out of step
+# with clk_core. Every such register is cleared or unused once the domain
+# reset, at most 12 cycles behind the pin, has acted, and the same pin holds
+# the four port outputs inactive throughout. At the pin's rise the domain
+# reset still holds for its synchronizer's and pipeline's cycles.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n"]
+reason = "the core reset pin gates the four clk_core handshake inputs; the registers behind them are cleared by the domain reset, at most 12 clk_core cycles behind the pin's fall, before any of their state is used, while the pin holds the handshake outputs inactive, and the domain reset outlasts the pin's rise by its synchronizer's and pipeline's cycles"
 
 [[crossing]]
 scheme = "reset"
