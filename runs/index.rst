@@ -273,3 +273,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing
      - not recorded
      - signoff-20.rst
+   * - signoff-21
+     - d43fa0b (mended RTL, flow of 233c435); sign-off configuration of 18d73da
+     - sign-off verdict (PASS), final layout; make own failed west ports and cells and outline
+     - +9.8 (sign-off, lane outputs); +12.7 on registers
+     - 0
+     - +2.6 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,668 (sign-off)
+     - signoff-21.rst

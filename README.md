@@ -9,64 +9,97 @@ slot on four 64-bit DDR lanes with forwarded clocks. Acknowledgments retire the
 segments and one completion leaves per message. The block holds nine SRAM
 macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 
-![Final layout of run signoff-19, the layout for release 1.0.1](runs/signoff-19.png)
+![Final layout of run signoff-21, a clean build of the RTL of commit d43fa0b](runs/signoff-21.png)
 
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
 
 ## Targets
 
-The figures below come from run signoff-19 (a clean build of commit 233c435:
-final layout, sign-off with `--record` and `make own`) unless the source
-says otherwise. Timing, power and IR figures rest on the SRAMs' abstract,
-typical-only views and are estimates.
+The figures below come from run signoff-21 (a clean build of commit d43fa0b:
+final layout, sign-off with `--record` on commit 18d73da's configuration, and
+`make own`) unless the source says otherwise. Timing, power and IR figures
+rest on the SRAMs' abstract, typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS | 0 ps at sign-off | +16.7 ps at registers and macro pins (tracker_sram addr_in[5]), +9.6 ps at the lane outputs (tx_data2[19]) | signoff-19, sign-off |
-| Hold, FF | 0 ps at sign-off | +5.0 ps (func), +5.0 ps (shift) | signoff-19, sign-off |
-| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.6 to +12.4 ps (margin +8.4), FF -9.3 to +8.7 ps (margin +12.7) | signoff-19, own script; sign-off passes |
-| Lane-to-lane tx_fclk skew | 120 ps | 38.7 ps (SS), 29.0 ps (FF) | signoff-19, own script |
-| Skew per domain | 80 ps | 69.9 ps clk_core, 38.7 tx_clk, 4.7 hclk (SS); 59.5, 39.0, 4.7 (FF) | signoff-19, own script |
-| Insertion per domain | 350 ps | 320.2 ps clk_core, 172.4 tx_clk, 73.6 hclk (SS) | signoff-19, own script |
-| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 45.0 ps | signoff-19, sign-off |
-| Signal slew | 320 ps (sign-off) | no miss | signoff-19, sign-off |
-| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL and the final netlist, zero delay and with SS and FF layout delays | signoff-19, own script |
-| Slot period at full load | 36 tx_clk cycles | 36 | signoff-19, bench |
-| SLVT share | 28% | 3.35% of cells | signoff-19, own script |
-| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | 33,114.1 um2, 1.591 | signoff-19, sign-off |
-| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-19 |
-| DRC | no violation | none in the 69 of 345 windows that the deck ran | signoff-19, sign-off |
-| Placed instances | about 50,000 | 59,369 placed cells at sign-off | signoff-19, sign-off |
-| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.08% (7.53 mV) VDD, 1.06% (7.41 mV) VSS | signoff-19, sign-off |
-| Power, typical corner | none set | 81.8 mW, 13.1 mW of it in the clock network | signoff-19, sign-off |
-| Coverage, lines and branches | 90% | 99.50% lines, 99.58% branches | signoff-19, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 in control logic (90%); the four survivors have written arguments (tb/mutants.rst) | signoff-19, sign-off |
+| Setup, SS | 0 ps at sign-off | +12.7 ps at registers (rdrsp_data[209]), +9.8 ps at the lane outputs (tx_data0[62]) | signoff-21, sign-off |
+| Hold, FF | 0 ps at sign-off | +2.6 ps (func), +2.6 ps (shift) | signoff-21, sign-off |
+| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.6 to +12.2 ps (margin +8.4), FF -9.2 to +8.6 ps (margin +12.8) | signoff-21, own script; sign-off passes |
+| Lane-to-lane tx_fclk skew | 120 ps | 30.3 ps (SS), 24.4 ps (FF) | signoff-21, own script |
+| Skew per domain | 80 ps | 62.4 ps clk_core, 40.6 tx_clk, 7.4 hclk (SS); 60.4, 41.9, 7.2 (FF) | signoff-21, own script |
+| Insertion per domain | 350 ps | 300.0 ps clk_core, 169.2 tx_clk, 74.3 hclk (SS) | signoff-21, own script |
+| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 44.4 ps | signoff-21, sign-off |
+| Signal slew | 320 ps (sign-off) | no miss (worst 276.1 ps) | signoff-21, sign-off |
+| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL and the final netlist | signoff-21, own script |
+| Slot period at full load | 36 tx_clk cycles | 36 | signoff-21, bench |
+| SLVT share | 28% | 3.39% of cells | signoff-21, own script |
+| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | 33,114.1 um2, 1.591; starting utilization 52.68% against the plan's 52% ± 0.5 (own check fails) | signoff-21, sign-off and own script |
+| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-21 |
+| DRC | no violation | none in the 69 of 345 windows that the deck ran | signoff-21, sign-off |
+| Placed instances | about 50,000 | 61,157 placed cells at sign-off | signoff-21, sign-off |
+| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.13% (7.91 mV) VDD, 1.16% (8.09 mV) VSS | signoff-21, sign-off |
+| Power, typical corner | none set | 82.8 mW, 13.7 mW of it in the clock network | signoff-21, sign-off |
+| Coverage, lines and branches | 90% | 99.76% lines, 99.80% branches | signoff-21, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 in control logic (90%); the four survivors have written arguments (tb/mutants.rst) | signoff-21, sign-off |
 
 ## Status
 
-Release 1.0 is signed off (run signoff-05, below). A clean build of its flow
-on another machine stopped at the eco_vt stage with no sign-off verdict (run
-signoff-07): eco_vt looked cells up by STA's names, which the database spells
-differently for bus bits, and that build's ECO had handed on a hold miss of
-0.13 ps on rdreq_ready. Release 1.0.1 changes the flow, not the RTL, so that
-the build reproduces. Its flow is that of commit 233c435.
+The RTL of commit d43fa0b mends four faults: three found with input that
+the interface specification allows, and the record time of sent segments,
+found by working the mends through the specification's figures, which also
+moved the read deadline. Each is a row of the design review (V6 to V9). The
+first three have checks in the testbench that fail on the RTL before them.
 
-Run signoff-19, a clean build of 233c435 from an empty build folder in its
-own clone at 14 threads, ended in SIGNOFF PASS (27 passed) with setup
-+16.7 ps at SS on registers and macro pins, +9.6 ps at the lane outputs and
-hold +5.0 ps at FF, and `make own` passed. `make release` on its layout
-ended in SIGNOFF PASS with 28 passed, and `make handoff` built every view
-from it and read each one back. From the tree stage to the final
-layout, every stage database but global route's equals signoff-17's with
-the ECO of 019133e. Release 1.0.1 is not released yet:
-the second clean build of the same commit (signoff-20) had its detailed
-route killed by the kernel's out-of-memory killer while signoff-19's
-sign-off, own checks and hand-off ran beside it. Its second detailed route
-gave a database equal to signoff-19's, and its ECO, sign-off and own checks
-are still to run.
+- A not-sent frame outcome that could finish its message waited for room
+  in the completion queue, and with cpl_ready held low it held up every
+  outcome behind it, the release of staging entries, the walk after a tx
+  reset and drops. Sent outcomes came too late for a single
+  acknowledgment, and frames after a tx reset were lost. Every outcome is
+  now taken at once; a message that an outcome would finish without room
+  is flagged for a second look (one flag per tracker entry).
+- A late frame held up the complete frames behind it, which were then
+  discarded one after another. A frame whose reads have not all returned
+  29 cycles after the core sees slot f-3 start is now dropped without a
+  move, which leaves every frame within the host bound, the one right
+  after a late frame included, at least 2.0 cycles of slack in the
+  derivation of the interface specification, section 7.3.
+- At power-up the clk_core handshake ports handed over and took transfers
+  from the core's random state before the domain reset had passed its
+  synchronizer. rst_core_n now gates desc_ready, rdreq_valid, ack_ready and
+  cpl_valid and the matching inputs, from the first edge.
+- Initializations and cuts could hold a sent outcome past the 32 cycles
+  after which an acknowledgment must count (35.45 cycles seen), and the
+  outcomes of dropped frames could stand ahead of it. Frame outcomes now
+  rank first in the tracker, and an acknowledgment waits while an outcome
+  is held or queued.
 
-Release 1.0.1's flow differs from release 1.0's as follows.
+Run signoff-21, a clean build of d43fa0b from an empty build folder in its
+own clone at 14 threads with release 1.0.1's flow, ended in SIGNOFF PASS
+(27 passed) with setup +12.7 ps at SS on registers, +9.8 ps at the lane
+outputs and hold +2.6 ps at FF, once the sign-off configuration listed the
+reset gate's crossings (commit 18d73da). `make own` failed two of its nine
+checks on it, west ports and cells and outline (see Open). The mended RTL
+is not released: no second build, `make release` or `make handoff` has run
+on it. The integration notes and the lane pin-window report
+(runs/signoff-19-pin-window.rst) still describe signoff-19's layout.
+
+Release 1.0.1 was never released: its second clean build (signoff-20)
+stopped short of sign-off, and the RTL changed after it. Release 1.0
+(run signoff-05, below) stays the last signed-off release. A clean build of
+its flow on another machine stopped at the eco_vt stage with no sign-off
+verdict (run signoff-07); the flow changes that followed are listed below,
+and the flow of commit 233c435 built run signoff-19 to SIGNOFF PASS on the
+RTL of 84a863e.
+
+No ECO script or metal patch belongs to one layout alone: each layout is
+rebuilt by the flow at its commit (release 1.0: 115d418; signoff-19:
+233c435; signoff-21: d43fa0b).
+
+### Release 1.0.1 flow
+
+Release 1.0.1's flow, which also built signoff-21, differs from release
+1.0's as follows.
 
 - eco_vt takes each cell's database instance from STA's object.
 - The 623 west port registers are clocked from taps of their own, set
@@ -95,7 +128,7 @@ Release 1.0.1's flow differs from release 1.0's as follows.
 - The finish stage connects the supply pins of dont_touch cells, which
   global_connect skips, and stops on any open supply pin.
 
-The runs of this flow so far:
+The runs of this flow so far, all but signoff-21 on the RTL of 84a863e:
 
 | Run | Commit | Result |
 |---|---|---|
@@ -115,81 +148,98 @@ The runs of this flow so far:
 | signoff-17, ECO of 960db8c | from signoff-17's routed database | 1,210 clock nets kept their wires; the router stopped after its fourth pass with DRT-0206 on the hclk pin's net (as in signoff-04); stopped by hand when the ECO fell back to routing the whole block |
 | signoff-17, ECO of 019133e | from signoff-17's routed database | 1,203 clock nets kept their wires; 0 routing violations after eight passes (45.5 min); +16.7 ps setup and +5.0 ps hold after routing (hold fell 1.0 ps from the estimate, against 6.3 ps); ECO check passed; eco_vt swapped no cell; on the final layout sign-off's slack (+16.7 ps SS, +5.0 ps FF), the own clock-tree (clk_core skew 69.9 ps at SS), pin-window (margin +8.4 ps SS) and west-ports checks passed; the rest of sign-off unfinished at this record |
 | signoff-19 | 233c435 (release 1.0.1) | clean build; placement took the other orientation of the two mirrored registers (319,766.6 um), and every database from the tree stage to the final layout but global route's equals signoff-17's with the ECO of 019133e; ECO +16.7 ps setup and +5.0 ps hold after routing, check passed, eco_vt swapped no cell; SIGNOFF PASS, 27 passed (setup +16.7 ps at SS on registers, +9.6 ps at the lane outputs, hold +5.0 ps at FF); `make own` passed; `make release` 28 passed; `make handoff` read back every view |
-| signoff-20 | 233c435 | second clean build; databases to global route equal to signoff-19's (global route's bytes aside); its first detailed route was killed by the kernel's out-of-memory killer 55 minutes in, with signoff-19's sign-off, own checks and hand-off beside it; the second gave a routed database equal to signoff-19's; ECO, sign-off and own checks still to run |
+| signoff-20 | 233c435 | second clean build; databases to global route equal to signoff-19's (global route's bytes aside); its first detailed route was killed by the kernel's out-of-memory killer 55 minutes in, with signoff-19's sign-off, own checks and hand-off beside it; the second gave a routed database equal to signoff-19's; its ECO, sign-off and own checks were never run, and its build folder is gone |
+| signoff-21 | d43fa0b (mended RTL), sign-off on 18d73da | clean build of the mended RTL; placement 337,731.6 um; tree stage +3.0 ps setup and +2.3 ps hold, global route +0.3 and +6.0, detailed route +6.9 and -2.3 with 0 violations; ECO +16.9 ps and +2.6 ps, check passed, eco_vt swapped no cell; first sign-off failed crossings (the reset gate and a merged Gray bit unlisted), then SIGNOFF PASS, 27 passed (setup +12.7 ps on registers, +9.8 ps at the lane outputs, hold +2.6 ps at FF); `make own` failed west ports (7 misses) and cells and outline (starting utilization 52.68%) |
 
-RTL freeze: the RTL is frozen at commit 84a863e. From there on an RTL change
-needs a reason from a report, a review or a failing test. The outline is a
+RTL freeze: the RTL was frozen at commit 84a863e. It changed since at
+974dd6a, 26bbf0d and d43fa0b, each for the failing cases in its commit
+message and in the design review (rows V6 to V9); any further change needs
+a reason from a report, a review or a failing test. The outline is a
 die of 144.288 x 229.500 um (33,114.1 um2) around a core of
 142.128 x 227.340 um.
 
 Closed:
 
+- The mended RTL (d43fa0b): run signoff-21 ended in SIGNOFF PASS (27
+  passed) with setup +12.7 ps on registers and +9.8 ps at the lane outputs
+  at SS and hold +2.6 ps at FF; `make own` passed its clock-tree, lane
+  pin-window, scan-shift, four-state and slot_sync latency checks (see Open
+  for the other two).
+- The three faults of the completion queue, the late frame and the
+  power-up ports: each has its testbench check, which fails on the RTL
+  before its mend (design review, rows V6 to V8). The record time of sent
+  segments (row V9) is mended in the RTL; see Open for its test.
+- The interface specification's seven open or inexact points (design
+  review, row S1).
 - Release 1.0: sign-off of run signoff-05 in func and shift at SS, TT and
   FF (27 passed), setup +4.6 ps at SS, hold +2.7 ps at FF; `make release`
   28 passed; hand-off views built and read back.
 - DRC: no marker in the deck's windows. The V1.S.2 marker of signoff-04 came
   from router vias beside the clock gates' pin cuts, which V1 obstructions
   now keep away during routing.
-- Release 1.0.1, first of its two clean builds: signoff-19 ended in SIGNOFF
-  PASS (27 passed) and passed `make own`, `make release` on its layout
-  passed (28 passed), and its hand-off views were built and read back.
 - Electrical: no slew, capacitance or fanout miss; clock-pin slew at TT
-  45.0 ps (signoff-19).
+  44.4 ps (signoff-21).
 - Outline: die area and aspect meet the goals.
-- Specification, review table, reference model and testbench (12 runs).
-  Coverage, mutants, gatesim, rtl and equivalence pass (see the table).
-- The project's own checks: clock skew and insertion, lane pin window, cells
-  and outline, scan shift (8 chains, 2,294 cycles), four-state simulation
-  and slot_sync latency on the RTL and on the final netlist with and
-  without SS and FF layout delays (signoff-05 and signoff-19), and the west
-  port registers' clock against their aims (signoff-19).
+- Specification, review table, reference model and testbench (12 runs,
+  8.2 s together). Coverage, mutants, gatesim, rtl and equivalence pass
+  (see the table).
 - The cause of signoff-07's stop, confirmed on this machine and fixed.
 
 Open:
 
-- Release 1.0.1 is not released. Its first clean build (signoff-19)
-  passed sign-off and `make own`; the second (signoff-20) still has its
-  ECO, sign-off and own checks to run, after its first detailed route was
-  killed for want of memory. The integration notes and the lane pin-window report
-  (runs/signoff-19-pin-window.rst) describe signoff-19's layout.
+- The mended RTL is not released. One clean build (signoff-21) passed
+  sign-off; no second build, `make release` or `make handoff` has run on
+  it. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
+  released: its second build (signoff-20) stopped short of sign-off.
+- The own west-ports check fails on signoff-21 (7 misses at SS and at FF).
+  The tree stage's repair put hold buffers on three west paths
+  (rdreq_ready to build_seg_valid, and rdrsp_valid and rdrsp_tag[1] to
+  fill_busy and returned_segment[1]), and four response control registers
+  (fill_busy, returned_segment[1], returned_frame[0] and [1]) clock 10.2 to
+  11.2 ps from their aim, against 10 ps. Sign-off's timing passes on all
+  these paths.
+- The own cells-and-outline check fails on signoff-21: the starting
+  utilization is 52.68%, against the plan's 52% ± 0.5. The die is fixed,
+  and the mends (256 second-look flags and their priority encoder among
+  them) grew the synthesized cell area.
+- The reset gate's crossings (rst_core_n into the registers behind the four
+  gated handshake inputs) are listed to sign-off as scheme "other", with
+  their reason, and sign-off does not verify them structurally. Without
+  the gate on the four inputs, the core could count transfers in its last
+  cycles before its domain reset that its peer never saw, and the reset
+  would clear them. Whether to leave that gate out, and with it these
+  crossings, is open; it needs a new layout.
+- No run presents a single acknowledgment between 32 and 40 cycles after a
+  sent frame's trailer with dropped frames' outcomes just ahead of it; the
+  ordering that makes it count rests on the tracker's structure and the
+  derivation in the interface specification, section 6.4.
+- No run checks that a second ABORT write is held in its data phase until
+  the completion queue has room, although backpressure reaches that state.
 - The response paths' hold comes from a delay cell by design after each
   response port buffer, not from the clock: with the derates on both clock
   paths, hold at FF with the flow's 6 ps margin needs their registers about
   26 ps before the mean, which costs the domain's skew (87.8 ps in
-  signoff-13). No repair hold buffer stands on these paths, but each
-  carries a delay cell at the port all the same.
-- The request paths' setup rests on rdreq_ready's 105 um net, whose layers
-  global route decides: on M2/M3 (signoff-10, signoff-11) its paths read
-  about 15 ps less than on M4/M5. Global route now repairs setup to 20 ps,
-  and signoff-19 read +23.3 ps on the request paths at SS on its final
-  layout.
+  signoff-13).
 - The west taps are set at the tree stage, on placement's wire estimate,
   and allow a fixed 6 ps for the drift to the final extraction, measured in
-  one build (signoff-13). In signoff-19 both groups sat 1.3 to 2.0 ps later
-  than their aims on the final layout.
+  one build (signoff-13).
 - Placement does not repeat exactly: optimize_mirroring, even on one
   thread, set two response registers' orientation differently in signoff-15
   than in signoff-13 and signoff-16. The tool keeps its net boxes in a hash
   map keyed by address and sorts them with an unstable sort, so ties depend
   on the memory layout. The tree stage resets every cell to its row's
-  orientation, and the tree databases of both placements were equal; the
-  mirroring's gain (1.2% of wire length) is thereby lost after placement.
+  orientation; the mirroring's gain (1.2% of wire length) is thereby lost
+  after placement.
 - The ECO does not route only what it changed. Three incremental attempts
   stopped in the router's third pass (DRT-0206, DRT-1231), so it routes the
-  signal nets of the whole block again. With the clock nets' wires kept as
-  well as the hclk pin's net, the router stopped with DRT-0206 on that net
-  (signoff-17, commit 960db8c). Release 1.0.1 keeps the clock nets' wires
-  but for those of the clock pins, which routed clean in signoff-17's run
-  of 019133e's ECO and in the clean build signoff-19; its first pass reads
-  about 16,600 violations against 2,200 with every wire routed again.
+  signal nets of the whole block again, keeping the clock nets' wires but
+  for those of the clock pins.
 - The ECO's hold buffers are chosen before their nets have wires. On a
   long net this can cost far more setup than the estimate shows (signoff-15:
   an HB4xp67 on rdreq_ready's 105 um net, 130.5 ps once routed); the ECO
-  check stops such a build, and the west taps are aimed so that those paths
-  need no hold buffer.
-- The plan gives the block 1.0% of the IR-drop budget; signoff-19 reads
-  1.08% (7.53 mV) on VDD and 1.06% (7.41 mV) on VSS (signoff-05: 1.08% and
-  1.10%), within the specification's 3%.
+  check stops such a build.
+- The plan gives the block 1.0% of the IR-drop budget; signoff-21 reads
+  1.13% (7.91 mV) on VDD and 1.16% (8.09 mV) on VSS (signoff-19: 1.08% and 1.06%), within the specification's 3%.
 - The DRC deck samples 69 of the die's 345 windows per draw.
 
 ## Release 1.0
