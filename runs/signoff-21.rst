@@ -186,6 +186,8 @@ The west-ports misses at SS:
    MISS  datapath.response_fill.returned_frame[0]$_DFF_P_ (response) clocked +5.2 ps from the reference, +10.2 ps from its aim
    MISS  scheduler.issue_unit.build_seg_valid$_SDFF_PP0_ takes its input through the hold buffer hold7973
 
+The lane pin-window report of this run is signoff-21-pin-window.rst.
+
 The three hold buffers were placed by the tree stage's repair and are in
 every database from there on. The four response control registers, fed by
 rdrsp_valid and rdrsp_tag, clock 10.2 to 11.2 ps from their aim at SS and

@@ -82,7 +82,7 @@ reset gate's crossings (commit 18d73da). `make own` failed two of its nine
 checks on it, west ports and cells and outline (see Open). The mended RTL
 is not released: no second build, `make release` or `make handoff` has run
 on it. The integration notes and the lane pin-window report
-(runs/signoff-19-pin-window.rst) still describe signoff-19's layout.
+(runs/signoff-21-pin-window.rst) describe signoff-21's layout.
 
 Release 1.0.1 was never released: its second clean build (signoff-20)
 stopped short of sign-off, and the RTL changed after it. Release 1.0
