@@ -415,16 +415,14 @@ txseg_func.sdc,     the block's constraints read on the final         the timing
 txseg_shift.sdc     database at SS and FF, written by write_sdc
 ==================  ================================================  ==============================================
 
-The views have not been built from the final layout of run signoff-21.
-Those of run signoff-19 were built and read back, and every read-back
-passed. The figures of this paragraph are theirs (from run signoff-19; not
-measured on signoff-21). The abstract was 144.288 x 229.500 um with 1,201
-pins and 13 M7 shapes on each rail, and the test top's grid reached each
-rail with 156 vias. The netlists held 59,378 function cells, and the
-physical one 86,969 fill, decap and tap cells more. Timed from the views,
-both modes had no failing endpoint at SS and FF, and the functional mode
-gave a worst setup slack of +9.6 ps and a worst hold slack of +8.4 ps at
-SS, and +13.3 ps and +5.0 ps at FF (estimates). All four equal sign-off's
+The views were built from the final layout of run signoff-21 and read
+back, and every read-back passed. The abstract is 144.288 x 229.500 um with
+1,201 pins and 13 M7 shapes on each rail, and the test top's grid reaches
+each rail with 156 vias. The netlists hold 61,166 function cells, and the
+physical one 86,531 fill, decap and tap cells more. Timed from the views,
+both modes have no failing endpoint at SS and FF, and the functional mode
+gives a worst setup slack of +9.8 ps and a worst hold slack of +8.4 ps at
+SS, and +13.4 ps and +2.6 ps at FF (estimates). All four equal sign-off's
 worst slacks on that layout. On the views of release 1.0 (run signoff-05),
 the setup figure at SS lay 0.5 ps below sign-off's. The read-back does not
 name its worst paths. On the views of run signoff-04, the lane pins gave
@@ -432,11 +430,6 @@ the same worst slacks as sign-off at SS (+9.8 ps setup, +8.3 ps hold), and
 the worst setup path, from rdrsp_data[457] to its port register, read
 +6.6 ps where sign-off read +9.9 ps. The cause of that difference is not
 known.
-
-The final database of run signoff-21 has the same outline, the same 1,201
-pins and 13 M7 pin shapes on each rail. On its layout, sign-off's worst
-functional slacks are +9.8 ps setup and +8.4 ps hold at SS, and +13.4 ps
-setup and +2.6 ps hold at FF (estimates).
 
 The views have the following limits.
 
@@ -496,8 +489,9 @@ layout of run signoff-21.
    * - DRC coverage
      - The deck ran on 69 of the die's 345 windows and found no violation
        in them. The rest of the die is unchecked.
-   * - Hand-off views
-     - Not built from this layout (section 10).
+   * - Release
+     - One clean build of the mended RTL. No second build has reached
+       sign-off.
 
 The V1.S.2 marker of run signoff-04 is gone, and the deck found none in
 the windows of run signoff-21. The route stage now places V1 obstructions

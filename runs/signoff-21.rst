@@ -195,9 +195,37 @@ FF, against the check's 10 ps. Sign-off's timing passes on every one of
 these paths. The starting utilization follows from the fixed die and the
 larger cell area of the mended RTL (placement 9,200.4 um2 of cells).
 
-5 Not done
+5 Release run and hand-off
+==========================
+
+Sign-off with its release bars, which compare every figure with the
+recorded run's, ran on the same final layout (the recipe of ``make
+release``, run by hand so that make would not judge the stages again after
+the clone had moved to a later commit) and took 16.6 minutes:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS txseg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` built the views from this layout and read each one back:
+
+::
+
+   PASS lef (1 s)
+     abstract: txseg BLOCK, 144.288 x 229.500 um, 1201 pins
+   PASS physical (6 s)
+     physical netlist: 147697 instances, 86531 fill, decap and tap, 9 macros, 0 supply pins open
+   PASS timing_func_SS (21 s)
+     timing func SS setup: worst slack 9.8 ps, total negative 0.0 ps, 0 failing endpoints
+     timing func SS hold: worst slack 8.4 ps, total negative 0.0 ps, 0 failing endpoints
+   PASS timing_func_FF (21 s)
+     timing func FF hold: worst slack 2.6 ps, total negative 0.0 ps, 0 failing endpoints
+   PASS netlists: 61166 instances with a function in both
+
+6 Not done
 ==========
 
-- No second clean build of d43fa0b, no ``make release`` and no ``make
-  handoff`` on this layout.
+- No second clean build of d43fa0b had reached sign-off when this record
+  was written.
 - The west-ports and cells-and-outline own checks fail, as above.

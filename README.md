@@ -79,9 +79,10 @@ own clone at 14 threads with release 1.0.1's flow, ended in SIGNOFF PASS
 (27 passed) with setup +12.7 ps at SS on registers, +9.8 ps at the lane
 outputs and hold +2.6 ps at FF, once the sign-off configuration listed the
 reset gate's crossings (commit 18d73da). `make own` failed two of its nine
-checks on it, west ports and cells and outline (see Open). The mended RTL
-is not released: no second build, `make release` or `make handoff` has run
-on it. The integration notes and the lane pin-window report
+checks on it, west ports and cells and outline (see Open). `make release`
+on its layout ended in SIGNOFF PASS with 28 passed, and `make handoff`
+built every view from it and read each one back. The mended RTL is not
+released: a second clean build of it has not reached sign-off. The integration notes and the lane pin-window report
 (runs/signoff-21-pin-window.rst) describe signoff-21's layout.
 
 Release 1.0.1 was never released: its second clean build (signoff-20)
@@ -149,7 +150,7 @@ The runs of this flow so far, all but signoff-21 on the RTL of 84a863e:
 | signoff-17, ECO of 019133e | from signoff-17's routed database | 1,203 clock nets kept their wires; 0 routing violations after eight passes (45.5 min); +16.7 ps setup and +5.0 ps hold after routing (hold fell 1.0 ps from the estimate, against 6.3 ps); ECO check passed; eco_vt swapped no cell; on the final layout sign-off's slack (+16.7 ps SS, +5.0 ps FF), the own clock-tree (clk_core skew 69.9 ps at SS), pin-window (margin +8.4 ps SS) and west-ports checks passed; the rest of sign-off unfinished at this record |
 | signoff-19 | 233c435 (release 1.0.1) | clean build; placement took the other orientation of the two mirrored registers (319,766.6 um), and every database from the tree stage to the final layout but global route's equals signoff-17's with the ECO of 019133e; ECO +16.7 ps setup and +5.0 ps hold after routing, check passed, eco_vt swapped no cell; SIGNOFF PASS, 27 passed (setup +16.7 ps at SS on registers, +9.6 ps at the lane outputs, hold +5.0 ps at FF); `make own` passed; `make release` 28 passed; `make handoff` read back every view |
 | signoff-20 | 233c435 | second clean build; databases to global route equal to signoff-19's (global route's bytes aside); its first detailed route was killed by the kernel's out-of-memory killer 55 minutes in, with signoff-19's sign-off, own checks and hand-off beside it; the second gave a routed database equal to signoff-19's; its ECO, sign-off and own checks were never run, and its build folder is gone |
-| signoff-21 | d43fa0b (mended RTL), sign-off on 18d73da | clean build of the mended RTL; placement 337,731.6 um; tree stage +3.0 ps setup and +2.3 ps hold, global route +0.3 and +6.0, detailed route +6.9 and -2.3 with 0 violations; ECO +16.9 ps and +2.6 ps, check passed, eco_vt swapped no cell; first sign-off failed crossings (the reset gate and a merged Gray bit unlisted), then SIGNOFF PASS, 27 passed (setup +12.7 ps on registers, +9.8 ps at the lane outputs, hold +2.6 ps at FF); `make own` failed west ports (7 misses) and cells and outline (starting utilization 52.68%) |
+| signoff-21 | d43fa0b (mended RTL), sign-off on 18d73da | clean build of the mended RTL; placement 337,731.6 um; tree stage +3.0 ps setup and +2.3 ps hold, global route +0.3 and +6.0, detailed route +6.9 and -2.3 with 0 violations; ECO +16.9 ps and +2.6 ps, check passed, eco_vt swapped no cell; first sign-off failed crossings (the reset gate and a merged Gray bit unlisted), then SIGNOFF PASS, 27 passed (setup +12.7 ps on registers, +9.8 ps at the lane outputs, hold +2.6 ps at FF); `make own` failed west ports (7 misses) and cells and outline (starting utilization 52.68%); `make release` 28 passed; `make handoff` read back every view |
 
 RTL freeze: the RTL was frozen at commit 84a863e. It changed since at
 974dd6a, 26bbf0d and d43fa0b, each for the failing cases in its commit
@@ -188,8 +189,8 @@ Closed:
 Open:
 
 - The mended RTL is not released. One clean build (signoff-21) passed
-  sign-off; no second build, `make release` or `make handoff` has run on
-  it. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
+  sign-off, `make release` (28 passed) and `make handoff`; no second clean
+  build has reached sign-off. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
   released: its second build (signoff-20) stopped short of sign-off.
 - The own west-ports check fails on signoff-21 (7 misses at SS and at FF).
   The tree stage's repair put hold buffers on three west paths
