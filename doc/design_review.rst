@@ -361,10 +361,11 @@ run that covers it. Bench runs are named as in the testbench.
        acknowledgment waits while any outcome is held or queued, so one
        presented 32 or more cycles after the trailer always counts (the
        interface specification, section 6.4).
-     - backpressure (messages acknowledged once, 40 to 80 cycles after their
-       trailer, must complete). No run places the outcomes of dropped frames
-       just ahead of a sent frame's with a single acknowledgment 32 to 40
-       cycles after its trailer.
+     - late (dropped ahead: two dropped frames of four one-segment messages
+       whose last reads return around a sent frame's trailer, and one
+       acknowledgment of the sent message 32 to 44 cycles after its trailer,
+       which must complete it) and backpressure (messages acknowledged once,
+       40 to 80 cycles after their trailer)
    * - S1
      - The interface specification left seven points open or inexact: the
        order of an ABORT against acknowledgments, an ABORT write held by a

@@ -1986,9 +1986,181 @@ module txseg_tb;
     end
   endtask
 
+  // Each round drops two frames of four one-segment messages each, whose
+  // last reads return around the time at which the next slot's frame, sent,
+  // reaches the tracker. Every not-sent outcome ahead of it finishes its
+  // message, so each takes a free-list link as well, and the sent outcome is
+  // recorded late. The sent message gets one acknowledgment, a set number of
+  // cycles after its trailer has left the pins, and must complete OK from it.
+  localparam int AHEAD_OFFSET_FIRST = -4;
+  localparam int AHEAD_OFFSET_LAST  = 12;
+  localparam int AHEAD_ACK_FIRST    = 32;
+  localparam int AHEAD_ACK_LAST     = 44;
+  localparam int AHEAD_ACK_STEP     = 4;
+
+  task automatic dropped_ahead();
+    message      dropped [8];
+    message      sent;
+    int          slot;
+    int          offset_first;
+    int          offset_last;
+    int          ack_first;
+    int          ack_last;
+    int          ack_step;
+    int          tag;
+    int          issued;
+    int          rounds;
+    int          lost_acks;
+    real         deadline;
+    real         trailer_ns;
+    real         returned_ns;
+    real         acked_ns;
+    logic [31:0] data;
+    int          frames_dropped;
+    watchdog_ns          += 120000.0;
+    ack_duplicate_percent = 0;
+    ack_drop_percent      = 0;
+    cpl_ready_percent     = 100;
+    frames_lost_allowed   = 1;
+    full_slots_clear();
+    calendar_load(PATTERN_NONE);
+    ahb.read_register(ADDR_FRAMES_DROPPED, data);
+    frames_dropped = int'(data);
+    rounds    = 0;
+    lost_acks = 0;
+    offset_first = AHEAD_OFFSET_FIRST;
+    offset_last  = AHEAD_OFFSET_LAST;
+    ack_first    = AHEAD_ACK_FIRST;
+    ack_last     = AHEAD_ACK_LAST;
+    ack_step     = AHEAD_ACK_STEP;
+    void'($value$plusargs("ahead_first=%d", offset_first));
+    void'($value$plusargs("ahead_last=%d", offset_last));
+    void'($value$plusargs("ahead_ack_first=%d", ack_first));
+    void'($value$plusargs("ahead_ack_last=%d", ack_last));
+    void'($value$plusargs("ahead_ack_step=%d", ack_step));
+
+    for (int offset = offset_first; offset <= offset_last && !stop_now; offset++) begin
+      for (int ack_cycles = ack_first; ack_cycles <= ack_last && !stop_now; ack_cycles += ack_step) begin
+
+        // Destinations 0 and 2 for the dropped frames, then 1 for the sent one
+        slot = slot_now() + LEAD_MAX + 8;
+        ahb.write_register(12'(slot % CALENDAR_SLOTS), 32'(calendar_entry(1, 0)), 3'd0);
+        ahb.write_register(12'((slot + 1) % CALENDAR_SLOTS), 32'(calendar_entry(1, 2)), 3'd0);
+        ahb.write_register(12'((slot + 2) % CALENDAR_SLOTS), 32'(calendar_entry(1, 1)), 3'd0);
+        slot_excused[slot]     = 1;
+        slot_excused[slot + 1] = 1;
+        host_within_contract = 0;
+        host_hold_until_ns   = 1.0e18;
+        foreach (dropped[number]) begin
+          dropped[number] = make_message(number < 4 ? 0 : 2, SEGMENT_BYTES);
+          dropped[number].abort_expected = 1;
+          dropped[number].abort_cause    = $sformatf("frame of slot %0d held past its read deadline",
+                                                     slot + number / 4);
+          post(dropped[number]);
+        end
+        sent = make_message(1, 4 * SEGMENT_BYTES);
+        sent.acks_withheld = 1;
+        post(sent);
+        deadline = $realtime + real'(LEAD_MAX + 8) * SLOT_WORDS * TX_PERIOD_NS;
+        do begin
+          @(posedge clk_core);
+          issued = sent.reads;
+          foreach (dropped[number]) begin
+            issued += dropped[number].reads;
+          end
+        end while (issued < 12 && $realtime < deadline && !stop_now);
+        if (issued < 12) begin
+          error($sformatf("offset %0d: reads of slots %0d to %0d not issued", offset, slot, slot + 2));
+          break;
+        end
+
+        // Every read back at once except the last of each dropped frame
+        for (int segment = 0; segment < 4; segment++) begin
+          tag = tag_of_read[sent.serial * 256 + segment];
+          repeat (tag_beats[tag]) host_script.push_back(tag);
+        end
+        foreach (dropped[number]) begin
+          tag = tag_of_read[dropped[number].serial * 256];
+          if (number % 4 != 3) begin
+            repeat (tag_beats[tag]) host_script.push_back(tag);
+          end
+        end
+        host_script_from_ns = $realtime;
+        while (host_script.size() > 0 && !stop_now) begin
+          @(posedge clk_core);
+        end
+
+        // Last beats of the two frames interleaved, the last of all offset
+        // cycles after the sent trailer leaves the pins
+        wait_slot(slot - 1);
+        trailer_ns = sync_edge_ns[$] + real'(slot + 2 - slot_now() + 1) * SLOT_WORDS * TX_PERIOD_NS
+                     + real'(SLOT_SYNC_LATENCY + VALID_WORDS) * TX_PERIOD_NS;
+        for (int beat = 0; beat < 4; beat++) begin
+          host_script.push_back(tag_of_read[dropped[3].serial * 256]);
+          host_script.push_back(tag_of_read[dropped[7].serial * 256]);
+        end
+        host_script_from_ns = trailer_ns + real'(offset - host_script.size()) * period_ns;
+        tag = tag_of_read[dropped[7].serial * 256];
+        while (tag_busy[tag] && !stop_now) begin
+          @(posedge clk_core);
+        end
+        returned_ns = $realtime;
+
+        // One acknowledgment of the last segment, and no resend
+        deadline = $realtime + 200.0 * period_ns;
+        while (sent.delivered < 4 && $realtime < deadline && !stop_now) begin
+          @(posedge clk_core);
+        end
+        if (sent.delivered < 4) begin
+          error($sformatf("offset %0d: %s not sent in slot %0d", offset, sent.describe(), slot + 2));
+          break;
+        end
+        trailer_ns = sent.delivered_time + 0.5 * TX_PERIOD_NS;
+        acked_ns   = trailer_ns + (real'(ack_cycles) - 0.65) * period_ns;
+        ack_push(acked_ns, sent.acknowledgment(3), sent.serial, 0);
+        deadline = acked_ns + 400.0 * period_ns;
+        while (sent.outcome == OUTCOME_NONE && $realtime < deadline && !stop_now) begin
+          @(posedge clk_core);
+        end
+        if (sent.outcome != OUTCOME_OK) begin
+          error($sformatf("%s, acknowledged once %0d cycles after its trailer, with the last read of two dropped frames returned %0.1f cycles from that trailer, did not complete OK",
+                          sent.describe(), ack_cycles, (returned_ns - trailer_ns) / period_ns));
+          lost_acks++;
+          sent.acks_withheld = 0;
+          schedule_ack(sent, 3, 1);
+        end
+        foreach (dropped[number]) begin
+          wait_message(dropped[number], 2000.0);
+        end
+        wait_message(sent, 2000.0);
+        ahb.read_register(ADDR_FRAMES_DROPPED, data);
+        if (int'(data) != frames_dropped + 2) begin
+          error($sformatf("offset %0d: FRAMES_DROPPED reads %0d, expected %0d after slots %0d and %0d", offset, data,
+                          frames_dropped + 2, slot, slot + 1));
+        end
+        frames_dropped = int'(data);
+        rounds++;
+        if (trace) begin
+          note($sformatf("offset %0d: last read %0.1f cycles from the trailer, acknowledged after %0d", offset,
+                         (returned_ns - trailer_ns) / period_ns, ack_cycles));
+        end
+
+        ahb.write_register(12'(slot % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
+        ahb.write_register(12'((slot + 1) % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
+        ahb.write_register(12'((slot + 2) % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
+      end
+    end
+    host_within_contract = 1;
+    host_hold_until_ns   = 0.0;
+    drain(10000.0);
+    note($sformatf("dropped frames ahead of a sent one: %0d rounds, %0d single acknowledgments lost", rounds,
+                   lost_acks));
+  endtask
+
   task automatic run_late();
     late_frames();
     late_moves();
+    dropped_ahead();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -48,8 +48,8 @@ rest on the SRAMs' abstract, typical-only views and are estimates.
 The RTL of commit d43fa0b mends four faults: three found with input that
 the interface specification allows, and the record time of sent segments,
 found by working the mends through the specification's figures, which also
-moved the read deadline. Each is a row of the design review (V6 to V9). The
-first three have checks in the testbench that fail on the RTL before them.
+moved the read deadline. Each is a row of the design review (V6 to V9) and
+has a check in the testbench that fails on the RTL before its mend.
 
 - A not-sent frame outcome that could finish its message waited for room
   in the completion queue, and with cpl_ready held low it held up every
@@ -167,9 +167,9 @@ Closed:
   pin-window, scan-shift, four-state and slot_sync latency checks (see Open
   for the other two).
 - The three faults of the completion queue, the late frame and the
-  power-up ports: each has its testbench check, which fails on the RTL
-  before its mend (design review, rows V6 to V8). The record time of sent
-  segments (row V9) is mended in the RTL; see Open for its test.
+  power-up ports, and the record time of sent segments behind dropped
+  frames: each has its testbench check, which fails on the RTL before its
+  mend (design review, rows V6 to V9).
 - The interface specification's seven open or inexact points (design
   review, row S1).
 - Release 1.0: sign-off of run signoff-05 in func and shift at SS, TT and
@@ -182,8 +182,10 @@ Closed:
   44.4 ps (signoff-21).
 - Outline: die area and aspect meet the goals.
 - Specification, review table, reference model and testbench (12 runs,
-  8.2 s together). Coverage, mutants, gatesim, rtl and equivalence pass
-  (see the table).
+  8.8 s together). Coverage, mutants, gatesim, rtl and equivalence pass
+  (see the table). signoff-21's sign-off ran the testbench of commit
+  3c4e353; the check of row V9 came after it and passed bench and
+  coverage on the same RTL.
 - The cause of signoff-07's stop, confirmed on this machine and fixed.
 
 Open:
@@ -210,10 +212,9 @@ Open:
   cycles before its domain reset that its peer never saw, and the reset
   would clear them. Whether to leave that gate out, and with it these
   crossings, is open; it needs a new layout.
-- No run presents a single acknowledgment between 32 and 40 cycles after a
-  sent frame's trailer with dropped frames' outcomes just ahead of it; the
-  ordering that makes it count rests on the tracker's structure and the
-  derivation in the interface specification, section 6.4.
+- The record time of a sent segment behind the outcomes of dropped frames
+  is tested with two dropped frames ahead (eight outcomes), not with the
+  nine that the interface specification, section 6.4, allows at most.
 - No run checks that a second ABORT write is held in its data phase until
   the completion queue has room, although backpressure reaches that state.
 - The response paths' hold comes from a delay cell by design after each
