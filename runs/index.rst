@@ -283,3 +283,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,668 (sign-off)
      - signoff-21.rst
+   * - signoff-22
+     - c2943b8 (RTL and flow of d43fa0b, second clean build); sign-off at 4a1af87
+     - sign-off verdict (PASS, 28 with the release comparison), final layout; every database equal to signoff-21's; make own as signoff-21
+     - +9.8 (sign-off, lane outputs); +12.7 on registers
+     - 0
+     - +2.6 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,668 (sign-off)
+     - signoff-22.rst

@@ -226,6 +226,6 @@ the clone had moved to a later commit) and took 16.6 minutes:
 6 Not done
 ==========
 
-- No second clean build of d43fa0b had reached sign-off when this record
-  was written.
+- The second clean build of the same RTL and flow is signoff-22; every
+  stage database equals this run's.
 - The west-ports and cells-and-outline own checks fail, as above.

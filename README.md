@@ -81,8 +81,13 @@ outputs and hold +2.6 ps at FF, once the sign-off configuration listed the
 reset gate's crossings (commit 18d73da). `make own` failed two of its nine
 checks on it, west ports and cells and outline (see Open). `make release`
 on its layout ended in SIGNOFF PASS with 28 passed, and `make handoff`
-built every view from it and read each one back. The mended RTL is not
-released: a second clean build of it has not reached sign-off. The integration notes and the lane pin-window report
+built every view from it and read each one back. Run signoff-22, a second
+clean build of the same RTL and flow in another clone, gave every stage
+database byte-equal to signoff-21's, global route's included, and its
+sign-off, with the testbench of commit 4a1af87 (which adds the check of row
+V9), ended in SIGNOFF PASS with 28 passed and every figure equal to the
+recorded run's; `make own` gave the same results. The mended RTL is not
+released, because two own checks fail. The integration notes and the lane pin-window report
 (runs/signoff-21-pin-window.rst) describe signoff-21's layout.
 
 Release 1.0.1 was never released: its second clean build (signoff-20)
@@ -151,6 +156,7 @@ The runs of this flow so far, all but signoff-21 on the RTL of 84a863e:
 | signoff-19 | 233c435 (release 1.0.1) | clean build; placement took the other orientation of the two mirrored registers (319,766.6 um), and every database from the tree stage to the final layout but global route's equals signoff-17's with the ECO of 019133e; ECO +16.7 ps setup and +5.0 ps hold after routing, check passed, eco_vt swapped no cell; SIGNOFF PASS, 27 passed (setup +16.7 ps at SS on registers, +9.6 ps at the lane outputs, hold +5.0 ps at FF); `make own` passed; `make release` 28 passed; `make handoff` read back every view |
 | signoff-20 | 233c435 | second clean build; databases to global route equal to signoff-19's (global route's bytes aside); its first detailed route was killed by the kernel's out-of-memory killer 55 minutes in, with signoff-19's sign-off, own checks and hand-off beside it; the second gave a routed database equal to signoff-19's; its ECO, sign-off and own checks were never run, and its build folder is gone |
 | signoff-21 | d43fa0b (mended RTL), sign-off on 18d73da | clean build of the mended RTL; placement 337,731.6 um; tree stage +3.0 ps setup and +2.3 ps hold, global route +0.3 and +6.0, detailed route +6.9 and -2.3 with 0 violations; ECO +16.9 ps and +2.6 ps, check passed, eco_vt swapped no cell; first sign-off failed crossings (the reset gate and a merged Gray bit unlisted), then SIGNOFF PASS, 27 passed (setup +12.7 ps on registers, +9.8 ps at the lane outputs, hold +2.6 ps at FF); `make own` failed west ports (7 misses) and cells and outline (starting utilization 52.68%); `make release` 28 passed; `make handoff` read back every view |
+| signoff-22 | c2943b8 (RTL and flow of d43fa0b), sign-off on 4a1af87 | second clean build; every stage database byte-equal to signoff-21's, global route's included; SIGNOFF PASS, 28 passed with every figure equal to signoff-21's recorded ones; `make own` as signoff-21 |
 
 RTL freeze: the RTL was frozen at commit 84a863e. It changed since at
 974dd6a, 26bbf0d and d43fa0b, each for the failing cases in its commit
@@ -184,15 +190,15 @@ Closed:
 - Specification, review table, reference model and testbench (12 runs,
   8.8 s together). Coverage, mutants, gatesim, rtl and equivalence pass
   (see the table). signoff-21's sign-off ran the testbench of commit
-  3c4e353; the check of row V9 came after it and passed bench and
-  coverage on the same RTL.
+  3c4e353; signoff-22's ran that of 4a1af87, with the check of row V9.
 - The cause of signoff-07's stop, confirmed on this machine and fixed.
 
 Open:
 
-- The mended RTL is not released. One clean build (signoff-21) passed
-  sign-off, `make release` (28 passed) and `make handoff`; no second clean
-  build has reached sign-off. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
+- The mended RTL is not released. Two clean builds (signoff-21 and
+  signoff-22, byte-equal databases) passed sign-off, and `make release`
+  (28 passed) and `make handoff` passed on signoff-21, but the two own
+  checks below fail on both. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
   released: its second build (signoff-20) stopped short of sign-off.
 - The own west-ports check fails on signoff-21 (7 misses at SS and at FF).
   The tree stage's repair put hold buffers on three west paths
