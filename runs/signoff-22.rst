@@ -68,4 +68,6 @@ and cells and outline (starting utilization 52.68%) fail.
 
 - ``make release`` and ``make handoff`` were not run on this layout; its
   final database equals signoff-21's, on which both passed.
-- The two own checks above fail, as on signoff-21.
+- The two own checks above fail, as on signoff-21. ``make check`` on this
+  build's placement fails on the same figure (``FAIL utilization 52.68% at
+  the start (setting 52%)``), and ``signoff run --early`` on it passes.

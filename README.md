@@ -207,10 +207,14 @@ Open:
   (fill_busy, returned_segment[1], returned_frame[0] and [1]) clock 10.2 to
   11.2 ps from their aim, against 10 ps. Sign-off's timing passes on all
   these paths.
-- The own cells-and-outline check fails on signoff-21: the starting
-  utilization is 52.68%, against the plan's 52% ± 0.5. The die is fixed,
-  and the mends (256 second-look flags and their priority encoder among
-  them) grew the synthesized cell area.
+- Starting utilization: 52.68% of the frozen core, against the 52% that
+  the requirements set for the start (the checks allow 0.5 points either
+  way). The outline is fixed, and the mends (the 256 second-look flags and
+  their priority encoder among them) grew the synthesized cell area. The
+  own cells-and-outline check and the floorplan check of `make check` fail
+  on it, so `make ci`, the test command, fails at its `check` step. Its
+  `function` and `early` steps pass (bench, coverage and mutants at
+  4a1af87; `signoff run --early` on signoff-22's placement).
 - The reset gate's crossings (rst_core_n into the registers behind the four
   gated handshake inputs) are listed to sign-off as scheme "other", with
   their reason, and sign-off does not verify them structurally. Without
