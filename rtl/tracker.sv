@@ -73,7 +73,8 @@ module tracker
 
   // A free entry keeps the index of the next free entry in the low bits of id.
   typedef struct packed {
-    logic [5:0]  zero;
+    logic [4:0]  zero;
+    logic        look;
     logic [7:0]  outstanding;
     logic [7:0]  highest_sent;
     logic        sent_any;
@@ -238,53 +239,30 @@ module tracker
 
   // An aborted message that is still being cut, or whose finish found no
   // room in the completion queue, finishes only through a second look. Its
-  // request is one flag per entry, so any number of messages can wait for
-  // room without holding up the ops behind them. The look is queued behind
-  // any cut that the cursor made before it saw trk_stop, since cuts go first;
-  // finishing at once could free the entry under that cut. The next flag to
-  // look at is chosen a cycle ahead, lowest index first.
-  logic         check_push;
-  logic [255:0] check_flags;
-  logic         check_valid;
-  logic [7:0]   check_head;
-  logic         check_found;
-  logic [7:0]   check_next;
-
-  always_comb begin
-    check_found = 1'b0;
-    check_next  = '0;
-    for (int entry = 255; entry >= 0; entry--) begin
-      if (check_flags[entry]) begin
-        check_found = 1'b1;
-        check_next  = 8'(entry);
-      end
-    end
-  end
+  // request is a bit in its own tracker entry, so any number of messages can
+  // wait for room without holding up the ops behind them. While any bit is
+  // set and the queue has room, a walk reads the used entries in index order
+  // in the port's spare cycles. Cuts rank above the walk, and the cursor
+  // offers no cut of a message once trk_stop names it, so every cut made
+  // before the stop is counted before the walk can reach the entry.
+  logic [8:0] look_count;
+  logic [7:0] look_index;
+  logic       look_set;
+  logic       look_clear;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      check_flags <= '0;
-      check_valid <= 1'b0;
+      look_count <= '0;
+      look_index <= '0;
     end else begin
+      case ({look_set, look_clear})
+        2'b10:   look_count <= look_count + 9'd1;
+        2'b01:   look_count <= look_count - 9'd1;
+        default: look_count <= look_count;
+      endcase
       if (grant_check) begin
-        check_flags[check_head] <= 1'b0;
+        look_index <= ({1'b0, look_index} + 9'd1 == fresh_next) ? 8'd0 : look_index + 8'd1;
       end
-      if (check_push) begin
-        check_flags[pushed_index] <= 1'b1;
-      end
-      // A granted head is used up, and the next one is chosen from the flags
-      // once its own flag has cleared.
-      if (check_valid) begin
-        check_valid <= ~grant_check;
-      end else begin
-        check_valid <= check_found;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (~check_valid) begin
-      check_head <= check_next;
     end
   end
 
@@ -398,12 +376,12 @@ module tracker
         grant_init = 1'b1;
       end else if (cut_held) begin
         grant_cut = 1'b1;
-      end else if (check_valid & room) begin
-        grant_check = 1'b1;
       end else if (abort_held & room) begin
         grant_abort = 1'b1;
       end else if (ack_held & room & ~out_held & ~trk_out_valid) begin
         grant_ack = 1'b1;
+      end else if ((look_count != 9'd0) & room) begin
+        grant_check = 1'b1;
       end
     end
   end
@@ -421,7 +399,7 @@ module tracker
       issue_index     = cut_index;
     end else if (grant_check) begin
       issue_operation = OP_CHECK;
-      issue_index     = check_head;
+      issue_index     = look_index;
     end else if (grant_out) begin
       issue_operation = OP_OUT;
       issue_index     = out_index;
@@ -491,7 +469,7 @@ module tracker
   logic   finish;
   logic   finish_status;
   logic   stop;
-  logic   recheck;
+  logic   look_now;
   logic   last_segment;
   logic   acknowledged;
 
@@ -499,6 +477,7 @@ module tracker
   assign current = (w_valid & w_write & (w_index == u_index)) ? w_entry : entry_t'(ram_read_data);
 
   assign live         = current.valid & u_initialised;
+  assign look_now     = current.look & u_initialised;
   assign last_segment = u_segment == current.length_m1[15:8];
   assign acknowledged = current.sent_any & (u_segment <= current.highest_sent);
 
@@ -508,7 +487,6 @@ module tracker
     finish        = 1'b0;
     finish_status = STATUS_OK;
     stop          = 1'b0;
-    recheck       = 1'b0;
 
     case (u_operation)
       OP_INIT: begin
@@ -554,18 +532,21 @@ module tracker
               finish        = 1'b1;
               finish_status = STATUS_ABORTED;
             end else begin
-              recheck = 1'b1;
+              updated.look = 1'b1;
             end
           end
         end
       end
 
       OP_CHECK: begin
-        if (live & current.aborted & (current.outstanding == 8'd0)) begin
-          updated.valid = 1'b0;
-          write_back    = 1'b1;
-          finish        = 1'b1;
-          finish_status = STATUS_ABORTED;
+        if (live & current.look) begin
+          updated.look = 1'b0;
+          write_back   = 1'b1;
+          if (current.aborted & (current.outstanding == 8'd0)) begin
+            updated.valid = 1'b0;
+            finish        = 1'b1;
+            finish_status = STATUS_ABORTED;
+          end
         end
       end
 
@@ -592,7 +573,14 @@ module tracker
       default: begin
       end
     endcase
+
+    if (~updated.valid) begin
+      updated.look = 1'b0;
+    end
   end
+
+  assign look_set   = u_valid & write_back & updated.look & ~look_now;
+  assign look_clear = u_valid & write_back & ~updated.look & look_now;
 
   // ---------------------------------------------------------------------------
   // Write-back
@@ -601,7 +589,6 @@ module tracker
   logic    w_finish;
   logic    w_loads_head;
   logic    w_stop;
-  logic    w_recheck;
   result_t w_result;
 
   always_ff @(posedge clk) begin
@@ -620,7 +607,6 @@ module tracker
       w_entry              <= updated;
       w_finish             <= finish;
       w_stop               <= stop;
-      w_recheck            <= recheck;
       w_loads_head          <= (u_operation == OP_INIT) & u_loads_head;
       w_result.index       <= u_index;
       w_result.status      <= finish_status;
@@ -640,7 +626,6 @@ module tracker
   assign load_head    = w_valid & w_loads_head;
   assign push         = w_valid & w_finish;
   assign pushed_index = w_index;
-  assign check_push   = w_valid & w_recheck;
 
   assign trk_stop_valid = w_valid & w_stop;
   assign trk_stop_index = w_index;
