@@ -316,8 +316,8 @@ run that covers it. Bench runs are named as in the testbench.
      - high
      - Every frame outcome is taken without waiting for room. A not-sent
        outcome that would finish its message while the queue is full sets
-       that entry's second-look flag, one per tracker entry, and the message
-       finishes through a later look once room opens, lowest index first.
+       a second-look bit in that tracker entry, and the message finishes
+       when a walk over the used entries reaches it once room opens.
      - backpressure (completion queue held: cpl_ready low across a tx reset,
        every slot from 13 on full, and messages acknowledged once each
        completing)

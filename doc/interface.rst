@@ -501,14 +501,16 @@ messages is free. A finished message's completion enters a queue of four
 completions behind cpl_data, and its tracker entry returns to the free pool in
 the same cycle. An acknowledgment, an ABORT or the initialization of an invalid
 destination that can finish a message waits while the queue is full. Frame
-outcomes, sent or not, and the initialization of a valid destination never
-wait for room. A not-sent outcome that would finish its message while the
-queue is full is taken all the same, and the message finishes through a second
-look once room opens. Any number of messages can wait for their second look,
-and they finish lowest tracker index first. During back-pressure on cpl_ready
-at most five completions wait, and entries are freed only as completions
-leave. After rst_core_n the free pool hands out entries 0 to 255 in order, and
-after that in the order in which they were freed.
+outcomes, sent or not, and the initialization of a valid destination never wait
+for room. A not-sent outcome that would finish its message while the queue is
+full is taken all the same, and the message finishes through a second look once
+room opens. Any number of messages can wait for their second look. While one
+waits and the queue has room, the tracker reads its used entries in index
+order, one in each cycle that no other update takes, and a waiting message
+finishes when this walk reaches its entry. During back-pressure on cpl_ready at
+most five completions wait, and entries are freed only as completions leave.
+After rst_core_n the free pool hands out entries 0 to 255 in order, and after
+that in the order in which they were freed.
 
 6.6 ABORT register
 ------------------

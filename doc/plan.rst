@@ -127,9 +127,10 @@ modules, one module per file.
        outcomes rank first after the free-list link and never wait for room
        in the queue. An aborted message that an outcome leaves with nothing
        outstanding while it is still being cut, or while the queue is full,
-       is finished by a second look, requested by one flag per entry
-       (256 flops) and taken lowest index first once room opens. An
-       acknowledgment waits while a frame outcome is held or queued.
+       is finished by a second look. Its request is a bit in the entry, and
+       a walk reads the used entries in index order in the port's spare
+       cycles while one waits and the queue has room. An acknowledgment
+       waits while a frame outcome is held or queued.
    * - host interface
      - hclk
      - none

@@ -57,7 +57,7 @@ has a check in the testbench that fails on the RTL before its mend.
   reset and drops. Sent outcomes came too late for a single
   acknowledgment, and frames after a tx reset were lost. Every outcome is
   now taken at once; a message that an outcome would finish without room
-  is flagged for a second look (one flag per tracker entry).
+  is marked for a second look (a bit in its tracker entry).
 - A late frame held up the complete frames behind it, which were then
   discarded one after another. A frame whose reads have not all returned
   29 cycles after the core sees slot f-3 start is now dropped without a
