@@ -364,8 +364,9 @@ run that covers it. Bench runs are named as in the testbench.
      - late (dropped ahead: two dropped frames of four one-segment messages
        whose last reads return around a sent frame's trailer, and one
        acknowledgment of the sent message 32 to 44 cycles after its trailer,
-       which must complete it) and backpressure (messages acknowledged once,
-       40 to 80 cycles after their trailer)
+       which must complete it, then three dropped frames with the
+       acknowledgment at 32 cycles) and backpressure (messages acknowledged
+       once, 40 to 80 cycles after their trailer)
    * - S1
      - The interface specification left seven points open or inexact: the
        order of an ABORT against acknowledgments, an ABORT write held by a
@@ -376,4 +377,6 @@ run that covers it. Bench runs are named as in the testbench.
      - low
      - Each point now states the outcome, or that the order is free, as the
        RTL already behaved.
-     - no new run, since the RTL did not change for them
+     - acks (a second ABORT write held in its data phase while the first
+       waits for completion-queue room); the other points need no new run,
+       since the RTL did not change for them

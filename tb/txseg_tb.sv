@@ -1137,6 +1137,100 @@ module txseg_tb;
     return acks.offered && acks.current.data[31:16] == id;
   endfunction
 
+  // Two fully sent messages are aborted while five completions wait behind a
+  // stalled cpl_ready. The first write is answered once the tracker holds it,
+  // and since that ABORT then waits for room, the second write must stay in
+  // its data phase with hreadyout low until cpl_ready rises.
+  localparam int ABORT_HOLD_HCLK = 60;
+
+  task automatic abort_behind_full_queue();
+    message      victims [2];
+    message      fillers [5];
+    int          writes [2];
+    int          held;
+    ahb_result_t result;
+    logic [31:0] data;
+    int          received;
+    real         deadline;
+    real         opened_ns;
+    real         answered_ns;
+
+    foreach (victims[number]) begin
+      victims[number] = make_message(1, 1024);
+      victims[number].acks_withheld = 1;
+      post(victims[number]);
+    end
+    foreach (victims[number]) begin
+      wait_delivered(victims[number], victims[number].segments(), 4000.0);
+    end
+
+    // Five completions waiting, four in the queue and one on the port
+    cpl_ready_percent = 0;
+    core_cycles(2);
+    received = completions.received;
+    foreach (fillers[number]) begin
+      fillers[number] = make_message(2, 256);
+      post(fillers[number]);
+    end
+    deadline = $realtime + 6000.0;
+    do begin
+      core_cycles(40);
+      ahb.read_register(ADDR_STATUS, data);
+    end while (int'(data[24:16]) != TRACKER_ENTRIES - 2 && $realtime < deadline && !stop_now);
+    if (int'(data[24:16]) != TRACKER_ENTRIES - 2 || completions.received != received) begin
+      error($sformatf("five completions did not come to wait behind cpl_ready (%0d free tracker entries)",
+                      data[24:16]));
+    end
+
+    // Both ABORTs queued back to back
+    foreach (victims[number]) begin
+      victims[number].abort_expected = 1;
+      victims[number].abort_cause    = "ABORT register";
+      writes[number] = ahb.queue_transfer(1'b1, ADDR_ABORT, 3'd2,
+                                          {victims[number].id, 8'h0, 8'(victims[number].index)});
+    end
+    ahb.wait_response(writes[0], result, data);
+    if (result != AHB_OKAY || completions.received != received) begin
+      error($sformatf("first ABORT answered %s after %0d completions left, expected OKAY with none", result.name(),
+                      completions.received - received));
+    end
+
+    // The second write's data phase, hreadyout low throughout
+    held = 0;
+    for (int cycle = 0; cycle < ABORT_HOLD_HCLK + 4 && held < ABORT_HOLD_HCLK && !stop_now; cycle++) begin
+      @(posedge hclk);
+      if (ahb.responses.exists(writes[1])) begin
+        error($sformatf("second ABORT answered after %0d hclk cycles in its data phase, while the first waited for completion-queue room",
+                        held));
+        break;
+      end
+      held += int'(ahb.data_busy && ahb.data_phase.number == writes[1]);
+    end
+    if (held < ABORT_HOLD_HCLK && !ahb.responses.exists(writes[1])) begin
+      error("second ABORT never reached its data phase");
+    end
+
+    // Room opens
+    opened_ns         = $realtime;
+    cpl_ready_percent = 100;
+    ahb.wait_response(writes[1], result, data);
+    answered_ns = $realtime;
+    if (result != AHB_OKAY) begin
+      error($sformatf("second ABORT answered %s once completion-queue room opened", result.name()));
+    end
+    foreach (victims[number]) begin
+      wait_message(victims[number], 2000.0);
+      if (victims[number].outcome != OUTCOME_ABORTED) begin
+        error($sformatf("%s not ABORTED by its ABORT write", victims[number].describe()));
+      end
+    end
+    foreach (fillers[number]) begin
+      wait_message(fillers[number], 2000.0);
+    end
+    note($sformatf("second ABORT held %0d hclk cycles, answered %0.1f ns after cpl_ready rose", held,
+                   answered_ns - opened_ns));
+  endtask
+
   task automatic run_acks();
     message      early;
     message      held [$];
@@ -1254,6 +1348,10 @@ module txseg_tb;
     equal = make_message(2, 1500, int'(aborted.id));
     post(equal);
     wait_message(equal, 4000.0);
+
+    // ABORT held behind an earlier one that waits for room
+    drain(10000.0);
+    abort_behind_full_queue();
 
     // Tracker full: parked messages on destinations with no slot, and
     // messages sent with their acknowledgments held
@@ -1986,9 +2084,9 @@ module txseg_tb;
     end
   endtask
 
-  // Each round drops two frames of four one-segment messages each, whose
-  // last reads return around the time at which the next slot's frame, sent,
-  // reaches the tracker. Every not-sent outcome ahead of it finishes its
+  // Each round drops two or three frames of four one-segment messages each,
+  // whose last reads return around the time at which the next slot's frame,
+  // sent, reaches the tracker. Every not-sent outcome ahead of it finishes its
   // message, so each takes a free-list link as well, and the sent outcome is
   // recorded late. The sent message gets one acknowledgment, a set number of
   // cycles after its trailer has left the pins, and must complete OK from it.
@@ -1998,26 +2096,154 @@ module txseg_tb;
   localparam int AHEAD_ACK_LAST     = 44;
   localparam int AHEAD_ACK_STEP     = 4;
 
-  task automatic dropped_ahead();
-    message      dropped [8];
+  // Three dropped frames, the last read of all DEEP_OFFSET_FIRST to
+  // DEEP_OFFSET_LAST cycles from the sent trailer. At about -10 cycles the
+  // sent frame is reported while the last segment of the first dropped frame
+  // waits in the tracker's holding register and the other two fill the
+  // decision queue, nine not-sent segments ahead of its first.
+  localparam int DEEP_OFFSET_FIRST  = -18;
+  localparam int DEEP_OFFSET_LAST   = -6;
+  localparam int DEEP_ACK           = 32;
+
+  int ahead_destinations [3] = '{0, 2, 3};
+  int ahead_rounds           = 0;
+  int ahead_lost             = 0;
+  int ahead_frames_dropped   = 0;
+
+  task automatic ahead_round(input int frames, input int offset, input int ack_cycles, output bit done);
+    message      dropped [$];
     message      sent;
     int          slot;
-    int          offset_first;
-    int          offset_last;
-    int          ack_first;
-    int          ack_last;
-    int          ack_step;
     int          tag;
     int          issued;
-    int          rounds;
-    int          lost_acks;
     real         deadline;
     real         trailer_ns;
     real         returned_ns;
     real         acked_ns;
     logic [31:0] data;
-    int          frames_dropped;
-    watchdog_ns          += 120000.0;
+    done = 0;
+
+    // Dropped frames on destinations 0, 2 and 3, then the sent one on 1
+    slot = slot_now() + LEAD_MAX + 8;
+    for (int frame = 0; frame < frames; frame++) begin
+      ahb.write_register(12'((slot + frame) % CALENDAR_SLOTS), 32'(calendar_entry(1, ahead_destinations[frame])),
+                         3'd0);
+      slot_excused[slot + frame] = 1;
+    end
+    ahb.write_register(12'((slot + frames) % CALENDAR_SLOTS), 32'(calendar_entry(1, 1)), 3'd0);
+    host_within_contract = 0;
+    host_hold_until_ns   = 1.0e18;
+    for (int number = 0; number < 4 * frames; number++) begin
+      dropped.push_back(make_message(ahead_destinations[number / 4], SEGMENT_BYTES));
+      dropped[number].abort_expected = 1;
+      dropped[number].abort_cause    = $sformatf("frame of slot %0d held past its read deadline", slot + number / 4);
+      post(dropped[number]);
+    end
+    sent = make_message(1, 4 * SEGMENT_BYTES);
+    sent.acks_withheld = 1;
+    post(sent);
+    deadline = $realtime + real'(LEAD_MAX + 8) * SLOT_WORDS * TX_PERIOD_NS;
+    do begin
+      @(posedge clk_core);
+      issued = sent.reads;
+      foreach (dropped[number]) begin
+        issued += dropped[number].reads;
+      end
+    end while (issued < 4 * frames + 4 && $realtime < deadline && !stop_now);
+    if (issued < 4 * frames + 4) begin
+      error($sformatf("offset %0d: reads of slots %0d to %0d not issued", offset, slot, slot + frames));
+      return;
+    end
+
+    // Every read back at once except the last of each dropped frame
+    for (int segment = 0; segment < 4; segment++) begin
+      tag = tag_of_read[sent.serial * 256 + segment];
+      repeat (tag_beats[tag]) host_script.push_back(tag);
+    end
+    foreach (dropped[number]) begin
+      tag = tag_of_read[dropped[number].serial * 256];
+      if (number % 4 != 3) begin
+        repeat (tag_beats[tag]) host_script.push_back(tag);
+      end
+    end
+    host_script_from_ns = $realtime;
+    while (host_script.size() > 0 && !stop_now) begin
+      @(posedge clk_core);
+    end
+
+    // Last beats of the dropped frames interleaved, the last of all offset
+    // cycles after the sent trailer leaves the pins
+    wait_slot(slot + frames - 3);
+    trailer_ns = sync_edge_ns[$] + real'(slot + frames - slot_now() + 1) * SLOT_WORDS * TX_PERIOD_NS
+                 + real'(SLOT_SYNC_LATENCY + VALID_WORDS) * TX_PERIOD_NS;
+    for (int beat = 0; beat < 4; beat++) begin
+      for (int frame = 0; frame < frames; frame++) begin
+        host_script.push_back(tag_of_read[dropped[4 * frame + 3].serial * 256]);
+      end
+    end
+    host_script_from_ns = trailer_ns + real'(offset - host_script.size()) * period_ns;
+    tag = tag_of_read[dropped[4 * frames - 1].serial * 256];
+    while (tag_busy[tag] && !stop_now) begin
+      @(posedge clk_core);
+    end
+    returned_ns = $realtime;
+
+    // One acknowledgment of the last segment, and no resend
+    deadline = $realtime + 200.0 * period_ns;
+    while (sent.delivered < 4 && $realtime < deadline && !stop_now) begin
+      @(posedge clk_core);
+    end
+    if (sent.delivered < 4) begin
+      error($sformatf("offset %0d: %s not sent in slot %0d", offset, sent.describe(), slot + frames));
+      return;
+    end
+    trailer_ns = sent.delivered_time + 0.5 * TX_PERIOD_NS;
+    acked_ns   = trailer_ns + (real'(ack_cycles) - 0.65) * period_ns;
+    ack_push(acked_ns, sent.acknowledgment(3), sent.serial, 0);
+    deadline = acked_ns + 400.0 * period_ns;
+    while (sent.outcome == OUTCOME_NONE && $realtime < deadline && !stop_now) begin
+      @(posedge clk_core);
+    end
+    if (sent.outcome != OUTCOME_OK) begin
+      error($sformatf("%s, acknowledged once %0d cycles after its trailer, with the last read of %0d dropped frames returned %0.1f cycles from that trailer, did not complete OK",
+                      sent.describe(), ack_cycles, frames, (returned_ns - trailer_ns) / period_ns));
+      ahead_lost++;
+      sent.acks_withheld = 0;
+      schedule_ack(sent, 3, 1);
+    end
+    foreach (dropped[number]) begin
+      wait_message(dropped[number], 2000.0);
+    end
+    wait_message(sent, 2000.0);
+    ahb.read_register(ADDR_FRAMES_DROPPED, data);
+    if (int'(data) != ahead_frames_dropped + frames) begin
+      error($sformatf("offset %0d: FRAMES_DROPPED reads %0d, expected %0d after slots %0d to %0d", offset, data,
+                      ahead_frames_dropped + frames, slot, slot + frames - 1));
+    end
+    ahead_frames_dropped = int'(data);
+    ahead_rounds++;
+    if (trace) begin
+      note($sformatf("%0d frames, offset %0d: last read %0.1f cycles from the trailer at %0.3f ns, acknowledged after %0d",
+                     frames, offset, (returned_ns - trailer_ns) / period_ns, trailer_ns, ack_cycles));
+    end
+
+    for (int frame = 0; frame <= frames; frame++) begin
+      ahb.write_register(12'((slot + frame) % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
+    end
+    done = 1;
+  endtask
+
+  task automatic dropped_ahead();
+    int          offset_first;
+    int          offset_last;
+    int          ack_first;
+    int          ack_last;
+    int          ack_step;
+    int          deep_first;
+    int          deep_last;
+    bit          done;
+    logic [31:0] data;
+    watchdog_ns          += 150000.0;
     ack_duplicate_percent = 0;
     ack_drop_percent      = 0;
     cpl_ready_percent     = 100;
@@ -2025,136 +2251,40 @@ module txseg_tb;
     full_slots_clear();
     calendar_load(PATTERN_NONE);
     ahb.read_register(ADDR_FRAMES_DROPPED, data);
-    frames_dropped = int'(data);
-    rounds    = 0;
-    lost_acks = 0;
+    ahead_frames_dropped = int'(data);
     offset_first = AHEAD_OFFSET_FIRST;
     offset_last  = AHEAD_OFFSET_LAST;
     ack_first    = AHEAD_ACK_FIRST;
     ack_last     = AHEAD_ACK_LAST;
     ack_step     = AHEAD_ACK_STEP;
+    deep_first   = DEEP_OFFSET_FIRST;
+    deep_last    = DEEP_OFFSET_LAST;
     void'($value$plusargs("ahead_first=%d", offset_first));
     void'($value$plusargs("ahead_last=%d", offset_last));
     void'($value$plusargs("ahead_ack_first=%d", ack_first));
     void'($value$plusargs("ahead_ack_last=%d", ack_last));
     void'($value$plusargs("ahead_ack_step=%d", ack_step));
+    void'($value$plusargs("deep_first=%d", deep_first));
+    void'($value$plusargs("deep_last=%d", deep_last));
 
-    for (int offset = offset_first; offset <= offset_last && !stop_now; offset++) begin
-      for (int ack_cycles = ack_first; ack_cycles <= ack_last && !stop_now; ack_cycles += ack_step) begin
-
-        // Destinations 0 and 2 for the dropped frames, then 1 for the sent one
-        slot = slot_now() + LEAD_MAX + 8;
-        ahb.write_register(12'(slot % CALENDAR_SLOTS), 32'(calendar_entry(1, 0)), 3'd0);
-        ahb.write_register(12'((slot + 1) % CALENDAR_SLOTS), 32'(calendar_entry(1, 2)), 3'd0);
-        ahb.write_register(12'((slot + 2) % CALENDAR_SLOTS), 32'(calendar_entry(1, 1)), 3'd0);
-        slot_excused[slot]     = 1;
-        slot_excused[slot + 1] = 1;
-        host_within_contract = 0;
-        host_hold_until_ns   = 1.0e18;
-        foreach (dropped[number]) begin
-          dropped[number] = make_message(number < 4 ? 0 : 2, SEGMENT_BYTES);
-          dropped[number].abort_expected = 1;
-          dropped[number].abort_cause    = $sformatf("frame of slot %0d held past its read deadline",
-                                                     slot + number / 4);
-          post(dropped[number]);
-        end
-        sent = make_message(1, 4 * SEGMENT_BYTES);
-        sent.acks_withheld = 1;
-        post(sent);
-        deadline = $realtime + real'(LEAD_MAX + 8) * SLOT_WORDS * TX_PERIOD_NS;
-        do begin
-          @(posedge clk_core);
-          issued = sent.reads;
-          foreach (dropped[number]) begin
-            issued += dropped[number].reads;
-          end
-        end while (issued < 12 && $realtime < deadline && !stop_now);
-        if (issued < 12) begin
-          error($sformatf("offset %0d: reads of slots %0d to %0d not issued", offset, slot, slot + 2));
-          break;
-        end
-
-        // Every read back at once except the last of each dropped frame
-        for (int segment = 0; segment < 4; segment++) begin
-          tag = tag_of_read[sent.serial * 256 + segment];
-          repeat (tag_beats[tag]) host_script.push_back(tag);
-        end
-        foreach (dropped[number]) begin
-          tag = tag_of_read[dropped[number].serial * 256];
-          if (number % 4 != 3) begin
-            repeat (tag_beats[tag]) host_script.push_back(tag);
-          end
-        end
-        host_script_from_ns = $realtime;
-        while (host_script.size() > 0 && !stop_now) begin
-          @(posedge clk_core);
-        end
-
-        // Last beats of the two frames interleaved, the last of all offset
-        // cycles after the sent trailer leaves the pins
-        wait_slot(slot - 1);
-        trailer_ns = sync_edge_ns[$] + real'(slot + 2 - slot_now() + 1) * SLOT_WORDS * TX_PERIOD_NS
-                     + real'(SLOT_SYNC_LATENCY + VALID_WORDS) * TX_PERIOD_NS;
-        for (int beat = 0; beat < 4; beat++) begin
-          host_script.push_back(tag_of_read[dropped[3].serial * 256]);
-          host_script.push_back(tag_of_read[dropped[7].serial * 256]);
-        end
-        host_script_from_ns = trailer_ns + real'(offset - host_script.size()) * period_ns;
-        tag = tag_of_read[dropped[7].serial * 256];
-        while (tag_busy[tag] && !stop_now) begin
-          @(posedge clk_core);
-        end
-        returned_ns = $realtime;
-
-        // One acknowledgment of the last segment, and no resend
-        deadline = $realtime + 200.0 * period_ns;
-        while (sent.delivered < 4 && $realtime < deadline && !stop_now) begin
-          @(posedge clk_core);
-        end
-        if (sent.delivered < 4) begin
-          error($sformatf("offset %0d: %s not sent in slot %0d", offset, sent.describe(), slot + 2));
-          break;
-        end
-        trailer_ns = sent.delivered_time + 0.5 * TX_PERIOD_NS;
-        acked_ns   = trailer_ns + (real'(ack_cycles) - 0.65) * period_ns;
-        ack_push(acked_ns, sent.acknowledgment(3), sent.serial, 0);
-        deadline = acked_ns + 400.0 * period_ns;
-        while (sent.outcome == OUTCOME_NONE && $realtime < deadline && !stop_now) begin
-          @(posedge clk_core);
-        end
-        if (sent.outcome != OUTCOME_OK) begin
-          error($sformatf("%s, acknowledged once %0d cycles after its trailer, with the last read of two dropped frames returned %0.1f cycles from that trailer, did not complete OK",
-                          sent.describe(), ack_cycles, (returned_ns - trailer_ns) / period_ns));
-          lost_acks++;
-          sent.acks_withheld = 0;
-          schedule_ack(sent, 3, 1);
-        end
-        foreach (dropped[number]) begin
-          wait_message(dropped[number], 2000.0);
-        end
-        wait_message(sent, 2000.0);
-        ahb.read_register(ADDR_FRAMES_DROPPED, data);
-        if (int'(data) != frames_dropped + 2) begin
-          error($sformatf("offset %0d: FRAMES_DROPPED reads %0d, expected %0d after slots %0d and %0d", offset, data,
-                          frames_dropped + 2, slot, slot + 1));
-        end
-        frames_dropped = int'(data);
-        rounds++;
-        if (trace) begin
-          note($sformatf("offset %0d: last read %0.1f cycles from the trailer, acknowledged after %0d", offset,
-                         (returned_ns - trailer_ns) / period_ns, ack_cycles));
-        end
-
-        ahb.write_register(12'(slot % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
-        ahb.write_register(12'((slot + 1) % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
-        ahb.write_register(12'((slot + 2) % CALENDAR_SLOTS), 32'(calendar_entry(0, 0)), 3'd0);
+    // Two dropped frames, the acknowledgment swept
+    done = 1;
+    for (int offset = offset_first; offset <= offset_last && done && !stop_now; offset++) begin
+      for (int ack_cycles = ack_first; ack_cycles <= ack_last && done && !stop_now; ack_cycles += ack_step) begin
+        ahead_round(2, offset, ack_cycles, done);
       end
     end
+
+    // Three dropped frames, the acknowledgment 32 cycles after the trailer
+    for (int offset = deep_first; offset <= deep_last && done && !stop_now; offset++) begin
+      ahead_round(3, offset, DEEP_ACK, done);
+    end
+
     host_within_contract = 1;
     host_hold_until_ns   = 0.0;
     drain(10000.0);
-    note($sformatf("dropped frames ahead of a sent one: %0d rounds, %0d single acknowledgments lost", rounds,
-                   lost_acks));
+    note($sformatf("dropped frames ahead of a sent one: %0d rounds, %0d single acknowledgments lost", ahead_rounds,
+                   ahead_lost));
   endtask
 
   task automatic run_late();
