@@ -470,8 +470,8 @@ detailed_placement
 # build 32 ps after it at FF. These registers are therefore clocked from
 # taps of their own, one for each kind, whose arrival is set against the mean
 # after the trees are built:
-# - read response (rdrsp_*): 520 registers, each one port buffer from its
-#   pin, beside the payload SRAMs that their pins lie over. Their paths are
+# - read response data (rdrsp_data): 512 registers, each one port buffer
+#   from its pin, beside the payload SRAMs that their pins lie over. Their paths are
 #   short, and at the mean they missed hold by up to 14 ps at FF (tree
 #   stage, placement parasitics) while setup had over 100 ps to spare at SS.
 #   Each path has a delay cell of its own (West response delay buffers,
@@ -495,13 +495,21 @@ detailed_placement
 #   +4.7 ps of hold at FF, with no hold buffer. Set later (21 and 15 ps at
 #   the tree stage), the tree stage's repair put a hold buffer on
 #   rdreq_ready's path into build_seg_valid.
+# The eight response control registers (rdrsp_valid, rdrsp_tag and
+# rdrsp_last into fill_busy, returned_segment, returned_frame and
+# response_last) are placed with the request logic, away from the payload
+# SRAMs, so they share the request tap. In the lowest response group their
+# own leaf hung 46 um from the group's tap, where the others lie within
+# 14 um, and signoff-21's final layout clocked them 10.2 to 11.2 ps after
+# the response aim, and 4.9 ps short of hold margin at the tree stage, which
+# took two hold buffers.
 # Placement already puts both groups beside their pins and the logic they
 # feed (x 31 to 60 um, next to the payload SRAMs), so they are not moved.
 proc west_port_registers {} {
   set groups [dict create request {} response {}]
   foreach bterm [$::block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rdreq|rdrsp)_} [$bterm getName] -> prefix]} continue
-    set group [expr {$prefix eq "rdreq" ? "request" : "response"}]
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rdreq|rdrsp)_([a-z]+)} [$bterm getName] -> prefix field]} continue
+    set group [expr {$prefix eq "rdreq" || $field ne "data" ? "request" : "response"}]
     set frontier [list [$bterm getNet]]
     set seen [dict create]
     while {[llength $frontier]} {
