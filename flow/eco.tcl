@@ -133,10 +133,14 @@ step_time "electrical repair"
 #   With their wires kept (below), the same repair lost 1.0 ps of hold and
 #   gained 2.0 ps of setup, so the margins stand for that routing; should
 #   the router fall back to the whole block, the check may stop the build.
+# - signoff-23, with the clock wires kept, lost 6.5 ps of hold on a staging
+#   write-data path (frame_transfer.stg_write_data[4] into the lane 0
+#   register file, +6.0 ps before routing, -0.5 ps after), and the check
+#   stopped the build. Hold repair therefore aims at 1 + 6.5, taken as 8 ps.
 set eco_setup_accept 3.0
 set eco_hold_accept  1.0
 set eco_setup_margin 10.0
-set eco_hold_margin  6.0
+set eco_hold_margin  8.0
 
 # Rebuffering stops with RSZ-0074 on a routed database, so setup repair
 # only sizes, swaps pins and threshold voltage.
