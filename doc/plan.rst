@@ -528,12 +528,14 @@ Group     Registers                              Aim        Reason
 request   103 registers behind rdreq_ready: the  2 ps       hold binds at FF on the shortest
           request header and data registers and  before     path (port buffer, wire, one AND3
           the request valid, skid and build      the mean   into build_seg_valid); setup at SS
-          flags; one tap                         at SS and  has room (a buffered fanout of 103
-                                                 FF         enables, 105 um from the pin)
-response  520 registers behind rdrsp_*: the      5 ps       two cells from the pin (the port
-          response data, tag, last and fill      before     buffer and a delay cell), so hold
-          flags; four taps, each over a quarter  the mean   binds at FF; the delay cell gives it,
-          of them by height                      at SS,     and the registers stay near the
+          flags, and the 8 response control      at SS and  has room (a buffered fanout of 103
+          registers behind rdrsp_valid,          FF         enables, 105 um from the pin); the
+          rdrsp_tag and rdrsp_last, which are               control registers are placed here,
+          placed with them; one tap                         away from the payload SRAMs
+response  512 registers behind rdrsp_data;       5 ps       two cells from the pin (the port
+          four taps, each over a quarter of      before     buffer and a delay cell), so hold
+          them by height                         the mean   binds at FF; the delay cell gives it,
+                                                 at SS,     and the registers stay near the
                                                  3 ps at    mean for the domain's skew and for
                                                  FF         setup at SS
 ========  =====================================  =========  ===================================
