@@ -293,3 +293,23 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,668 (sign-off)
      - signoff-22.rst
+   * - signoff-23
+     - e71cfce (walked second looks); global route from 9883fee
+     - ECO, stopped by its check (hold -0.5 ps after its routing)
+     - -17.0 (global route, plain); +2.0 (global route, critical nets first); +14.2 (ECO)
+     - not recorded
+     - -0.5 (FF, ECO)
+     - 0
+     - 0 after detailed routing and after the ECO's routing
+     - 10,596.7 (detailed route)
+     - signoff-23.rst
+   * - signoff-24
+     - fca6f73, stages to placement from signoff-23
+     - sign-off verdict (PASS), final layout; make own failed west ports
+     - +9.3 (sign-off, lane outputs); +14.1 on registers
+     - 0
+     - +3.8 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,540 (sign-off)
+     - signoff-24.rst

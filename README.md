@@ -9,55 +9,58 @@ slot on four 64-bit DDR lanes with forwarded clocks. Acknowledgments retire the
 segments and one completion leaves per message. The block holds nine SRAM
 macros and three asynchronous clocks (clk_core, tx_clk, hclk).
 
-![Final layout of run signoff-21, a clean build of the RTL of commit d43fa0b](runs/signoff-21.png)
+![Final layout of run signoff-24, the RTL of commit e71cfce with the flow of commit fca6f73](runs/signoff-24.png)
 
 The specification is in `doc/` (plan, interface, design review, integration
 notes) and the run records in `runs/`.
 
 ## Targets
 
-The figures below come from run signoff-21 (a clean build of commit d43fa0b:
-final layout, sign-off with `--record` on commit 18d73da's configuration, and
-`make own`) unless the source says otherwise. Timing, power and IR figures
+The figures below come from run signoff-24 (the RTL of commit e71cfce laid
+out by the flow of commit fca6f73: final layout, sign-off with `--record`,
+and `make own`) unless the source says otherwise. Timing, power and IR figures
 rest on the SRAMs' abstract, typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS | 0 ps at sign-off | +12.7 ps at registers (rdrsp_data[209]), +9.8 ps at the lane outputs (tx_data0[62]) | signoff-21, sign-off |
-| Hold, FF | 0 ps at sign-off | +2.6 ps (func), +2.6 ps (shift) | signoff-21, sign-off |
-| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.6 to +12.2 ps (margin +8.4), FF -9.2 to +8.6 ps (margin +12.8) | signoff-21, own script; sign-off passes |
-| Lane-to-lane tx_fclk skew | 120 ps | 30.3 ps (SS), 24.4 ps (FF) | signoff-21, own script |
-| Skew per domain | 80 ps | 62.4 ps clk_core, 40.6 tx_clk, 7.4 hclk (SS); 60.4, 41.9, 7.2 (FF) | signoff-21, own script |
-| Insertion per domain | 350 ps | 300.0 ps clk_core, 169.2 tx_clk, 74.3 hclk (SS) | signoff-21, own script |
-| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 44.4 ps | signoff-21, sign-off |
-| Signal slew | 320 ps (sign-off) | no miss (worst 276.1 ps) | signoff-21, sign-off |
-| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL and the final netlist | signoff-21, own script |
-| Slot period at full load | 36 tx_clk cycles | 36 | signoff-21, bench |
-| SLVT share | 28% | 3.39% of cells | signoff-21, own script |
-| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | 33,114.1 um2, 1.591; starting utilization 52.68% against the plan's 52% ± 0.5 (own check fails) | signoff-21, sign-off and own script |
-| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-21 |
-| DRC | no violation | none in the 69 of 345 windows that the deck ran | signoff-21, sign-off |
-| Placed instances | about 50,000 | 61,157 placed cells at sign-off | signoff-21, sign-off |
-| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.13% (7.91 mV) VDD, 1.16% (8.09 mV) VSS | signoff-21, sign-off |
-| Power, typical corner | none set | 82.8 mW, 13.7 mW of it in the clock network | signoff-21, sign-off |
-| Coverage, lines and branches | 90% | 99.76% lines, 99.80% branches | signoff-21, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 in control logic (90%); the four survivors have written arguments (tb/mutants.rst) | signoff-21, sign-off |
+| Setup, SS | 0 ps at sign-off | +14.1 ps at registers (rdrsp_data[330]), +9.3 ps at the lane outputs (tx_data0[58]) | signoff-24, sign-off |
+| Hold, FF | 0 ps at sign-off | +3.8 ps (func), +3.8 ps (shift) | signoff-24, sign-off |
+| Pin window per lane, SS and FF | ±30 ps (less sign-off's 8 ps uncertainty) | SS -13.4 to +12.7 ps (margin +8.6), FF -9.2 to +8.9 ps (margin +12.8) | signoff-24, own script; sign-off passes |
+| Lane-to-lane tx_fclk skew | 120 ps | 38.0 ps (SS), 27.8 ps (FF) | signoff-24, own script |
+| Skew per domain | 80 ps | 53.2 ps clk_core, 33.6 tx_clk, 3.9 hclk (SS); 44.5, 33.8, 4.2 (FF) | signoff-24, own script |
+| Insertion per domain | 350 ps | 297.4 ps clk_core, 165.1 tx_clk, 70.7 hclk (SS) | signoff-24, own script |
+| Clock-pin slew, typical | 60 ps (sign-off, ASAP7) | 44.9 ps | signoff-24, sign-off |
+| Signal slew | 320 ps (sign-off) | no miss | signoff-24, sign-off |
+| slot_sync to header at the pins | 4 tx_clk cycles | 3 cycles on the RTL and the final netlist | signoff-24, own script |
+| Slot period at full load | 36 tx_clk cycles | 36 | signoff-24, bench |
+| SLVT share | 28% | 3.37% of cells | signoff-24, own script |
+| Outline | die 33,114.1 um2, 1.58 to 1.62 tall | 33,114.1 um2, 1.591; starting utilization 52.14% against the plan's 52% ± 0.5 | signoff-24, sign-off and own script |
+| Routing layers | M1 to M7 | M2 to M7, no overflow, no routing violation | signoff-24 |
+| DRC | no violation | none in the 69 of 345 windows that the deck ran | signoff-24, sign-off |
+| Placed instances | about 50,000 | 60,600 placed cells at sign-off | signoff-24, sign-off |
+| Static IR drop per rail | 3% (plan's block share 1.0%) | 1.42% (9.92 mV) VDD, 1.40% (9.83 mV) VSS | signoff-24, sign-off |
+| Power, typical corner | none set | 82.0 mW, 13.0 mW of it in the clock network | signoff-24, sign-off |
+| Coverage, lines and branches | 90% | 99.76% lines, 99.60% branches | signoff-24, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 in control logic (90%); the four survivors have written arguments (tb/mutants.rst) | signoff-24, sign-off |
 
 ## Status
 
-The RTL of commit d43fa0b mends four faults: three found with input that
-the interface specification allows, and the record time of sent segments,
-found by working the mends through the specification's figures, which also
-moved the read deadline. Each is a row of the design review (V6 to V9) and
-has a check in the testbench that fails on the RTL before its mend.
+The RTL mends four faults: three found with input that the interface
+specification allows, and the record time of sent segments, found by
+working the mends through the specification's figures, which also moved
+the read deadline. Each is a row of the design review (V6 to V9) and has a
+check in the testbench that fails on the RTL before its mend.
 
 - A not-sent frame outcome that could finish its message waited for room
   in the completion queue, and with cpl_ready held low it held up every
   outcome behind it, the release of staging entries, the walk after a tx
   reset and drops. Sent outcomes came too late for a single
   acknowledgment, and frames after a tx reset were lost. Every outcome is
-  now taken at once; a message that an outcome would finish without room
-  is marked for a second look (a bit in its tracker entry).
+  now taken at once. A message that an outcome would finish without room
+  is marked for a second look by a bit in its tracker entry, and a walk
+  over the used entries finishes it once room opens (commit e71cfce,
+  which replaced 256 flags and brought the starting utilization back from
+  52.68% to 52.14%).
 - A late frame held up the complete frames behind it, which were then
   discarded one after another. A frame whose reads have not all returned
   29 cycles after the core sees slot f-3 start is now dropped without a
@@ -74,33 +77,33 @@ has a check in the testbench that fails on the RTL before its mend.
   rank first in the tracker, and an acknowledgment waits while an outcome
   is held or queued.
 
-Run signoff-21, a clean build of d43fa0b from an empty build folder in its
-own clone at 14 threads with release 1.0.1's flow, ended in SIGNOFF PASS
-(27 passed) with setup +12.7 ps at SS on registers, +9.8 ps at the lane
-outputs and hold +2.6 ps at FF, once the sign-off configuration listed the
-reset gate's crossings (commit 18d73da). `make own` failed two of its nine
-checks on it, west ports and cells and outline (see Open). `make release`
-on its layout ended in SIGNOFF PASS with 28 passed, and `make handoff`
-built every view from it and read each one back. Run signoff-22, a second
-clean build of the same RTL and flow in another clone, gave every stage
-database byte-equal to signoff-21's, global route's included, and its
-sign-off, with the testbench of commit 4a1af87 (which adds the check of row
-V9), ended in SIGNOFF PASS with 28 passed and every figure equal to the
-recorded run's; `make own` gave the same results. The mended RTL is not
-released, because two own checks fail. The integration notes and the lane pin-window report
-(runs/signoff-21-pin-window.rst) describe signoff-21's layout.
+Run signoff-24, the RTL of e71cfce laid out by the flow of fca6f73, ended
+in SIGNOFF PASS (27 passed) with setup +14.1 ps at SS on registers, +9.3 ps
+at the lane outputs and hold +3.8 ps at FF. `make own` passed eight of its
+nine checks on it, cells and outline included; the west-ports check fails
+(see Open). Its stages up to placement are those of run signoff-23, a
+clean build of e71cfce, copied into its build folder; their inputs did not
+change. signoff-23 showed three faults of the flow, each fixed for
+signoff-24: global route left -17.0 ps on rdreq_ready's paths, the eight
+response control registers clocked 10.5 to 11.0 ps after their aim, and
+the ECO lost 6.5 ps of hold in its routing, so its check stopped the
+build. A second clean build of fca6f73 (from an empty build folder) was
+started to repeat signoff-24; see the runs below for how far it got.
+The integration notes and the lane pin-window report describe the layout
+named in them.
 
-Release 1.0.1 was never released: its second clean build (signoff-20)
-stopped short of sign-off, and the RTL changed after it. Release 1.0
-(run signoff-05, below) stays the last signed-off release. A clean build of
-its flow on another machine stopped at the eco_vt stage with no sign-off
-verdict (run signoff-07); the flow changes that followed are listed below,
-and the flow of commit 233c435 built run signoff-19 to SIGNOFF PASS on the
-RTL of 84a863e.
+The mended RTL is not released: the west-ports own check fails on its
+layout. Release 1.0.1 was never released: its second clean build
+(signoff-20) stopped short of sign-off, and the RTL changed after it.
+Release 1.0 (run signoff-05, below) stays the last signed-off release. A
+clean build of its flow on another machine stopped at the eco_vt stage
+with no sign-off verdict (run signoff-07); the flow changes that followed
+are listed below, and the flow of commit 233c435 built run signoff-19 to
+SIGNOFF PASS on the RTL of 84a863e.
 
 No ECO script or metal patch belongs to one layout alone: each layout is
 rebuilt by the flow at its commit (release 1.0: 115d418; signoff-19:
-233c435; signoff-21: d43fa0b).
+233c435; signoff-21: d43fa0b; signoff-24: fca6f73).
 
 ### Release 1.0.1 flow
 
@@ -134,7 +137,18 @@ Release 1.0.1's flow, which also built signoff-21, differs from release
 - The finish stage connects the supply pins of dont_touch cells, which
   global_connect skips, and stops on any open supply pin.
 
-The runs of this flow so far, all but signoff-21 on the RTL of 84a863e:
+The flow of fca6f73, which built signoff-24, differs from it as follows.
+
+- The eight response control registers (behind rdrsp_valid, rdrsp_tag and
+  rdrsp_last) are clocked from the request tap, beside which they are
+  placed, so the request tap drives 111 registers and the response taps
+  512.
+- Global route loads the constraints and placement parasitics first and
+  routes the worst 1% of nets by slack first, on low-resistance layers.
+- The ECO repairs hold to 8 ps.
+
+The runs of these flows so far, signoff-08 to signoff-20 on the RTL of
+84a863e:
 
 | Run | Commit | Result |
 |---|---|---|
@@ -157,25 +171,38 @@ The runs of this flow so far, all but signoff-21 on the RTL of 84a863e:
 | signoff-20 | 233c435 | second clean build; databases to global route equal to signoff-19's (global route's bytes aside); its first detailed route was killed by the kernel's out-of-memory killer 55 minutes in, with signoff-19's sign-off, own checks and hand-off beside it; the second gave a routed database equal to signoff-19's; its ECO, sign-off and own checks were never run, and its build folder is gone |
 | signoff-21 | d43fa0b (mended RTL), sign-off on 18d73da | clean build of the mended RTL; placement 337,731.6 um; tree stage +3.0 ps setup and +2.3 ps hold, global route +0.3 and +6.0, detailed route +6.9 and -2.3 with 0 violations; ECO +16.9 ps and +2.6 ps, check passed, eco_vt swapped no cell; first sign-off failed crossings (the reset gate and a merged Gray bit unlisted), then SIGNOFF PASS, 27 passed (setup +12.7 ps on registers, +9.8 ps at the lane outputs, hold +2.6 ps at FF); `make own` failed west ports (7 misses) and cells and outline (starting utilization 52.68%); `make release` 28 passed; `make handoff` read back every view |
 | signoff-22 | c2943b8 (RTL and flow of d43fa0b), sign-off on 4a1af87 | second clean build; every stage database byte-equal to signoff-21's, global route's included; SIGNOFF PASS, 28 passed with every figure equal to signoff-21's recorded ones; `make own` as signoff-21 |
+| signoff-23 | e71cfce (walked second looks), global route from 9883fee | clean build; starting utilization 52.14%; global route -17.0 ps at SS on rdreq_ready's paths, stopped in detailed route; global route again on its tree database with critical nets first: +2.0 ps, no overflow; detailed route +5.9 and -1.0 ps, 0 violations; ECO +10.6 and +6.0 ps before its routing, +14.2 and -0.5 ps after it, and its check stopped the build; own west-ports check at the tree stage: the eight response control registers 10.5 to 11.0 ps after their aim at SS |
+| signoff-24 | fca6f73, stages to placement from signoff-23 | tree stage +4.9 and +4.3 ps, global route -0.4 and -2.1 ps, detailed route +11.4 and -5.2 ps with 0 violations, ECO +13.8 and +3.8 ps after routing, check passed; SIGNOFF PASS, 27 passed (setup +14.1 ps on registers, +9.3 ps at the lane outputs, hold +3.8 ps at FF); `make own` failed west ports only (48 request registers 10.1 to 14.6 ps before their aim at SS) |
 
 RTL freeze: the RTL was frozen at commit 84a863e. It changed since at
 974dd6a, 26bbf0d and d43fa0b, each for the failing cases in its commit
-message and in the design review (rows V6 to V9); any further change needs
-a reason from a report, a review or a failing test. The outline is a
+message and in the design review (rows V6 to V9), and at e71cfce, for the
+starting utilization that the floorplan check of signoff-21 and signoff-22
+failed (52.68%); any further change needs a reason from a report, a review
+or a failing test. The outline is a
 die of 144.288 x 229.500 um (33,114.1 um2) around a core of
 142.128 x 227.340 um.
 
 Closed:
 
-- The mended RTL (d43fa0b): run signoff-21 ended in SIGNOFF PASS (27
-  passed) with setup +12.7 ps on registers and +9.8 ps at the lane outputs
-  at SS and hold +2.6 ps at FF; `make own` passed its clock-tree, lane
-  pin-window, scan-shift, four-state and slot_sync latency checks (see Open
-  for the other two).
+- The mended RTL (e71cfce): run signoff-24 ended in SIGNOFF PASS (27
+  passed) with setup +14.1 ps on registers and +9.3 ps at the lane outputs
+  at SS and hold +3.8 ps at FF; `make own` passed its clock-tree, lane
+  pin-window, cells-and-outline, scan-shift, four-state and slot_sync
+  latency checks (see Open for west ports).
+- Starting utilization: 52.14% of the frozen core (signoff-23 and
+  signoff-24), within the 52% ± 0.5 of the plan, so the floorplan check of
+  `make check` passes again.
 - The three faults of the completion queue, the late frame and the
   power-up ports, and the record time of sent segments behind dropped
   frames: each has its testbench check, which fails on the RTL before its
-  mend (design review, rows V6 to V9).
+  mend (design review, rows V6 to V9). The record time is also checked with
+  three dropped frames ahead, which reached the nine not-sent segments of
+  the interface specification, section 6.4, in 2 of its 13 rounds in a
+  probe build.
+- A second ABORT write held in its data phase while the first waits for
+  completion-queue room (interface 6.6) has its check in the acks run,
+  which fails when the tracker takes the second ABORT at once.
 - The interface specification's seven open or inexact points (design
   review, row S1).
 - Release 1.0: sign-off of run signoff-05 in func and shift at SS, TT and
@@ -185,36 +212,26 @@ Closed:
   from router vias beside the clock gates' pin cuts, which V1 obstructions
   now keep away during routing.
 - Electrical: no slew, capacitance or fanout miss; clock-pin slew at TT
-  44.4 ps (signoff-21).
+  44.9 ps (signoff-24).
 - Outline: die area and aspect meet the goals.
 - Specification, review table, reference model and testbench (12 runs,
-  8.8 s together). Coverage, mutants, gatesim, rtl and equivalence pass
-  (see the table). signoff-21's sign-off ran the testbench of commit
-  3c4e353; signoff-22's ran that of 4a1af87, with the check of row V9.
+  about 8.7 s together). Coverage, mutants, gatesim, rtl and equivalence
+  pass (see the table), with the testbench of commit c0bf763 in
+  signoff-24's sign-off.
 - The cause of signoff-07's stop, confirmed on this machine and fixed.
 
 Open:
 
-- The mended RTL is not released. Two clean builds (signoff-21 and
-  signoff-22, byte-equal databases) passed sign-off, and `make release`
-  (28 passed) and `make handoff` passed on signoff-21, but the two own
-  checks below fail on both. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
+- The mended RTL is not released, because the own west-ports check fails
+  on signoff-24 (48 misses at SS, none at FF). The request group's 103
+  registers clock 10.3 to 16.6 ps before the reference at SS, 10.1 to
+  14.6 ps beyond their aim of 2 ps before it, against 10 ps. The taps are
+  set at the tree stage with a fixed 6 ps allowance for the drift to the
+  final extraction; the request group drifted 12.8 ps in this build
+  against 7.5 ps in signoff-21, for a reason not found. No west path
+  carries a hold buffer, and sign-off's setup and hold pass on every west
+  path. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
   released: its second build (signoff-20) stopped short of sign-off.
-- The own west-ports check fails on signoff-21 (7 misses at SS and at FF).
-  The tree stage's repair put hold buffers on three west paths
-  (rdreq_ready to build_seg_valid, and rdrsp_valid and rdrsp_tag[1] to
-  fill_busy and returned_segment[1]), and four response control registers
-  (fill_busy, returned_segment[1], returned_frame[0] and [1]) clock 10.2 to
-  11.2 ps from their aim, against 10 ps. Sign-off's timing passes on all
-  these paths.
-- Starting utilization: 52.68% of the frozen core, against the 52% that
-  the requirements set for the start (the checks allow 0.5 points either
-  way). The outline is fixed, and the mends (the 256 second-look flags and
-  their priority encoder among them) grew the synthesized cell area. The
-  own cells-and-outline check and the floorplan check of `make check` fail
-  on it, so `make ci`, the test command, fails at its `check` step. Its
-  `function` and `early` steps pass (bench, coverage and mutants at
-  4a1af87; `signoff run --early` on signoff-22's placement).
 - The reset gate's crossings (rst_core_n into the registers behind the four
   gated handshake inputs) are listed to sign-off as scheme "other", with
   their reason, and sign-off does not verify them structurally. Without
@@ -222,19 +239,18 @@ Open:
   cycles before its domain reset that its peer never saw, and the reset
   would clear them. Whether to leave that gate out, and with it these
   crossings, is open; it needs a new layout.
-- The record time of a sent segment behind the outcomes of dropped frames
-  is tested with two dropped frames ahead (eight outcomes), not with the
-  nine that the interface specification, section 6.4, allows at most.
-- No run checks that a second ABORT write is held in its data phase until
-  the completion queue has room, although backpressure reaches that state.
+- The three-frame rounds of the dropped-ahead check do not count the
+  not-sent segments ahead of the sent frame in the bench itself; a probe
+  build (not committed) counted nine in 2 of 13 rounds, so a timing change
+  in the RTL could move the sweep off that case unseen.
+- Branch coverage misses tracker.sv line 545's else: a second look that
+  finds its message with segments outstanding again, after a cut that the
+  cursor made before its stop. No run reaches it.
 - The response paths' hold comes from a delay cell by design after each
   response port buffer, not from the clock: with the derates on both clock
   paths, hold at FF with the flow's 6 ps margin needs their registers about
   26 ps before the mean, which costs the domain's skew (87.8 ps in
   signoff-13).
-- The west taps are set at the tree stage, on placement's wire estimate,
-  and allow a fixed 6 ps for the drift to the final extraction, measured in
-  one build (signoff-13).
 - Placement does not repeat exactly: optimize_mirroring, even on one
   thread, set two response registers' orientation differently in signoff-15
   than in signoff-13 and signoff-16. The tool keeps its net boxes in a hash
@@ -245,13 +261,15 @@ Open:
 - The ECO does not route only what it changed. Three incremental attempts
   stopped in the router's third pass (DRT-0206, DRT-1231), so it routes the
   signal nets of the whole block again, keeping the clock nets' wires but
-  for those of the clock pins.
+  for those of the clock pins. Its routing lost 6.5 ps of hold on one path
+  in signoff-23 and 4.2 ps in signoff-24, so hold is repaired to 8 ps.
 - The ECO's hold buffers are chosen before their nets have wires. On a
   long net this can cost far more setup than the estimate shows (signoff-15:
   an HB4xp67 on rdreq_ready's 105 um net, 130.5 ps once routed); the ECO
   check stops such a build.
-- The plan gives the block 1.0% of the IR-drop budget; signoff-21 reads
-  1.13% (7.91 mV) on VDD and 1.16% (8.09 mV) on VSS (signoff-19: 1.08% and 1.06%), within the specification's 3%.
+- The plan gives the block 1.0% of the IR-drop budget; signoff-24 reads
+  1.42% (9.92 mV) on VDD and 1.40% (9.83 mV) on VSS at a clk_core leaf
+  buffer (signoff-21: 1.13% and 1.16%), within the specification's 3%.
 - The DRC deck samples 69 of the die's 345 windows per draw.
 
 ## Release 1.0
