@@ -157,9 +157,23 @@ signoff-24      +0.5 ps         -12.3 ps        -12.8
 ==============  ==============  ==============  ======
 
 The response groups drifted by -5.5 ps (signoff-21) and -7.8 ps here. The
-larger drift of this build is not explained, and the flow's allowance was
-not changed on one build's figure. Sign-off's setup and hold pass on every
-west path (request setup at SS +28.4 ps, hold at FF +18.6 ps).
+own check's reference, the mean clock arrival of all clk_core sinks, and
+the request group's own arrival split the drift as follows (SS, ps):
+
+==============  ========================  ========================
+Run             Mean of all sinks         Request group
+==============  ========================  ========================
+signoff-21      266.0 to 244.0 (-22.0)    269.7 to 240.2 (-29.5)
+signoff-24      267.9 to 250.3 (-17.6)    268.4 to 238.0 (-30.4)
+==============  ========================  ========================
+
+The request tap's arrival fell by about 30 ps in both builds. The rest of
+the tree fell 4.4 ps less in this build, so the mean stayed later and the
+request group ended early against it. Which of this build's changes slowed
+the tree's routed wires (global route's critical-net order, or the ECO) was
+not measured, and the flow's allowance was not changed on one build's
+figure. Sign-off's setup and hold pass on every west path (request setup at
+SS +28.4 ps, hold at FF +18.6 ps).
 
 5 Not done
 ==========

@@ -227,8 +227,12 @@ Open:
   registers clock 10.3 to 16.6 ps before the reference at SS, 10.1 to
   14.6 ps beyond their aim of 2 ps before it, against 10 ps. The taps are
   set at the tree stage with a fixed 6 ps allowance for the drift to the
-  final extraction; the request group drifted 12.8 ps in this build
-  against 7.5 ps in signoff-21, for a reason not found. No west path
+  final extraction. The request tap's own arrival fell about 30 ps from
+  the tree stage to the final layout in signoff-21 and in signoff-24
+  alike, but the mean of all clk_core sinks fell 22.0 ps in signoff-21
+  and 17.6 ps in signoff-24, so the request group ended 12.8 ps early
+  against the mean instead of 7.5 ps. Which change slowed the tree's
+  routed wires was not measured. No west path
   carries a hold buffer, and sign-off's setup and hold pass on every west
   path. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
   released: its second build (signoff-20) stopped short of sign-off.
