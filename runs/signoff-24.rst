@@ -175,7 +175,35 @@ not measured, and the flow's allowance was not changed on one build's
 figure. Sign-off's setup and hold pass on every west path (request setup at
 SS +28.4 ps, hold at FF +18.6 ps).
 
-5 Not done
+5 Release run and hand-off
+==========================
+
+Sign-off with its release bars, which compare every figure with the
+recorded run's, ran on the same final layout (the recipe of ``make
+release``, run by hand in the build's clone) and took 17.2 minutes:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS txseg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` built the views from this layout and read each one back:
+
+::
+
+   PASS lef (0 s)
+   PASS physical (6 s)
+     physical netlist: 146553 instances, 85944 fill, decap and tap, 9 macros, 0 supply pins open
+   PASS timing_func_SS (21 s)
+     timing func SS setup: worst slack 9.3 ps, total negative 0.0 ps, 0 failing endpoints
+     timing func SS hold: worst slack 8.6 ps, total negative 0.0 ps, 0 failing endpoints
+   PASS timing_func_FF (21 s)
+     timing func FF hold: worst slack 3.8 ps, total negative 0.0 ps, 0 failing endpoints
+   PASS netlists: 60609 instances with a function in both
+
+The lane pin-window report of this run is signoff-24-pin-window.rst.
+
+6 Not done
 ==========
 
 - The west-ports own check fails, as above.
