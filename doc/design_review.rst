@@ -9,7 +9,7 @@ The plan was reviewed against the statement of work by working concrete cases
 through it and recomputing its budgets. Findings L1 to O8 come from the review
 of the plan, numbered by kind (L for limits and errors, B for budgets, O for
 ordinary operation), R2-1 to R2-5 from the second review of the changed
-architecture, V1 to V9 from verification and layout runs, and S1 from a check
+architecture, V1 to V10 from verification and layout runs, and S1 from a check
 of the interface specification against the RTL. Every finding is listed below
 with its failing case, its severity, the fix or the reason for none, and the
 run that covers it. Bench runs are named as in the testbench.
@@ -367,6 +367,18 @@ run that covers it. Bench runs are named as in the testbench.
        which must complete it, then three dropped frames with the
        acknowledgment at 32 cycles) and backpressure (messages acknowledged
        once, 40 to 80 cycles after their trailer)
+   * - V10
+     - The mends of rows V6 to V9 grew the synthesized cells to 52.68% of
+       the frozen core at the start (run signoff-21), against the 52% of the
+       statement of work. The 256 second-look flags, with their set and clear
+       decoders and the lowest-index search, were most of the growth.
+     - medium
+     - Each tracker entry keeps its second-look request in a spare bit, and
+       a walk reads the used entries in index order in the port's spare
+       cycles while one waits and the completion queue has room. The start
+       is 52.14%.
+     - backpressure (completion queue held, as in row V6), the floorplan
+       check of the CI and runs signoff-23 and signoff-24
    * - S1
      - The interface specification left seven points open or inexact: the
        order of an ABORT against acknowledgments, an ABORT write held by a
