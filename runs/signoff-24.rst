@@ -175,6 +175,24 @@ not measured, and the flow's allowance was not changed on one build's
 figure. Sign-off's setup and hold pass on every west path (request setup at
 SS +28.4 ps, hold at FF +18.6 ps).
 
+A trial on copies of the final database put one more buffer ahead of the
+request tap, beside it, and ran the own check with the final extraction
+(the new net between the buffer and the tap without parasitics). Neither
+copy went through routing, the ECO or sign-off.
+
+======================  ===================  ===================  ==========
+Buffer ahead of tap     Request mean, SS     Request mean, FF     Misses
+======================  ===================  ===================  ==========
+none (final layout)     -12.3 ps             -5.3 ps              48 SS
+SLVT BUFx12f            +0.7 ps              +3.2 ps              0
+LVT BUFx2               +11.6 ps             +8.0 ps              104 SS, 67 FF
+======================  ===================  ===================  ==========
+
+With the BUFx12f the request paths read +40.8 ps of setup at SS and +9.2 ps
+of hold at FF, and the response control registers on the same tap +9.9 ps
+of hold at FF. Setting the taps again on the routed database, in the ECO,
+would take the drift out of the aim.
+
 5 Release run and hand-off
 ==========================
 

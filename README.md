@@ -234,7 +234,11 @@ Open:
   alike, but the mean of all clk_core sinks fell 22.0 ps in signoff-21
   and 17.6 ps in signoff-24, so the request group ended 12.8 ps early
   against the mean instead of 7.5 ps. Which change slowed the tree's
-  routed wires was not measured. No west path
+  routed wires was not measured. On a copy of the final database, one
+  more SLVT BUFx12f ahead of the request tap put the group at +0.7 ps (SS)
+  and +3.2 ps (FF) from the reference, and the own check passed at both
+  corners (no routing, ECO or sign-off of that copy); setting the taps in
+  the ECO, on the routed database, is the next step. No west path
   carries a hold buffer, and sign-off's setup and hold pass on every west
   path. Release 1.0.1 (flow 233c435 on the RTL of 84a863e) was never
   released: its second build (signoff-20) stopped short of sign-off.
