@@ -313,3 +313,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,540 (sign-off)
      - signoff-24.rst
+   * - signoff-25
+     - bf0c20f (RTL and flow of fca6f73, second clean build); sign-off at 0c2afd0
+     - sign-off verdict (PASS, 28 with the release comparison), final layout; reports, netlist and extraction equal to signoff-24's
+     - +9.3 (sign-off, lane outputs); +14.1 on registers
+     - 0
+     - +3.8 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,540 (sign-off)
+     - signoff-25.rst

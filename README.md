@@ -87,8 +87,11 @@ change. signoff-23 showed three faults of the flow, each fixed for
 signoff-24: global route left -17.0 ps on rdreq_ready's paths, the eight
 response control registers clocked 10.5 to 11.0 ps after their aim, and
 the ECO lost 6.5 ps of hold in its routing, so its check stopped the
-build. A second clean build of fca6f73 (from an empty build folder) was
-started to repeat signoff-24; see the runs below for how far it got.
+build. Run signoff-25, a second clean build of the same RTL and flow
+from an empty build folder, repeated signoff-24: its netlist, extraction
+and reports equal signoff-24's at every stage (the databases' bytes differ
+from global route on), and its sign-off with the release bars ended in
+SIGNOFF PASS with 28 passed.
 `make release` on signoff-24's layout ended in SIGNOFF PASS with 28
 passed, and `make handoff` built every view from it and read each one
 back. The integration notes and the lane pin-window report
@@ -175,6 +178,7 @@ The runs of these flows so far, signoff-08 to signoff-20 on the RTL of
 | signoff-22 | c2943b8 (RTL and flow of d43fa0b), sign-off on 4a1af87 | second clean build; every stage database byte-equal to signoff-21's, global route's included; SIGNOFF PASS, 28 passed with every figure equal to signoff-21's recorded ones; `make own` as signoff-21 |
 | signoff-23 | e71cfce (walked second looks), global route from 9883fee | clean build; starting utilization 52.14%; global route -17.0 ps at SS on rdreq_ready's paths, stopped in detailed route; global route again on its tree database with critical nets first: +2.0 ps, no overflow; detailed route +5.9 and -1.0 ps, 0 violations; ECO +10.6 and +6.0 ps before its routing, +14.2 and -0.5 ps after it, and its check stopped the build; own west-ports check at the tree stage: the eight response control registers 10.5 to 11.0 ps after their aim at SS |
 | signoff-24 | fca6f73, stages to placement from signoff-23 | tree stage +4.9 and +4.3 ps, global route -0.4 and -2.1 ps, detailed route +11.4 and -5.2 ps with 0 violations, ECO +13.8 and +3.8 ps after routing, check passed; SIGNOFF PASS, 27 passed (setup +14.1 ps on registers, +9.3 ps at the lane outputs, hold +3.8 ps at FF); `make own` failed west ports only (48 request registers 10.1 to 14.6 ps before their aim at SS); `make release` 28 passed; `make handoff` read back every view |
+| signoff-25 | bf0c20f (RTL and flow of fca6f73), sign-off on 0c2afd0 | second clean build from an empty folder; databases equal to signoff-24's to the tree stage, and from global route on every report, netlist and extraction equal (the databases' bytes differ); sign-off with the release bars SIGNOFF PASS, 28 passed, record 19 of 19 |
 
 RTL freeze: the RTL was frozen at commit 84a863e. It changed since at
 974dd6a, 26bbf0d and d43fa0b, each for the failing cases in its commit
