@@ -52,8 +52,8 @@ Sign-off with its release bars took 15.2 minutes:
 
 ::
 
-   PASS  slack        36 of 36 items passed
-   PASS  gatesim      24 of 24 items passed
+   PASS  slack        36 of 36 items passed, 122 s
+   PASS  gatesim      24 of 24 items passed, 791 s
    PASS  mutants      2 of 2 items passed, 908 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS txseg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
