@@ -9,7 +9,7 @@ The plan was reviewed against the statement of work by working concrete cases
 through it and recomputing its budgets. Findings L1 to O8 come from the review
 of the plan, numbered by kind (L for limits and errors, B for budgets, O for
 ordinary operation), R2-1 to R2-5 from the second review of the changed
-architecture, V1 to V10 from verification and layout runs, and S1 from a check
+architecture, V1 to V12 from verification and layout runs, and S1 from a check
 of the interface specification against the RTL. Every finding is listed below
 with its failing case, its severity, the fix or the reason for none, and the
 run that covers it. Bench runs are named as in the testbench.
@@ -358,8 +358,9 @@ run that covers it. Bench runs are named as in the testbench.
        left the pins, against the 32 cycles within which an acknowledgment
        must count.
      - medium
-     - Frame outcomes rank first after the free-list link. A sent segment is
-       then recorded within 30.4 cycles of its trailer, or within 85 cycles
+     - Frame outcomes take turns with cuts, links and initializations, so at
+       most one other update falls between two outcomes. A sent segment is
+       then recorded within 23.4 cycles of its trailer, or within 60 cycles
        when the outcomes of dropped frames are ahead of it, and an
        acknowledgment waits while any outcome is held or queued, so one
        presented 32 or more cycles after the trailer always counts (the
@@ -382,6 +383,43 @@ run that covers it. Bench runs are named as in the testbench.
        is 52.14%.
      - backpressure (completion queue held, as in row V6), the floorplan
        check of the CI and runs signoff-23 and signoff-24
+   * - V11
+     - cpl_ready low, a message dropped while five completions wait, so it
+       waits for its second look, then rst_core_n. Twelve descriptors later
+       take the entries again, and another message waits for its second look.
+       Its initialization met the old request bit in the entry and counted a
+       request down that had never been counted, so the count of waiting
+       requests wrapped, later reached zero with a request still set, and the
+       walk stopped. The message never completed and FREE_ENTRIES stayed at
+       255. The SRAM's power-up content could do the same.
+     - high
+     - An initialization no longer counts a request bit left in the entry it
+       overwrites, so the count equals the requests set since rst_core_n,
+       whatever the SRAM held before (the interface specification, section
+       6.5).
+     - reset_core (the case as described, with every completion and
+       FREE_ENTRIES checked once cpl_ready rises); random starts of the RTL
+       and both netlists
+   * - V12
+     - A tx reset voids eight or more built frames, and sixteen descriptors
+       arrive at once. The walk reports the voided frames' outcomes while
+       intake initializes the new messages, and both ranked above cuts in the
+       tracker, so the first frame after the reset presented its last read
+       up to 31.5 cycles after slot 0 started and was dropped although its
+       host returned every read within the bound. The build's working figure
+       of 16 cycles also left out the loads of further messages, so a frame
+       of four short messages built at its latest could not meet it with any
+       ranking.
+     - high
+     - The cuts of one message in one frame gather into one tracker update,
+       and frame outcomes take turns with cuts, links and initializations,
+       so a build waits at most one cycle at each change of message. The
+       working figure is now counted step by step as 26 cycles, and T is set
+       from it at 431 ns, which keeps every slack of the derivation (the
+       interface specification, sections 6.4, 7.2 and 7.3).
+     - reset_tx (six tx resets with the first frame's reads held to T, and
+       the build check of every run, which fails a frame whose last read is
+       presented later than the working figure allows)
    * - S1
      - The interface specification left seven points open or inexact: the
        order of an ABORT against acknowledgments, an ABORT write held by a

@@ -367,7 +367,7 @@ specification, section 7.1, whose figures are listed below.
 ============================================  ======================================
 Figure                                        Value
 ============================================  ======================================
-Latency, request to the last beat of a read   T = 440 ns (495 clk_core cycles)
+Latency, request to the last beat of a read   T = 431 ns (484.9 clk_core cycles)
 Fill beats in any window of W cycles          B = 50
 Window                                        W = 146 clk_core cycles
 ============================================  ======================================

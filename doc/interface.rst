@@ -456,17 +456,18 @@ is in the decision queue within 6.4 cycles of its trailer (the first two
 steps below and the cycle of the push), so the acknowledgment never overtakes
 it.
 
-The tracker records a sent segment within 32 cycles of the trailer, unless
+The tracker records a sent segment within 23.4 cycles of the trailer, unless
 the outcomes of dropped frames are reported just ahead of it.
 
-Frame outcomes rank first among the tracker's updates, after the free-list
-link. Each update's write-back takes the tracker SRAM port two cycles after
-its read, and the outcome holding register takes the next segment only in the
-cycle after a grant, so the segments of a frame are granted at best every
-3 cycles. An update of lower rank can take the cycle in between, which makes
-4 cycles, and a link can follow each of the two updates when it finishes a
-message, which makes 6. The figure is the sum of the steps below for the last
-of four segments, in clk_core cycles.
+The tracker SRAM port takes one access a cycle, and each update's write-back
+takes it two cycles after the update's read. Frame outcomes take turns with
+cuts, free-list links and initializations. An outcome is granted first unless
+the last of these granted was an outcome and one of the others is waiting, so
+at most one other update falls between two outcomes. The outcome holding
+register takes the next segment only in the cycle after a grant, so the
+segments of a frame are granted at best every 3 cycles, and every 4 cycles
+when another update takes the cycle in between. The figure is the sum of the
+steps below for the last of four segments, in clk_core cycles.
 
 ===============================================================  ======
 Step                                                             Cycles
@@ -474,17 +475,17 @@ Step                                                             Cycles
 Finished count steps, one tx_clk cycle after the trailer leaves  1.4
 Crossing path, two synchronizer flops and the core's copy        4
 Decision queue to the outcome holding register                   2
-First segment, behind write-backs and links already due          4
-Three further segments                                           18
+First segment, behind two write-backs and one other update       3
+Three further segments                                           12
 Read of the update at the end of its grant cycle                 1
-Total                                                            30.4
+Total                                                            23.4
 ===============================================================  ======
 
 The outcomes of dropped frames are reported when their last read returns and
 take the same path. Up to nine of their segments can be ahead of a sent
 frame's first, one in the holding register and two frames in the decision
-queue, and each adds up to 6 cycles, so a sent segment behind them is
-recorded within 85 cycles. Acknowledgments wait for it. Frames are dropped
+queue, and each adds up to 4 cycles, so a sent segment behind them is
+recorded within 60 cycles. Acknowledgments wait for it. Frames are dropped
 only by a host beyond the bound (section 7.3) or a tx reset (section 9.1).
 
 6.5 Completions
@@ -507,7 +508,9 @@ full is taken all the same, and the message finishes through a second look once
 room opens. Any number of messages can wait for their second look. While one
 waits and the queue has room, the tracker reads its used entries in index
 order, one in each cycle that no other update takes, and a waiting message
-finishes when this walk reaches its entry. During back-pressure on cpl_ready at
+finishes when this walk reaches its entry. The initialization of an entry
+clears any request left in it from before rst_core_n or from the SRAM's
+power-up content, and such a request is never counted as waiting. During back-pressure on cpl_ready at
 most five completions wait, and entries are freed only as completions leave.
 After rst_core_n the free pool hands out entries 0 to 255 in order, and after
 that in the order in which they were freed.
@@ -536,7 +539,7 @@ The response port has no ready and returns no credit, so the block cannot hold
 fill back. Instead the host keeps to one joint bound, under which no frame is
 late:
 
-- every read returns its last beat within T = 440 ns (495 clk_core cycles) of
+- every read returns its last beat within T = 431 ns (484.9 clk_core cycles) of
   its request, counted from the first cycle in which rdreq_valid is high with
   that read, and
 - fill beats (cycles with rdrsp_valid high) number at most B = 50 in any window
@@ -556,13 +559,13 @@ The bound is derived at full load, with slot_sync every 36 tx_clk cycles. A
 slot is then P = 43.37 ns = 48.79 clk_core cycles, and t\ :sub:`f` is the start
 of slot f at the pins. Slots further apart only add time. Cycles below are
 clk_core cycles. One working figure stands for the build. The last read of a
-frame built at a slot start is presented within 16 cycles of it (the slot
-count's two-flop crossing, the calendar read and four segments issued every
-other cycle). The move and the transmitter's decision are counted cycle by cycle.
+frame whose build begins as slot s starts is presented by t\ :sub:`s` + 26,
+as counted at the end of this section. The move and the transmitter's decision
+are counted cycle by cycle.
 
 1. Last read. Frame f is cut while its lead is 14 to 16 slot starts, so its
    latest build begins as slot f-13 starts, and its last read is presented by
-   t\ :sub:`f-13` + 16.
+   t\ :sub:`f-13` + 26.
 2. Move. The move can start 3 cycles after the frame's last beat is on the
    port, and its first payload read issues in the next cycle. Reads issue every
    other cycle, 16 for a frame, and a fill beat in the cycle of a read delays
@@ -591,8 +594,8 @@ other cycle). The move and the transmitter's decision are counted cycle by cycle
    than W, so it meets at most B fill beats. The frame's last beat must be on
    the port by t\ :sub:`f` - 8.1 - 93 = t\ :sub:`f` - 101.1. That is after its
    room opens, so completion, not room, sets the start of the move.
-7. Latency limit. T ≤ (t\ :sub:`f` - 101.1) - (t\ :sub:`f-13` + 16)
-   = 13 × 48.79 - 117.1 = 517.1 cycles = 459.7 ns.
+7. Latency limit. T ≤ (t\ :sub:`f` - 101.1) - (t\ :sub:`f-13` + 26)
+   = 13 × 48.79 - 127.1 = 507.2 cycles = 450.8 ns.
 8. Moves back to back. When n frames complete at their latest and their moves
    run back to back, the time from the first completion to the last deadline,
    the span, is 93 + 48.79 (n - 1) cycles at the limit of step 7. It must hold
@@ -600,13 +603,12 @@ other cycle). The move and the transmitter's decision are counted cycle by cycle
    first read and the last, in the span less 13 cycles, and number at most 50
    in every 146 cycles. At the limit of step 7 the slack is zero for n = 1 and
    never negative.
-9. Margin. T is set at 440 ns, 22.1 cycles below the limit, so every frame
+9. Margin. T is set at 431 ns, 22.3 cycles below the limit, so every frame
    completes by t\ :sub:`f` - 123.3. The slack of each run of moves is then as
    below. It repeats with a period of three moves and grows by 0.37 cycles
-   with each period, and its least value, 5.7 cycles, is the allowance for
-   error in the working figure.
+   with each period, and its least value is 5.7 cycles.
 
-The table gives the slack of runs of up to six moves at T = 440 ns, in
+The table gives the slack of runs of up to six moves at T = 431 ns, in
 clk_core cycles.
 
 =======  =============  ===============  ============  =====
@@ -620,11 +622,42 @@ Moves n  Span (cycles)  Move (11 + 32n)  Fill at most  Slack
 6        359.1          203              150.0         6.1
 =======  =============  ===============  ============  =====
 
+The working figure is counted from the timeline's decision to build. The core
+sees slot s start between t\ :sub:`s` - 0.7 and t\ :sub:`s` + 1.3 (section
+7.3), and the timeline registers the count once more. It decides to build
+frame f only in a cycle in which its copy does not yet show slot f-13 started,
+so the latest decision cycle ends 2.3 cycles after t\ :sub:`f-13`. The longest
+build is a frame of four single-segment messages of which the first is not yet
+loaded. The cursor loads each message from its ring in 3 cycles and cuts its
+segment in the fourth. The tracker counts the cuts of one message in one frame
+with a single update, so the cursor waits for it only when the message
+changes, and then for at most one cycle, because the previous message's update
+is granted within 4 cycles of its cut (section 6.4). The table gives the steps
+of that build in clk_core cycles.
+
+==============================================================  ======
+Step                                                            Cycles
+==============================================================  ======
+t\ :sub:`f-13` to the end of the latest decision cycle            2.3
+Build start, cursor entry read and an empty working copy        3
+First message loaded and its segment cut                        4
+Three further messages loaded and cut                           12
+Tracker waits at the three changes of message                   3
+Issue queue to the read port                                    1
+Total                                                           25.3
+==============================================================  ======
+
+A frame of one message with four segments that is already loaded takes 12.3
+cycles, because the segments of one message are cut every other cycle. A
+message that is stopped (section 6.3) while the frame is cut adds up to 6
+cycles. Only a dropped or discarded frame stops a message, which within the
+bound follows only a tx reset (section 9.1).
+
 When building starts, after a tx reset, a core reset or when ENABLE is set,
 the three slots whose leads are 14, 15 and 16 become buildable at once (slots
 13 to 15 after a tx reset). They are built one after the other in slot order,
 so each build begins no later than at its latest in step 1, and the bound above
-covers them. Their reads leave within about 48 cycles, and the host must still
+covers them unless a message is stopped while they are cut. Their reads leave within about 48 cycles, and the host must still
 return their 48 beats, together with any beats of reads issued before the
 reset, at no more than B in any W cycles. If the host returns them faster, a
 frame can be late, and it has the outcome of section 7.3.
@@ -663,7 +696,7 @@ within the bound could begin, and publishes it by t\ :sub:`f` - 76.1 + F. A
 single move meets at most B fill beats, so the late frame itself is in time.
 The moves that follow it can lose up to 4.2 cycles of the slack of section
 7.2, step 8. The table gives the slack that remains, in clk_core cycles, with
-every other frame completing at T = 440 ns and fill at the limit of B in W.
+every other frame completing at T = 431 ns and fill at the limit of B in W.
 The run of n moves begins with the late frame's own.
 
 =====================  =======  =============  ===============  ============  =====
@@ -680,8 +713,7 @@ fifth after the late   6        354.9          203              149.9         2.
 The slack repeats with a period of three moves and stays positive. Its least
 value, 2.0 cycles, is reached by the second and fifth frames after the late
 one, and it grows by about 0.37 cycles with each later period. Behind a late
-frame this is the allowance for error in the working figure of section 7.2,
-in place of 5.7 cycles. Frames whose reads return within the bound are not
+frame this is the least slack, in place of the 5.7 cycles of section 7.2. Frames whose reads return within the bound are not
 affected, the frame right after a late one included. With fill within B in W
 every moved frame is in time, so a frame is discarded only when the host
 returns fill faster than that or a tx reset voids it (section 9.1).
@@ -713,6 +745,17 @@ address or resource, or states that their order is free.
        pipeline, in the order granted. Each sees the result of every earlier
        one through the bypass, so no update is lost. The order between
        requests for different entries is free.
+   * - tracker entry
+     - a cut and the initialization of its message
+     - The initialization is taken first. A cut that is held when the
+       initialization is granted is counted by it.
+   * - tracker SRAM port
+     - outcome, cut, free-list link, initialization, ABORT, acknowledgment and
+       second look, all waiting
+     - Granted in that order, except that an outcome waits once after an
+       outcome grant while a cut, link or initialization waits (section 6.4).
+       ABORT, acknowledgment and second look take only the cycles that none of
+       the others wants.
    * - tracker entry
      - acknowledgment and the outcome that records its segment as sent
      - If the acknowledgment is taken first it changes nothing (section 6.4).

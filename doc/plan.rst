@@ -124,8 +124,9 @@ modules, one module per file.
        update (initialization, cut, outcome, acknowledgment, abort) passes one
        three-cycle read, update and write-back pipeline with an address-match
        bypass. Issues the completions through a four-entry queue. Frame
-       outcomes rank first after the free-list link and never wait for room
-       in the queue. An aborted message that an outcome leaves with nothing
+       outcomes take turns with cuts, free-list links and initializations,
+       and never wait for room in the queue. The cuts of one message in one
+       frame are counted by one update. An aborted message that an outcome leaves with nothing
        outstanding while it is still being cut, or while the queue is full,
        is finished by a second look. Its request is a bit in the entry, and
        a walk reads the used entries in index order in the port's spare

@@ -31,6 +31,7 @@ module cursors
   output logic [7:0]              trk_cut_index,
   output logic [7:0]              trk_cut_number,
   output logic                    trk_cut_last,
+  output logic                    trk_cut_continues,
   input  logic                    trk_stop_valid,
   input  logic [7:0]              trk_stop_index,
 
@@ -91,6 +92,7 @@ module cursors
 
   // Working cursor
   logic                    working_valid;
+  logic                    continuing;
   logic [49:0]             working_address;
   logic [15:0]             working_remaining_m1;
   logic [7:0]              working_number;
@@ -199,6 +201,7 @@ module cursors
   assign trk_cut_index  = working_index;
   assign trk_cut_number = working_number;
   assign trk_cut_last   = last;
+  assign trk_cut_continues = continuing;
   assign cut_accept     = trk_cut_valid & trk_cut_ready;
 
   // ---------------------------------------------------------------------------
@@ -265,9 +268,18 @@ module cursors
     if (rst) begin
       state         <= IDLE;
       working_valid <= 1'b0;
+      continuing    <= 1'b0;
       cut_done      <= 1'b0;
     end else begin
       cut_done <= close_push;
+
+      // Next cut of the same message in this frame
+      if (state == IDLE || state == LOAD_DATA || (state == ADVANCE && !cut_live)) begin
+        continuing <= 1'b0;
+      end else if (cut_accept) begin
+        continuing <= !last;
+      end
+
       case (state)
         IDLE: begin
           if (cut_start) begin

@@ -28,6 +28,7 @@ module tracker
   input  logic [7:0]  trk_cut_segment,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        trk_cut_last,
+  input  logic        trk_cut_continues,
   output logic        trk_stop_valid,
   output logic [7:0]  trk_stop_index,
 
@@ -120,8 +121,11 @@ module tracker
   logic        init_loads_head;
 
   logic        cut_held;
+  logic        cut_accept;
   logic [7:0]  cut_index;
+  logic [2:0]  cut_count;
   logic        cut_last;
+  logic        init_blocks_cut;
 
   logic        out_held;
   logic [7:0]  out_index;
@@ -143,7 +147,10 @@ module tracker
   logic grant_abort;
   logic grant_ack;
 
-  assign trk_cut_ready   = ~cut_held;
+  // The cuts of one message in one frame gather in the holding register,
+  // so a build never waits for the port within a message.
+  assign trk_cut_ready   = ~cut_held | trk_cut_continues;
+  assign cut_accept      = trk_cut_valid & trk_cut_ready;
   assign trk_out_ready   = ~out_held;
   assign trk_abort_ready = ~abort_held;
 
@@ -157,7 +164,7 @@ module tracker
       ack_ready  <= 1'b0;
     end else begin
       init_held  <= trk_init_valid | (init_held & ~grant_init);
-      cut_held   <= (trk_cut_valid & ~cut_held) | (cut_held & ~grant_cut);
+      cut_held   <= cut_accept | (cut_held & ~cut_taken);
       out_held   <= (trk_out_valid & ~out_held) | (out_held & ~grant_out);
       abort_held <= (trk_abort_valid & ~abort_held) | (abort_held & ~grant_abort);
       ack_held   <= (ack_valid & ack_ready) | (ack_held & ~grant_ack);
@@ -174,10 +181,17 @@ module tracker
       init_length_m1   <= trk_init_length_m1;
       init_abort_now   <= trk_init_abort_now;
     end
-    if (trk_cut_valid & ~cut_held) begin
+    if (cut_accept) begin
       cut_index <= trk_cut_index;
-      cut_last  <= trk_cut_last;
+      if (cut_held & ~cut_taken) begin
+        cut_count <= cut_count + 3'd1;
+        cut_last  <= cut_last | trk_cut_last;
+      end else begin
+        cut_count <= 3'd1;
+        cut_last  <= trk_cut_last;
+      end
     end
+    init_blocks_cut <= (trk_init_valid ? trk_init_index : init_index) == (cut_accept ? trk_cut_index : cut_index);
     if (trk_out_valid & ~out_held) begin
       out_index   <= trk_out_index;
       out_segment <= trk_out_segment;
@@ -330,6 +344,8 @@ module tracker
   logic [15:0] u_length_m1;
   logic [7:0]  u_segment;
   logic        u_flag;
+  logic [2:0]  u_cuts;
+  logic        u_cut_last;
   logic        u_room;
 
   logic        w_valid;
@@ -349,12 +365,41 @@ module tracker
   // initialization that cannot finish and every frame outcome go ahead without
   // that space, so a stalled completion port holds up neither intake nor
   // frames. A message that an outcome would finish without that space is
-  // flagged for a second look instead. Outcomes rank first, so that a sent
-  // segment is recorded within a fixed time of its trailer however busy
-  // intake and the cursors are; an initialization still goes ahead of the
-  // cuts of its message. An acknowledgment also waits until no outcome is
-  // held or queued, so that it never overtakes the sent outcome of a frame
-  // that is reported behind dropped ones.
+  // flagged for a second look instead.
+  //
+  // Outcomes take turns with cuts, links and initializations, in that order,
+  // so that both a sent segment and a frame's reads go out within a fixed
+  // time however busy the other requests are. While the held cut belongs to
+  // the message whose initialization is held, the initialization takes the
+  // cut's place and writes its count, so no cut reaches an entry before its
+  // initialization. An acknowledgment also waits until no outcome is held or
+  // queued, so that it never overtakes the sent outcome of a frame that is
+  // reported behind dropped ones.
+  logic out_last;
+  logic out_go;
+  logic cut_go;
+  logic init_go;
+  logic init_first;
+  logic link_go;
+  logic cut_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_last <= 1'b0;
+    end else if (grant_out) begin
+      out_last <= 1'b1;
+    end else if (grant_cut | grant_init | grant_link) begin
+      out_last <= 1'b0;
+    end
+  end
+
+  assign init_go    = init_held & (room | ~init_abort_now);
+  assign cut_go     = cut_held & ~(init_held & init_blocks_cut);
+  assign init_first = init_go & cut_held & init_blocks_cut;
+  assign link_go    = (spill_count != 3'd0) & (list_count != 9'd0);
+  assign out_go     = out_held & ~(out_last & (cut_go | init_go | link_go));
+  assign cut_taken  = grant_cut | (grant_init & init_first);
+
   assign port_free    = ~(w_valid & w_write);
   assign room         = ({1'b0, queue_count} + {2'b0, u_valid} + {2'b0, w_valid} < (QUEUE_BITS + 1)'(QUEUE_DEPTH))
                       & ({1'b0, spill_count} + {2'b0, u_valid} + {2'b0, w_valid} < 4'(QUEUE_DEPTH));
@@ -368,14 +413,16 @@ module tracker
     grant_abort = 1'b0;
     grant_ack   = 1'b0;
     if (port_free) begin
-      if ((spill_count != 3'd0) & (list_count != 9'd0)) begin
-        grant_link = 1'b1;
-      end else if (out_held) begin
+      if (out_go) begin
         grant_out = 1'b1;
-      end else if (init_held & (room | ~init_abort_now)) begin
-        grant_init = 1'b1;
-      end else if (cut_held) begin
+      end else if (cut_go) begin
         grant_cut = 1'b1;
+      end else if (init_first) begin
+        grant_init = 1'b1;
+      end else if (link_go) begin
+        grant_link = 1'b1;
+      end else if (init_go) begin
+        grant_init = 1'b1;
       end else if (abort_held & room) begin
         grant_abort = 1'b1;
       end else if (ack_held & room & ~out_held & ~trk_out_valid) begin
@@ -442,9 +489,8 @@ module tracker
       u_segment     <= ack_request.segment;
       u_flag        <= init_abort_now;
       u_room        <= room;
-      if (grant_cut) begin
-        u_flag <= cut_last;
-      end
+      u_cuts        <= cut_taken ? cut_count : 3'd0;
+      u_cut_last    <= cut_taken & cut_last;
       if (grant_out) begin
         u_segment <= out_segment;
         u_flag    <= out_sent;
@@ -477,7 +523,9 @@ module tracker
   assign current = (w_valid & w_write & (w_index == u_index)) ? w_entry : entry_t'(ram_read_data);
 
   assign live         = current.valid & u_initialised;
-  assign look_now     = current.look & u_initialised;
+  // The look bit of a free entry is left over from before rst_core_n or from
+  // power-up and was never counted, so an initialization does not uncount it.
+  assign look_now     = current.look & u_initialised & (u_operation != OP_INIT);
   assign last_segment = u_segment == current.length_m1[15:8];
   assign acknowledged = current.sent_any & (u_segment <= current.highest_sent);
 
@@ -495,6 +543,8 @@ module tracker
         updated.id          = u_id;
         updated.destination = u_destination;
         updated.length_m1   = u_length_m1;
+        updated.outstanding = {5'd0, u_cuts};
+        updated.all_cut     = u_cut_last;
         write_back          = 1'b1;
         if (u_flag) begin
           updated.valid = 1'b0;
@@ -505,8 +555,8 @@ module tracker
 
       OP_CUT: begin
         if (live) begin
-          updated.outstanding = current.outstanding + 8'd1;
-          updated.all_cut     = current.all_cut | u_flag;
+          updated.outstanding = current.outstanding + {5'd0, u_cuts};
+          updated.all_cut     = current.all_cut | u_cut_last;
           write_back          = 1'b1;
         end
       end

@@ -213,6 +213,7 @@ module txseg
   logic [7:0]   trk_cut_index;
   logic [7:0]   trk_cut_number;
   logic         trk_cut_last;
+  logic         trk_cut_continues;
   logic         trk_stop_valid;
   logic [7:0]   trk_stop_index;
   logic         trk_abort_valid;
@@ -309,6 +310,7 @@ module txseg
     .trk_cut_index           (trk_cut_index),
     .trk_cut_number          (trk_cut_number),
     .trk_cut_last            (trk_cut_last),
+    .trk_cut_continues       (trk_cut_continues),
     .trk_stop_valid          (trk_stop_valid),
     .trk_stop_index          (trk_stop_index),
     .trk_abort_valid         (trk_abort_valid),
@@ -428,6 +430,7 @@ module txseg
     .trk_cut_index            (trk_cut_index),
     .trk_cut_segment          (trk_cut_number),
     .trk_cut_last             (trk_cut_last),
+    .trk_cut_continues        (trk_cut_continues),
     .trk_stop_valid           (trk_stop_valid),
     .trk_stop_index           (trk_stop_index),
     .trk_out_valid            (trk_out_valid),

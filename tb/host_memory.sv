@@ -76,6 +76,25 @@ module host_memory (
     return -1;
   endfunction
 
+  // A host within its bound counts the scripted beats of the next window
+  // against the fill of a beat sent now, so that they find room when due.
+  function automatic int script_ahead();
+    int cycles;
+    int beats;
+    if (!host_within_contract || host_script.size() == 0) begin
+      return 0;
+    end
+    beats  = 0;
+    cycles = FILL_WINDOW_CYCLES;
+    if (host_script_from_ns > $realtime) begin
+      cycles -= int'($floor((host_script_from_ns - $realtime) / core_period_ns));
+    end
+    for (int position = 0; position < cycles && position < host_script.size(); position++) begin
+      beats += int'(host_script[position] >= 0);
+    end
+    return beats;
+  endfunction
+
   // Earliest deadline first among the reads due, with a random pick at times
   function automatic int pick_tag(bit draining);
     int  chosen;
@@ -138,7 +157,8 @@ module host_memory (
     tag         = -1;
     if (host_script.size() > 0 && $realtime >= host_script_from_ns && !draining) begin
       tag = host_script.pop_front();
-    end else if (window_count(FILL_WINDOW_CYCLES - 1) < host_window_beats) begin
+    end
+    if (tag < 0 && window_count(FILL_WINDOW_CYCLES - 1) + script_ahead() < host_window_beats) begin
       if (host_within_contract && !draining) begin
         tag = urgent_tag();
       end

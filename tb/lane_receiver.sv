@@ -59,6 +59,8 @@ module lane_receiver (
   real          header_time       = 0.0;
   pulse_t       owner;
   int           owner_slot        = -1;
+  int           owner_latency     = 0;
+  real          sync_time_of [int];
   logic [3:0]   fclk_before       = '0;
   bit           fclk_running      = 0;
   int           samples           = 0;
@@ -94,6 +96,7 @@ module lane_receiver (
           pulses[index].before_reset = 1;
         end
         pulse_count  = 0;
+        sync_time_of.delete();
         uncertain    = 0;
         resolved     = 1;
         offset       = 0;
@@ -128,6 +131,7 @@ module lane_receiver (
           slot_period_ns = real'(cycle - last_pulse_cycle) * TX_PERIOD_NS;
         end
         last_pulse_cycle = cycle;
+        sync_time_of[pulse_count] = $realtime;
         pulse_count++;
         pulses.push_back(pulse);
         if (pulse.number == measure_first) begin
@@ -153,6 +157,18 @@ module lane_receiver (
 
   function automatic int number_of(pulse_t pulse);
     return pulse.before_reset ? pulse.number : pulse.number - offset;
+  endfunction
+
+  // Start of slot f-13 at the pins, taken with the header latency of slot f,
+  // or negative when not known. The pulse count runs from the tx reset
+  // whatever the offset, so slot f-13 is 13 pulses before slot f.
+  function automatic real latest_build_time();
+    int number;
+    number = owner.number - LEAD_FIRST_SLOT;
+    if (owner.before_reset || owner.number < 0 || !sync_time_of.exists(number)) begin
+      return -1.0;
+    end
+    return sync_time_of[number] + real'(owner_latency) * TX_PERIOD_NS;
   endfunction
 
   function automatic void pulses_expire();
@@ -215,8 +231,9 @@ module lane_receiver (
                 resolved = 1;
               end
             end
-            owner_slot = owner.number < 0 ? -1 : number_of(owner);
-            latency    = int'(cycle - owner.cycle);
+            owner_slot    = owner.number < 0 ? -1 : number_of(owner);
+            latency       = int'(cycle - owner.cycle);
+            owner_latency = latency;
             if (latency > worst_latency) begin
               worst_latency = latency;
             end
@@ -246,7 +263,7 @@ module lane_receiver (
           position++;
           if (position == VALID_WORDS) begin
             if (owner_slot >= 0) begin
-              slot_received(owner_slot, words, header_time, owner.time_ns, LOST_WINDOW_NS);
+              slot_received(owner_slot, words, header_time, owner.time_ns, latest_build_time(), LOST_WINDOW_NS);
             end
             position = 0;
             state    = LINE_GUARD;

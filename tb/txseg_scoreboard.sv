@@ -14,9 +14,13 @@ package txseg_scoreboard;
   // Host contract and reset lengths
   // ---------------------------------------------------------------------------
 
-  localparam real HOST_LATENCY_NS      = 440.0;
+  localparam real HOST_LATENCY_NS      = 431.0;
   localparam int  FILL_WINDOW_CYCLES   = 146;
   localparam int  FILL_WINDOW_BEATS    = 50;
+
+  // The last read of frame f is presented within this many clk_core cycles
+  // of the start of slot f-13 at the pins. +build_cycles=N overrides it.
+  localparam real BUILD_CYCLES         = 26.0;
 
   localparam real HCLK_PERIOD_NS       = 2.5;
   localparam real TX_PERIOD_NS         = 1.204703;
@@ -61,7 +65,7 @@ package txseg_scoreboard;
   bit    host_within_contract  = 1;
 
   // Tags of beats sent one a cycle from the given time, ahead of every other
-  // setting
+  // setting. A negative entry leaves its cycle to the other settings.
   int    host_script [$];
   real   host_script_from_ns   = 0.0;
 
@@ -299,6 +303,11 @@ package txseg_scoreboard;
   int           held_serial       = -1;
   real          held_until_ns     = 0.0;
 
+  // Every read of the first frame built after a tx reset, held for a
+  // script that returns it at the end of the read bound
+  bit           hold_first_frame   = 0;
+  int           first_frame_serial = -1;
+
   function automatic void host_clear();
     for (int tag = 0; tag < 64; tag++) begin
       tag_busy[tag]  = 0;
@@ -400,10 +409,19 @@ package txseg_scoreboard;
       tag_ready_time[tag] = held_until_ns;
       tag_exempt[tag]     = 1;
     end
+    if (hold_first_frame && owner != null && !tx_in_reset && first_cycle > tx_release_time) begin
+      first_frame_serial = owner.serial;
+      hold_first_frame   = 0;
+    end
+    if (owner != null && owner.serial == first_frame_serial) begin
+      tag_ready_time[tag] = 1.0e18;
+      tag_exempt[tag]     = 1;
+    end
     reads_outstanding++;
     reads_total++;
     if (owner != null && segment >= 0) begin
       owner_tag_note(owner, segment, tag);
+      read_time_of[owner.serial * 256 + segment] = first_cycle;
     end
   endfunction
 
@@ -424,9 +442,77 @@ package txseg_scoreboard;
     if (host_within_contract && !tag_exempt[tag] && !core_in_reset && elapsed > HOST_LATENCY_NS) begin
       error($sformatf("host model returned tag %0d after %0.1f ns, beyond its own budget", tag, elapsed));
     end
+    if (tag_owner[tag] != null && tag_segment[tag] >= 0) begin
+      returned_time_of[tag_owner[tag].serial * 256 + tag_segment[tag]] = $realtime;
+    end
     tag_busy[tag]  = 0;
     tag_owner[tag] = null;
     reads_outstanding--;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Frame builds
+  // ---------------------------------------------------------------------------
+
+  // First cycle and last beat of each read, by message serial and segment,
+  // and the last slot that carried each message
+  real read_time_of [int];
+  real returned_time_of [int];
+  int  sent_slot_of [int];
+
+  real build_cycles     = BUILD_CYCLES;
+  real build_worst      = -1.0e9;
+  int  build_frames     = 0;
+  int  build_late       = 0;
+  int  build_worst_slot = -1;
+  real build_worst_ns   = 0.0;
+
+  // Reads leave in cutting order, but the latest read of the frame is taken
+  // all the same. A frame whose slot f-13 has no known start is not judged.
+  function automatic void build_check(int slot_number, slot_frame frame, real latest_build_ns);
+    real last_read_ns;
+    int  key;
+    last_read_ns = -1.0;
+    for (int lane = 0; lane < SEGMENTS; lane++) begin
+      if (frame.carried[lane] == null || frame.carried[lane].lost) begin
+        continue;
+      end
+      key = frame.carried[lane].serial * 256 + frame.segment[lane];
+      sent_slot_of[frame.carried[lane].serial] = slot_number;
+      if (read_time_of.exists(key) && read_time_of[key] > last_read_ns) begin
+        last_read_ns = read_time_of[key];
+      end
+    end
+    build_judge(slot_number, last_read_ns, latest_build_ns);
+  endfunction
+
+  function automatic void build_judge(int slot_number, real last_read_ns, real latest_build_ns);
+    real cycles;
+    if (last_read_ns < 0.0 || latest_build_ns < 0.0) begin
+      return;
+    end
+    cycles = (last_read_ns - latest_build_ns) / core_period_ns;
+    build_frames++;
+    if (cycles > build_worst) begin
+      build_worst      = cycles;
+      build_worst_slot = slot_number;
+      build_worst_ns   = last_read_ns;
+    end
+    if (cycles > build_cycles) begin
+      build_late++;
+      error($sformatf("slot %0d: last read presented at %0.3f ns, %0.1f clk_core cycles after slot %0d started at the pins, limit %0.1f",
+                      slot_number, last_read_ns, cycles, slot_number - LEAD_FIRST_SLOT, build_cycles));
+    end
+  endfunction
+
+  function automatic void build_summary(string run);
+    if (build_frames == 0) begin
+      error("build: no frame with a known slot start was judged");
+      return;
+    end
+    note($sformatf("build: worst last read at t(f-%0d) + %0.1f cycles over %0d frames (frame %0d of run %s, read at %0.3f ns), %0d beyond %0.1f",
+                   LEAD_FIRST_SLOT, build_worst, build_frames, build_worst_slot, run, build_worst_ns, build_late,
+                   build_cycles));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -599,7 +685,7 @@ package txseg_scoreboard;
   // Slot number counted since tx_rst_n, with the words of a slot that kept
   // valid high through its trailer.
   function automatic void slot_received(int slot_number, stream_word_t words [VALID_WORDS], real header_time,
-                                        real sync_time, real lost_window_ns);
+                                        real sync_time, real latest_build_ns, real lost_window_ns);
     slot_frame    frame;
     logic [63:0]  lane_word;
     logic [15:0]  id;
@@ -704,6 +790,8 @@ package txseg_scoreboard;
         frame.segment[lane] = segment;
       end
     end
+
+    build_check(slot_number, frame, latest_build_ns);
 
     // Payload, zeros and trailer
     for (int position = 1; position < VALID_WORDS; position++) begin

@@ -781,6 +781,7 @@ module txseg_tb;
     end
     drain(10000.0);
     counters_check(0, 1);
+    second_look_reset();
   endtask
 
   // tx_rst_n stays high at least this long between two assertions, by the
@@ -842,6 +843,7 @@ module txseg_tb;
     end
     drain(10000.0);
     counters_check(1, SLOT_WORDS);
+    voided_then_held(spacing_ns);
   endtask
 
   // hresetn across a calendar write; core and tx go on
@@ -2294,6 +2296,299 @@ module txseg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Second looks across rst_core_n
+  // ---------------------------------------------------------------------------
+
+  // The message in each listed entry has its frame dropped while five
+  // completions wait behind cpl_ready, so it waits for its second look. The
+  // first one is still waiting when rst_core_n falls, which leaves its
+  // tracker word as it was, and the pool then hands out the same entries
+  // again. Every message left must complete once cpl_ready rises.
+  localparam int SECOND_LOOK_MESSAGES    = 12;
+  localparam int SECOND_LOOK_LATE_CYCLES = 40;
+
+  int second_look_entries [2] = '{8, 10};
+
+  task automatic second_look_reset();
+    message      items [$];
+    message      late;
+    logic [31:0] data;
+    int          slot;
+    int          waiting;
+    int          tag;
+    real         deadline;
+    real         sync_ns;
+    watchdog_ns += 30000.0;
+    few_count = 1;
+    calendar_load(PATTERN_FEW);
+    #(calendar_settle_ns);
+    calendar_settled();
+    host_latency_min_ns   = 2.0;
+    host_latency_max_ns   = 6.0;
+    host_beat_percent     = 100;
+    ack_duplicate_percent = 0;
+    ack_drop_percent      = 0;
+    single_ack_min_ns     = 40.0 * period_ns;
+    single_ack_max_ns     = 80.0 * period_ns;
+    core_reset();
+
+    foreach (second_look_entries[round]) begin
+      enable();
+      cpl_ready_percent = 0;
+      items.delete();
+      for (int number = 0; number < SECOND_LOOK_MESSAGES; number++) begin
+        items.push_back(make_message(0, 1024));
+        items[number].single_ack = 1;
+        post(items[number]);
+      end
+
+      // Last read of the chosen entry held past its read deadline
+      late = items[second_look_entries[round]];
+      late.abort_expected = 1;
+      late.abort_cause    = "last read held past its read deadline";
+      held_serial   = late.serial;
+      held_until_ns = 1.0e18;
+      deadline      = $realtime + real'(LEAD_MAX + 2 * SECOND_LOOK_MESSAGES) * slot_period_ns;
+      while (late.reads == 0 && $realtime < deadline && !stop_now) begin
+        @(posedge clk_core);
+      end
+      slot          = slot_now() + LEAD_MAX - 1;
+      sync_ns       = sync_edge_ns[$] + real'(slot - slot_now() + 1) * SLOT_WORDS * TX_PERIOD_NS;
+      held_until_ns = sync_ns + SLOT_SYNC_LATENCY * TX_PERIOD_NS + real'(SECOND_LOOK_LATE_CYCLES) * period_ns;
+      slot_excused[slot] = 1;
+      while (late.reads < late.segments() && $realtime < deadline && !stop_now) begin
+        @(posedge clk_core);
+      end
+      if (late.reads < late.segments()) begin
+        error($sformatf("entry %0d: %s not cut in time", second_look_entries[round], late.describe()));
+        break;
+      end
+      tag = tag_of_read[late.serial * 256 + late.segments() - 1];
+      tag_ready_time[tag] = held_until_ns;
+      while (tag_busy[tag] && !stop_now) begin
+        @(posedge clk_core);
+      end
+      held_serial = -1;
+      core_cycles(100);
+
+      // Dropped with five completions waiting
+      waiting = 0;
+      foreach (items[number]) begin
+        waiting += int'(items[number].final_ack_time >= 0.0);
+      end
+      ahb.read_register(ADDR_FRAMES_DROPPED, data);
+      if (waiting < 5 || data != 32'd1) begin
+        error($sformatf("entry %0d: FRAMES_DROPPED reads %0d with %0d last acknowledgments taken, expected 1 with five or more",
+                        second_look_entries[round], data, waiting));
+      end
+      note($sformatf("entry %0d: frame of slot %0d dropped with %0d last acknowledgments taken",
+                     second_look_entries[round], slot, waiting));
+
+      // rst_core_n with cpl_ready still low
+      if (round == 0) begin
+        core_reset();
+      end
+    end
+
+    cpl_ready_percent = 100;
+    drain(10000.0);
+    if (late.outcome != OUTCOME_ABORTED) begin
+      error($sformatf("entry %0d: %s did not complete ABORTED once cpl_ready rose", second_look_entries[1],
+                      late.describe()));
+    end
+    ahb.read_register(ADDR_STATUS, data);
+    if (data[24:16] != 9'd256) begin
+      error($sformatf("STATUS.FREE_ENTRIES reads %0d after every second look", data[24:16]));
+    end
+    single_ack_min_ns = 70.0;
+    single_ack_max_ns = 140.0;
+    counters_check(1, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Builds behind voided frames
+  // ---------------------------------------------------------------------------
+
+  // Frames built and read but not yet sent are voided by tx_rst_n, and 16
+  // descriptors follow at once. The tracker then takes the voided frames'
+  // outcomes and the new descriptors while slots 13 to 15 are built. The
+  // reset is timed so that slot 0 starts on the first pulse that the tx
+  // domain can count, which leaves the builds the least time. The host
+  // returns every read of the first frame built as late as its read bound
+  // allows, so the frame is sent in its slot only if its build met the
+  // working figure.
+  localparam int VOIDED_ROUNDS   = 6;
+  localparam int VOIDED_FIRST    = 8;
+  localparam int VOIDED_RANGE    = 5;
+  localparam int REFILL_MESSAGES = 16;
+
+  // slot_sync countdown at which tx_rst_n falls, so that the sixth tx_clk
+  // edge after it rises samples the next pulse
+  localparam int EARLIEST_PULSE_COUNT = TX_RESET_CYCLES + 4;
+
+  task automatic voided_then_held(input real spacing_ns);
+    message      voided [$];
+    message      refill [$];
+    message      first;
+    logic [31:0] data;
+    int          count;
+    int          sent;
+    int          lost_before;
+    int          lost_after;
+    int          tag;
+    int          last_tag;
+    real         pop_ns [SEGMENTS];
+    real         deadline;
+    real         slot_zero_ns;
+    int          key;
+    watchdog_ns += VOIDED_ROUNDS * 2.0 * spacing_ns;
+    few_count = 4;
+    calendar_load(PATTERN_FEW);
+    #(calendar_settle_ns);
+    calendar_settled();
+    host_latency_min_ns = 2.0;
+    host_latency_max_ns = 6.0;
+    host_beat_percent   = 100;
+
+    for (int round = 0; round < VOIDED_ROUNDS && !stop_now; round++) begin
+      while ($realtime - tx_release_time < spacing_ns && !stop_now) begin
+        @(posedge tx_clk);
+      end
+      full_slots_clear();
+      ahb.read_register(ADDR_FRAMES_DROPPED, data);
+      lost_before = int'(data);
+      ahb.read_register(ADDR_FRAMES_DISCARDED, data);
+      lost_before += int'(data);
+
+      // Frames built and read, none sent
+      count = VOIDED_FIRST + round % VOIDED_RANGE;
+      voided.delete();
+      for (int number = 0; number < count; number++) begin
+        voided.push_back(make_message(number % few_count, 1024));
+        post(voided[number]);
+      end
+      deadline = $realtime + real'(LEAD_MAX + 4) * slot_period_ns;
+      do begin
+        @(posedge clk_core);
+        sent = 0;
+        foreach (voided[number]) begin
+          sent += int'(voided[number].reads == voided[number].segments());
+        end
+      end while ((sent < count || reads_outstanding > 0) && $realtime < deadline && !stop_now);
+      sent = 0;
+      foreach (voided[number]) begin
+        sent += int'(voided[number].wire_last >= 0);
+      end
+      if (reads_outstanding > 0 || sent > 0) begin
+        error($sformatf("tx reset %0d: %0d reads outstanding and %0d of %0d frames sent before the reset, expected none",
+                        round, reads_outstanding, sent, count));
+        break;
+      end
+
+      // tx_rst_n and the descriptors at once
+      do begin
+        @(posedge tx_clk);
+      end while (sync_countdown != EARLIEST_PULSE_COUNT && !stop_now);
+      #(0.3 * TX_PERIOD_NS);
+      hold_first_frame = 1;
+      refill.delete();
+      fork
+        tx_reset();
+        for (int number = 0; number < REFILL_MESSAGES; number++) begin
+          refill.push_back(make_message(number % few_count, 1024));
+          post(refill[number]);
+        end
+      join
+      must_carry(LEAD_FIRST_SLOT, "tx_rst_n with voided frames");
+      full_slots_from(LEAD_FIRST_SLOT);
+
+      // First frame built after the reset, every read presented
+      deadline = $realtime + real'(LEAD_MAX + 4) * slot_period_ns;
+      while (first_frame_serial < 0 && $realtime < deadline && !stop_now) begin
+        @(posedge clk_core);
+      end
+      if (first_frame_serial < 0) begin
+        error($sformatf("tx reset %0d: no read after the reset", round));
+        break;
+      end
+      first = by_serial[first_frame_serial];
+      while (first.reads < first.segments() && $realtime < deadline && !stop_now) begin
+        @(posedge clk_core);
+      end
+      if (first.reads < first.segments()) begin
+        error($sformatf("tx reset %0d: %s not cut in time", round, first.describe()));
+        break;
+      end
+
+      // Each read's beats as late as the port allows, the last on the last
+      // clk_core edge within T of the read's first cycle, working back from
+      // the last read
+      for (int segment = first.segments() - 1; segment >= 0; segment--) begin
+        tag = tag_of_read[first.serial * 256 + segment];
+        pop_ns[segment] = read_time_of[first.serial * 256 + segment]
+                        + real'(int'($floor(HOST_LATENCY_NS / period_ns)) - tag_beats[tag]) * period_ns;
+        if (segment < first.segments() - 1 && pop_ns[segment] > pop_ns[segment + 1] - real'(tag_beats[tag]) * period_ns) begin
+          pop_ns[segment] = pop_ns[segment + 1] - real'(tag_beats[tag]) * period_ns;
+        end
+      end
+      for (int segment = 0; segment < first.segments(); segment++) begin
+        tag = tag_of_read[first.serial * 256 + segment];
+        if (segment > 0) begin
+          repeat (int'($floor((pop_ns[segment] - pop_ns[segment - 1]) / period_ns + 0.5)) - tag_beats[last_tag]) begin
+            host_script.push_back(-1);
+          end
+        end
+        repeat (tag_beats[tag]) host_script.push_back(tag);
+        last_tag = tag;
+      end
+      host_script_from_ns = pop_ns[0] + 0.1 * period_ns;
+      while (tag_busy[tag] && !stop_now) begin
+        @(posedge clk_core);
+      end
+      first_frame_serial = -1;
+      for (int segment = 0; segment < first.segments(); segment++) begin
+        key = first.serial * 256 + segment;
+        if (returned_time_of[key] - read_time_of[key] > HOST_LATENCY_NS) begin
+          error($sformatf("tx reset %0d: host returned segment %0d of %s %0.1f ns after its request", round, segment,
+                          first.describe(), returned_time_of[key] - read_time_of[key]));
+        end
+      end
+
+      // Sent in slot 13, and the figures for the record
+      wait_message(first, COMPLETION_ALLOWANCE_NS + real'(LEAD_MAX) * slot_period_ns);
+      slot_zero_ns = receiver.sync_time_of.exists(receiver.offset)
+                     ? receiver.sync_time_of[receiver.offset] + SLOT_SYNC_LATENCY * TX_PERIOD_NS : -1.0;
+      note($sformatf("tx reset %0d: %0d frames voided, last read of the first frame after it at t(0) + %0.1f cycles and returned %0.1f cycles after its first cycle, %s, %s",
+                     round, count, (read_time_of[key] - slot_zero_ns) / period_ns,
+                     (returned_time_of[key] - read_time_of[key]) / period_ns, first.outcome.name(),
+                     sent_slot_of.exists(first.serial) ? $sformatf("sent in slot %0d", sent_slot_of[first.serial])
+                                                       : "not sent"));
+      if (first.outcome != OUTCOME_OK) begin
+        error($sformatf("tx reset %0d: %s, the first frame built after the reset, ended %s with its reads returned within the bound",
+                        round, first.describe(), first.outcome.name()));
+        build_judge(LEAD_FIRST_SLOT, read_time_of[key], slot_zero_ns);
+      end else if (sent_slot_of[first.serial] != LEAD_FIRST_SLOT) begin
+        error($sformatf("tx reset %0d: the first frame built after the reset was sent in slot %0d, with descriptors waiting for slot %0d",
+                        round, sent_slot_of[first.serial], LEAD_FIRST_SLOT));
+      end
+
+      drain(10000.0);
+      if (host.window_worst > FILL_WINDOW_BEATS) begin
+        error($sformatf("tx reset %0d: host returned %0d beats in a fill window", round, host.window_worst));
+      end
+      ahb.read_register(ADDR_FRAMES_DROPPED, data);
+      lost_after = int'(data);
+      ahb.read_register(ADDR_FRAMES_DISCARDED, data);
+      lost_after += int'(data);
+      if (lost_after - lost_before != count) begin
+        error($sformatf("tx reset %0d: %0d frames dropped or discarded for %0d voided", round, lost_after - lost_before,
+                        count));
+      end
+    end
+    counters_check(1, SLOT_WORDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Seeded mix
   // ---------------------------------------------------------------------------
 
@@ -2354,6 +2649,7 @@ module txseg_tb;
                    reads_total));
     note($sformatf("worst read %0.1f ns, worst fill window %0d beats, worst slot_sync latency %0d",
                    worst_read_ns, host.window_worst, worst_latency));
+    build_summary(test_name);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2368,6 +2664,7 @@ module txseg_tb;
     calendar_clear();
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("build_cycles=%f", build_cycles));
     void'($value$plusargs("errors=%d", error_limit));
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));

@@ -21,7 +21,7 @@ module slot_latency_tb;
   localparam int  MESSAGE_BYTES    = 65536;
 
   // Host bound, tx reset length and spacing, tx domain release
-  localparam real HOST_LATENCY_NS  = 440.0;
+  localparam real HOST_LATENCY_NS  = 431.0;
   localparam int  WINDOW_BEATS     = 50;
   localparam int  WINDOW_CYCLES    = 146;
   localparam int  TX_RESET_CYCLES  = 7;
