@@ -418,8 +418,12 @@ run that covers it. Bench runs are named as in the testbench.
        from it at 431 ns, which keeps every slack of the derivation (the
        interface specification, sections 6.4, 7.2 and 7.3).
      - reset_tx (six tx resets with the first frame's reads held to T, and
+       seven with four short messages a destination, the first pulse one
+       tx_clk cycle later each time), calendar (65 ENABLE writes across a
+       slot with four short messages a destination, and 71 descriptors
+       offered across the moment the cursor looks for the next message) and
        the build check of every run, which fails a frame whose last read is
-       presented later than the working figure allows)
+       presented later than the working figure allows
    * - S1
      - The interface specification left seven points open or inexact: the
        order of an ABORT against acknowledgments, an ABORT write held by a

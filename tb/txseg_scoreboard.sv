@@ -467,6 +467,9 @@ package txseg_scoreboard;
   int  build_worst_slot = -1;
   real build_worst_ns   = 0.0;
 
+  // Figure of each judged frame by slot number, cleared by tx_rst_n
+  real build_figure_of [int];
+
   // Reads leave in cutting order, but the latest read of the frame is taken
   // all the same. A frame whose slot f-13 has no known start is not judged.
   function automatic void build_check(int slot_number, slot_frame frame, real latest_build_ns);
@@ -493,6 +496,7 @@ package txseg_scoreboard;
     end
     cycles = (last_read_ns - latest_build_ns) / core_period_ns;
     build_frames++;
+    build_figure_of[slot_number] = cycles;
     if (cycles > build_worst) begin
       build_worst      = cycles;
       build_worst_slot = slot_number;
@@ -1145,6 +1149,7 @@ package txseg_scoreboard;
     tx_in_reset   = 1;
     tx_reset_time = $realtime;
     tx_resets++;
+    build_figure_of.delete();
     foreach (live_by_id[id]) begin
       if (live_by_id[id].reads > 0) begin
         live_by_id[id].abort_allowed = 1;

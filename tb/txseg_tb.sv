@@ -844,6 +844,7 @@ module txseg_tb;
     drain(10000.0);
     counters_check(1, SLOT_WORDS);
     voided_then_held(spacing_ns);
+    latest_after_tx_reset(spacing_ns);
   endtask
 
   // hresetn across a calendar write; core and tx go on
@@ -1662,6 +1663,10 @@ module txseg_tb;
       end
     end
     calendar_check(0, 64);
+    drain(10000.0);
+    counters_check(0);
+    latest_after_enable();
+    descriptor_join();
     drain(10000.0);
     counters_check(0);
   endtask
@@ -2586,6 +2591,351 @@ module txseg_tb;
       end
     end
     counters_check(1, SLOT_WORDS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Longest builds at their latest
+  // ---------------------------------------------------------------------------
+
+  // Each of the four destinations of the calendar holds four single-segment
+  // messages when building starts, so every first frame is a build of four
+  // messages of which the first is not yet loaded.
+  localparam int SHORT_DESTINATIONS = 4;
+  localparam int SHORT_MESSAGES     = RING_ENTRIES * SHORT_DESTINATIONS;
+
+  task automatic short_messages_post(ref message items [$]);
+    real deadline;
+    for (int number = 0; number < SHORT_MESSAGES; number++) begin
+      items.push_back(make_message(number % SHORT_DESTINATIONS, 1 + int'($urandom % SEGMENT_BYTES)));
+      post(items[$]);
+    end
+    deadline = $realtime + 200.0 * period_ns;
+    while (descriptor_queue.size() > 0 && $realtime < deadline && !stop_now) begin
+      @(posedge clk_core);
+    end
+    if (descriptor_queue.size() > 0) begin
+      error($sformatf("%0d short messages not taken in time", descriptor_queue.size()));
+    end
+  endtask
+
+  function automatic int first_slot_sent(ref message items [$]);
+    int first;
+    first = 1 << 30;
+    foreach (items[position]) begin
+      if (sent_slot_of.exists(items[position].serial) && sent_slot_of[items[position].serial] < first) begin
+        first = sent_slot_of[items[position].serial];
+      end
+    end
+    return first;
+  endfunction
+
+  task automatic short_messages_check(ref message items [$], input string where);
+    foreach (items[position]) begin
+      if (items[position].outcome != OUTCOME_OK) begin
+        error($sformatf("%s: %s ended %s", where, items[position].describe(), items[position].outcome.name()));
+      end
+    end
+  endtask
+
+  // The first pulse after tx_rst_n comes one tx_clk cycle later each round,
+  // from two cycles before the earliest that the tx domain can count. The
+  // calendar names the four destinations only in its first 64 entries, so
+  // messages posted once the scan has passed them wait for slots 13 to 16.
+  localparam int LATEST_RESET_ROUNDS = 7;
+  localparam int LATEST_SHIFT_FIRST  = -2;
+  localparam int SHORT_WORDS         = 16;
+
+  task automatic latest_after_tx_reset(input real spacing_ns);
+    message items [$];
+    int     shift;
+    int     slot;
+    real    worst;
+    int     worst_shift;
+    watchdog_ns += LATEST_RESET_ROUNDS * 2.0 * spacing_ns;
+    few_count = SHORT_DESTINATIONS;
+    calendar_load(PATTERN_FEW, 0, SHORT_WORDS);
+    calendar_load(PATTERN_NONE, SHORT_WORDS, 256 - SHORT_WORDS);
+    #(calendar_settle_ns);
+    calendar_settled();
+    worst       = -1.0e9;
+    worst_shift = 0;
+
+    for (int round = 0; round < LATEST_RESET_ROUNDS && !stop_now; round++) begin
+      shift = LATEST_SHIFT_FIRST + round;
+      wait_slot(4 * SHORT_WORDS);
+      items.delete();
+      short_messages_post(items);
+      while ($realtime - tx_release_time < spacing_ns && !stop_now) begin
+        @(posedge tx_clk);
+      end
+
+      // tx_rst_n against the pulse countdown
+      do begin
+        @(posedge tx_clk);
+      end while (sync_countdown != EARLIEST_PULSE_COUNT + shift && !stop_now);
+      #(0.3 * TX_PERIOD_NS);
+      tx_reset();
+      must_carry(LEAD_FIRST_SLOT, "tx_rst_n with short messages queued");
+      full_slots_from(LEAD_FIRST_SLOT);
+
+      foreach (items[position]) begin
+        wait_message(items[position], COMPLETION_ALLOWANCE_NS + real'(LEAD_MAX + 4) * slot_period_ns);
+      end
+      full_slots_clear();
+      short_messages_check(items, $sformatf("tx reset with pulse shift %0d", shift));
+      slot = first_slot_sent(items);
+      if (slot != LEAD_FIRST_SLOT || !build_figure_of.exists(slot)) begin
+        error($sformatf("tx reset with pulse shift %0d: first short frame in slot %0d, expected slot %0d", shift, slot,
+                        LEAD_FIRST_SLOT));
+        continue;
+      end
+      note($sformatf("tx reset with pulse shift %0d: last read of slot %0d at t(0) + %0.1f cycles", shift, slot,
+                     build_figure_of[slot]));
+      if (build_figure_of[slot] > worst) begin
+        worst       = build_figure_of[slot];
+        worst_shift = shift;
+      end
+    end
+    drain(10000.0);
+    counters_check(1, SLOT_WORDS);
+    note($sformatf("longest builds after tx_rst_n: worst last read at t(f-13) + %0.1f cycles, pulse shift %0d",
+                   worst, worst_shift));
+  endtask
+
+  // ENABLE is written at an hclk edge that comes one clk_core period
+  // further ahead of a slot_sync pulse each round, across a whole slot, and
+  // then in finer steps across the point at which the first frame moves to
+  // the next slot. Each round races a slot just after the previous round's
+  // frames, so that their outcomes reach the tracker while the first frame
+  // is cut.
+  localparam int ENABLE_COARSE_ROUNDS = 49;
+  localparam int ENABLE_FINE_ROUNDS   = 16;
+
+  real    hclk_edge_ns = 0.0;
+  message enable_items [$];
+  int     enable_raced [$];
+  int     enable_silent [$];
+  real    enable_lead_ns [$];
+  int     enable_previous;
+
+  always @(posedge hclk) begin
+    hclk_edge_ns = $realtime;
+  end
+
+  task automatic enable_round(input real target_ns);
+    int  round;
+    int  slot;
+    int  reads;
+    real sync_ns;
+    real write_ns;
+    real edge_ns;
+    real best_ns;
+    real best_miss;
+    real lead_ns;
+    real miss;
+    real deadline;
+    round = enable_raced.size();
+    ahb.write_register(ADDR_CONTROL, 32'h0);
+    short_messages_post(enable_items);
+
+    // The edge, among four slot starts, whose lead comes nearest the target
+    wait_slot(enable_previous + LEAD_MIN - 1);
+    @(negedge tx_clk);
+    best_miss = 1.0e9;
+    best_ns   = -1.0;
+    for (int ahead = LEAD_MIN; ahead <= LEAD_MIN + 3; ahead++) begin
+      sync_ns  = sync_edge_ns[$] + real'(enable_previous + ahead - slot_now() + 1) * slot_period_ns;
+      write_ns = sync_ns - target_ns;
+      edge_ns  = hclk_edge_ns + HCLK_PERIOD_NS * $floor((write_ns - hclk_edge_ns) / HCLK_PERIOD_NS + 0.5);
+      miss     = edge_ns > write_ns ? edge_ns - write_ns : write_ns - edge_ns;
+      if (miss < best_miss && edge_ns > $realtime + HCLK_PERIOD_NS) begin
+        best_miss = miss;
+        best_ns   = edge_ns;
+        slot      = enable_previous + ahead;
+        lead_ns   = sync_ns - edge_ns;
+      end
+    end
+    if (best_ns < 0.0) begin
+      error($sformatf("enable round %0d: no hclk edge ahead of slot %0d", round, enable_previous + LEAD_MIN));
+      return;
+    end
+    #(best_ns - $realtime - 0.5 * HCLK_PERIOD_NS);
+    @(posedge hclk);
+
+    // The frames of the round before are still on their way to the pins,
+    // so the lead rule is checked at the end rather than through enable().
+    enable_raced.push_back(slot);
+    enable_silent.push_back(slot_now() + LEAD_MIN - 1);
+    enable_lead_ns.push_back(lead_ns);
+    ahb.write_register(ADDR_CONTROL, 32'h1);
+    enable_time     = $realtime;
+    enable_previous = slot;
+
+    // Every read issued before ENABLE falls again
+    deadline = $realtime + real'(LEAD_MIN) * slot_period_ns;
+    do begin
+      @(posedge clk_core);
+      reads = 0;
+      for (int position = SHORT_MESSAGES * round; position < enable_items.size(); position++) begin
+        reads += enable_items[position].reads;
+      end
+    end while (reads < SHORT_MESSAGES && $realtime < deadline && !stop_now);
+    if (reads < SHORT_MESSAGES) begin
+      error($sformatf("enable round %0d: %0d of %0d short messages read", round, reads, SHORT_MESSAGES));
+    end
+  endtask
+
+  function automatic int enable_first_slot(int round);
+    message chosen [$];
+    for (int position = SHORT_MESSAGES * round; position < SHORT_MESSAGES * (round + 1); position++) begin
+      chosen.push_back(enable_items[position]);
+    end
+    return first_slot_sent(chosen);
+  endfunction
+
+  task automatic latest_after_enable();
+    int  slot;
+    int  worst_round;
+    real worst;
+    real below_ns;
+    real above_ns;
+    watchdog_ns += real'((ENABLE_COARSE_ROUNDS + ENABLE_FINE_ROUNDS) * 20) * slot_period_ns;
+    few_count = SHORT_DESTINATIONS;
+    calendar_load(PATTERN_FEW);
+    #(calendar_settle_ns);
+    calendar_settled();
+    host_latency_min_ns = 2.0;
+    host_latency_max_ns = 6.0;
+    host_beat_percent   = 100;
+    enable_previous     = slot_now();
+
+    // Whole slot
+    for (int round = 0; round < ENABLE_COARSE_ROUNDS && !stop_now; round++) begin
+      enable_round(real'(round) * period_ns);
+    end
+    drain(10000.0);
+
+    // Finer steps across the coarse leads at which the first frame moves
+    // from slot s + 14 to slot s + 13, s being the raced slot
+    below_ns = -1.0;
+    above_ns = -1.0;
+    for (int round = 0; round < ENABLE_COARSE_ROUNDS; round++) begin
+      slot = enable_first_slot(round);
+      if (slot == enable_raced[round] + LEAD_MIN - 1 && above_ns < 0.0) begin
+        above_ns = enable_lead_ns[round];
+      end else if (slot != enable_raced[round] + LEAD_MIN - 1 && above_ns < 0.0) begin
+        below_ns = enable_lead_ns[round];
+      end
+    end
+    enable_previous = slot_now();
+    if (below_ns < 0.0 || above_ns < 0.0) begin
+      error($sformatf("enable sweep: no coarse round on each side of the last decision, leads %0.2f and %0.2f ns",
+                      below_ns, above_ns));
+    end else begin
+      for (int round = 0; round < ENABLE_FINE_ROUNDS && !stop_now; round++) begin
+        enable_round(below_ns + (above_ns - below_ns) * real'(round) / real'(ENABLE_FINE_ROUNDS - 1));
+      end
+      drain(10000.0);
+    end
+
+    worst       = -1.0e9;
+    worst_round = -1;
+    short_messages_check(enable_items, "enable sweep");
+    for (int round = 0; round < enable_raced.size(); round++) begin
+      slot = enable_first_slot(round);
+      if (!build_figure_of.exists(slot)) begin
+        error($sformatf("enable round %0d: no judged frame in slot %0d", round, slot));
+        continue;
+      end
+      if (slot < enable_silent[round]) begin
+        error($sformatf("enable round %0d: first frame in slot %0d, whose lead was below %0d at the write", round, slot,
+                        LEAD_MIN));
+      end
+      note($sformatf("enable round %0d: write %0.2f ns ahead of the slot_sync of slot %0d, first frame in slot %0d, last read at t(f-13) + %0.1f cycles",
+                     round, enable_lead_ns[round], enable_raced[round], slot, build_figure_of[slot]));
+      if (build_figure_of[slot] > worst) begin
+        worst       = build_figure_of[slot];
+        worst_round = round;
+      end
+    end
+    note($sformatf("longest builds after ENABLE: worst last read at t(f-13) + %0.1f cycles, round %0d", worst,
+                   worst_round));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Descriptor taken as the cursor needs it
+  // ---------------------------------------------------------------------------
+
+  // Destination 0 holds a single short message when its frame is built, and
+  // a second one is posted half a clk_core cycle later each round, across
+  // the build. A second descriptor taken just before the cursor looks for the
+  // next message is initialized in the tracker while its first cut is
+  // already held, whenever frame outcomes keep the tracker port busy. The
+  // other three destinations keep their slots full for that reason.
+  localparam int JOIN_OFFSET_FIRST = -8;
+  localparam int JOIN_OFFSET_LAST  = 27;
+  localparam int JOIN_ROUNDS       = 2 * (JOIN_OFFSET_LAST - JOIN_OFFSET_FIRST) + 1;
+  localparam int JOIN_SLOTS        = 2 * SHORT_DESTINATIONS;
+
+  task automatic descriptor_join();
+    message first [$];
+    message second [$];
+    int     slots [$];
+    real    offsets [$];
+    int     slot;
+    int     joined;
+    real    joined_first;
+    real    joined_last;
+    real    post_ns;
+    watchdog_ns += real'((JOIN_ROUNDS + 4) * JOIN_SLOTS) * slot_period_ns;
+    traffic_all(0);
+    for (int destination = 1; destination < SHORT_DESTINATIONS; destination++) begin
+      traffic_active[destination] = 1;
+    end
+    length_kind   = LENGTH_KILOBYTES;
+    backlog_depth = 2;
+    traffic_on    = 1;
+    slot = (slot_now() + 2 * LEAD_MAX + SHORT_DESTINATIONS - 1) / SHORT_DESTINATIONS * SHORT_DESTINATIONS;
+
+    for (int round = 0; round < JOIN_ROUNDS && !stop_now; round++) begin
+      wait_slot(slot - LEAD_MAX - 2);
+      first.push_back(make_message(0, 1 + int'($urandom % SEGMENT_BYTES)));
+      post(first[$]);
+
+      // The frame of the slot is built once the core sees slot - 16 start
+      wait_slot(slot - LEAD_MAX);
+      @(negedge tx_clk);
+      offsets.push_back(real'(JOIN_OFFSET_FIRST) + 0.5 * real'(round));
+      post_ns = sync_edge_ns[$] + slot_period_ns + offsets[$] * period_ns;
+      #(post_ns - $realtime);
+      second.push_back(make_message(0, 1 + int'($urandom % SEGMENT_BYTES)));
+      post(second[$]);
+      slots.push_back(slot);
+      slot += JOIN_SLOTS;
+    end
+    traffic_on = 0;
+    drain(10000.0);
+
+    joined       = 0;
+    joined_first = 1.0e9;
+    joined_last  = -1.0e9;
+    short_messages_check(first, "descriptor join");
+    foreach (first[round]) begin
+      if (!sent_slot_of.exists(first[round].serial) || sent_slot_of[first[round].serial] != slots[round]) begin
+        error($sformatf("descriptor join at offset %0.1f: %s not sent in slot %0d", offsets[round],
+                        first[round].describe(), slots[round]));
+      end else if (sent_slot_of.exists(second[round].serial) && sent_slot_of[second[round].serial] == slots[round]) begin
+        joined++;
+        joined_first = offsets[round] < joined_first ? offsets[round] : joined_first;
+        joined_last  = offsets[round] > joined_last ? offsets[round] : joined_last;
+      end
+    end
+    short_messages_check(second, "descriptor join");
+    note($sformatf("descriptor join: second message in the first one's frame in %0d of %0d rounds, offsets %0.1f to %0.1f cycles",
+                   joined, first.size(), joined_first, joined_last));
+    if (joined == 0 || joined == first.size()) begin
+      error("descriptor join: the sweep does not cross the moment the cursor looks for the next message");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
