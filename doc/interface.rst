@@ -631,9 +631,10 @@ build is a frame of four single-segment messages of which the first is not yet
 loaded. The cursor loads each message from its ring in 3 cycles and cuts its
 segment in the fourth. The tracker counts the cuts of one message in one frame
 with a single update, so the cursor waits for it only when the message
-changes, and then for at most one cycle, because the previous message's update
-is granted within 4 cycles of its cut (section 6.4). The table gives the steps
-of that build in clk_core cycles.
+changes, and then for at most one cycle. The previous message's update waits
+for no more than two write-backs and one outcome (section 6.4), so it is
+granted within 4 cycles of its cut. The table gives the steps of that build in
+clk_core cycles.
 
 ==============================================================  ======
 Step                                                            Cycles
@@ -712,9 +713,9 @@ fifth after the late   6        354.9          203              149.9         2.
 
 The slack repeats with a period of three moves and stays positive. Its least
 value, 2.0 cycles, is reached by the second and fifth frames after the late
-one, and it grows by about 0.37 cycles with each later period. Behind a late
-frame this is the least slack, in place of the 5.7 cycles of section 7.2. Frames whose reads return within the bound are not
-affected, the frame right after a late one included. With fill within B in W
+one, and it grows by about 0.37 cycles with each later period. Frames whose
+reads return within the bound are not affected, the frame right after a late
+one included. With fill within B in W
 every moved frame is in time, so a frame is discarded only when the host
 returns fill faster than that or a tx reset voids it (section 9.1).
 
