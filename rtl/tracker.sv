@@ -122,6 +122,7 @@ module tracker
 
   logic        cut_held;
   logic        cut_accept;
+  logic        cut_taken;
   logic [7:0]  cut_index;
   logic [2:0]  cut_count;
   logic        cut_last;
@@ -381,7 +382,6 @@ module tracker
   logic init_go;
   logic init_first;
   logic link_go;
-  logic cut_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
