@@ -363,3 +363,23 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,535 (sign-off)
      - signoff-29.rst
+   * - signoff-30
+     - e9206aa (mended tracker, flow of signoff-28), clean build on an earlier machine
+     - sign-off verdict (PASS, 27), release run (28, record 19 of 19) and hand-off passed; make own failed the RTL four-state and slot_sync checks (no compile) and the netlist slot_sync check; build folder lost
+     - +9.5 at the lane outputs (sign-off)
+     - 0
+     - +4.8 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - not kept
+     - signoff-31.rst
+   * - signoff-31
+     - 4249979 (mended tracker, flow of signoff-28), clean build
+     - sign-off verdict (PASS, 27, recorded), release run (28, record 19 of 19) and hand-off passed; make own passed nine of ten checks, the netlist slot_sync check failed (an Icarus unknown on an unreset register), so not released
+     - +16.2 (sign-off, registers); +9.5 at the lane outputs
+     - 0
+     - +4.8 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,546.6 (sign-off)
+     - signoff-31.rst
