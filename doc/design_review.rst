@@ -9,7 +9,7 @@ The plan was reviewed against the statement of work by working concrete cases
 through it and recomputing its budgets. Findings L1 to O8 come from the review
 of the plan, numbered by kind (L for limits and errors, B for budgets, O for
 ordinary operation), R2-1 to R2-5 from the second review of the changed
-architecture, V1 to V12 from verification and layout runs, and S1 from a check
+architecture, V1 to V13 from verification and layout runs, and S1 from a check
 of the interface specification against the RTL. Every finding is listed below
 with its failing case, its severity, the fix or the reason for none, and the
 run that covers it. Bench runs are named as in the testbench.
@@ -424,6 +424,21 @@ run that covers it. Bench runs are named as in the testbench.
        offered across the moment the cursor looks for the next message) and
        the build check of every run, which fails a frame whose last read is
        presented later than the working figure allows
+   * - V13
+     - Run signoff-31, slot_sync latency check on the final netlist in
+       Icarus, run 1 (a tx reset in traffic). The tracker's cut_count has
+       no reset, and the synthesized next state of its bit 1 reduces to
+       QN & ~QN in a load cycle, which Icarus makes unknown. Each cut adds
+       the unknown to its entry's outstanding count, and once the tx reset
+       drops frames it reaches the tracker SRAM's enable and tx_valid. The
+       RTL and sign-off's gatesim from random starts pass.
+     - low
+     - None yet. The design is correct for every start value (a probe run
+       that forced the D net to its exact value passed), but the check
+       stays a miss until cut_count gets a reset, which needs another
+       layout.
+     - the slot_sync latency check on the final netlist (fails on
+       signoff-31)
    * - S1
      - The interface specification left seven points open or inexact: the
        order of an ABORT against acknowledgments, an ABORT write held by a

@@ -9,9 +9,14 @@ JAMBU-TXSEG is one flat hard block, ``txseg``, built in ASAP7 for a core
 clock of 1.125 GHz. The NIC carries four, one per fabric port. The block
 holds nine SRAM macros and three asynchronous clocks. Its own routing and
 supply use M1 to M7, and M8 and M9 are left free over the whole outline for
-the chip. The current layout (run signoff-27) passes sign-off and all of the
-project's own checks, and is release 1.1. The open items are listed in
-section 11.
+the chip. The current layout (run signoff-31) passes sign-off and all of the
+project's own checks but the slot-latency check on its final netlist. The
+open items are listed in section 11.
+
+Sign-off's release run on that layout passed, and its hand-off views were
+built and read back. The layout is not released while the slot-latency
+check fails, so release 1.1 (run signoff-27) remains the last release. It
+predates the tracker mends of the design review, rows V11 and V12.
 
 The outline below was fixed at RTL freeze and is derived in the plan,
 section 7.1.
@@ -22,18 +27,17 @@ Figure                     Value
 Die                        144.288 x 229.500 um (33,114.1 um2)
 Core                       142.128 x 227.340 um, 1.08 um inside the die
 Height to width            1.591
-Starting utilization       52.14% in run signoff-27, which passes the project's
+Starting utilization       52.09% in run signoff-31, which passes the project's
                            cells-and-outline check (52%, 0.5 points either way)
 Routing and supply layers  M1 to M7
 Free for the chip          M8 and M9 over the whole outline
 =========================  =====================================================
 
 Figures marked as estimates rest on the SRAMs' abstract, typical-only views.
-Run signoff-27 was built at this outline, and sign-off ran on its final
+Run signoff-31 was built at this outline, and sign-off ran on its final
 layout after the eco_vt stage. That stage found no path with less than 5 ps
 of setup slack at SS, so it swapped no cell to an SLVT twin. The figures
-below are those of that final layout, and figures of earlier runs name the
-run.
+below are those of that final layout.
 
 2 Pins
 ======
@@ -76,16 +80,9 @@ the middle of its data. slot_sync lies at 84.444, tx_clk at 85.452 and
 tx_rst_n at 86.460. scan_in[i] lies near x = 9.47 + 17.77 i, with
 scan_out[i] about 1 um east of it.
 
-The offsets above were read from the final database of run signoff-27, and
-every pin lies where it lay in run signoff-24. No pin has moved since
-release 1.0 (run signoff-05), whose pins matched those of run signoff-04.
-Pins do not move after the floorplan, and every pin lies exactly where the
-floorplan of the frozen outline in run signoff-02 put it. Run signoff-03
-was built on a slightly larger outline, and the offsets that it gave differ
-from these by at most 0.288 um along the edge, on the west edge's request
-and response control pins, and by at most 0.096 um on the north
-acknowledgment and completion pins and the south pins. The lane pins and
-rdrsp_data do not differ.
+The offsets above were read from the final database of run signoff-31, and
+they are the same as those of run signoff-27. Pins do not move after the
+floorplan.
 
 3 Supply
 ========
@@ -95,8 +92,7 @@ rdrsp_data do not differ.
 
 The block's supply pins are its M7 straps. They run north-south over the
 full height of the core, as listed below from the final database of run
-signoff-27. They are unchanged since release 1.0. The block contains no M8
-or M9 shape and no supply ring.
+signoff-31. The block contains no M8 or M9 shape and no supply ring.
 
 =============  =====================================================
 Figure         Value
@@ -124,35 +120,22 @@ rail.
 ======================================  ======  ========================================
 Path                                    Share   Figure
 ======================================  ======  ========================================
-Block, from its M7 pins to its cells    1.0%    1.42% VDD (9.93 mV), 1.40% VSS (9.83 mV)
+Block, from its M7 pins to its cells    1.0%    0.70% VDD (4.93 mV), 0.79% VSS (5.53 mV)
 Chip, from its bumps to the M7 pins     2.0%    not known to the block
 Total                                   3.0%
 ======================================  ======  ========================================
 
 The block's figures come from sign-off's static analysis of the final
-layout of run signoff-27 at the typical corner (0.70 V), and are estimates.
-Run signoff-24 read 1.42% and 1.40%, run signoff-21 1.13% and 1.16%, run
-signoff-19 1.08% and 1.06%, release 1.0 (run signoff-05) 1.08% and 1.10%,
-run signoff-04 1.09% and 1.10%, and runs signoff-03 and signoff-02 1.25%
-and 1.01%. The block exceeds its 1.0% share by 0.42 points on VDD and 0.40
-points on VSS, so until the block's grid is strengthened the chip must hold
-its own path to 1.58%. The SRAM power taken for the analysis is listed in
-the plan, section 9.2. The same analysis gives 82.0 mW for the whole block
-at the typical corner (estimate, 13.0 mW of it in the clock network), about
-117 mA per rail.
+layout of run signoff-31 at the typical corner (0.70 V), and are estimates.
+Both rails lie within the block's 1.0% share. The SRAM power taken for the
+analysis is listed in the plan, section 9.2. The same analysis gives
+82.1 mW for the whole block at the typical corner (estimate, 13.2 mW of it
+in the clock network), about 117 mA per rail.
 
-The worst point of both rails is the clock leaf buffer
-clkbuf_leaf_26_clk_core_port (x = 48.3 um, y = 157.4 um). It stands at the
-end of a row that lies past the last M5 strap beside an SRAM halo, and that
-row end is fed from one side through up to about 4.4 um of M1 and M2 rail.
-An analysis of run signoff-24's layout with OpenROAD's analyze_power_grid,
-outside the flow, found it sharing one M2 to M5 via stack with
-clkbuf_leaf_24_clk_core_port (about 100 uW for the two). With the clock
-buffers at such row ends moved inside the last strap, the analysis gave
-about 7.1 mV, and the four staging register files then set the floor. Fed
-only at the 143 crossings of the assumed M8 grid (every 20 um), rather than
-along the whole M7 pin shapes as in sign-off, the unchanged layout read
-10.8 mV against sign-off's 9.92 mV.
+The worst points of the two rails differ. On VDD it is the staging SRAM
+g_staging[1].staging_sram.macro (x = 113.4 um, y = 68.8 um), and on VSS the
+clock buffer of the descriptor SRAM,
+scheduler.descriptor_sram.macro_clk_buffer (x = 70.5 um, y = 226.3 um).
 
 4 Clocks
 ========
@@ -175,22 +158,23 @@ The insertion delays below run from each clock pin to the register and SRAM
 clock pins of its domain, as the late arrival that the project's clock-tree
 script reads. The chip must account for them when it balances its own
 interface registers against the block. They were read on the final layout of
-run signoff-27 with its extracted parasitics, and rest on the SRAMs'
+run signoff-31 with its extracted parasitics, and rest on the SRAMs'
 typical-only views, so they are estimates.
 
 =========  =====  =====================  =====================
 Clock      Sinks  SS min, mean, max      FF min, mean, max
 =========  =====  =====================  =====================
-clk_core   13386  242.8, 269.7, 296.0    165.8, 185.5, 210.2
-tx_clk     986    131.3, 146.2, 165.0    85.5, 98.4, 119.1
-hclk       98     67.0, 69.2, 70.9       43.8, 46.0, 47.9
+clk_core   13396  244.1, 268.2, 291.9    163.6, 183.9, 201.9
+tx_clk     986    130.7, 144.2, 165.3    86.2, 96.0, 110.7
+hclk       98     67.8, 70.0, 72.1       44.5, 46.6, 48.5
 =========  =====  =====================  =====================
 
-All figures are in ps. The latest sink of clk_core is a cursor register at
-SS and the clock pin of payload SRAM B at FF. That of tx_clk is a data
-launch flop of lane 3 at SS and the read clock pin of lane 3's staging SRAM
-at FF. The Liberty models of section 10 carry each clock's insertion as its
-minimum and maximum clock tree path.
+All figures are in ps. The skew of each domain, from its earliest to its
+latest sink, is 47.8 ps for clk_core, 34.6 ps for tx_clk and 4.2 ps for
+hclk at SS, and 38.3 ps, 24.5 ps and 4.0 ps at FF. The latest sink of
+clk_core is a cursor register at both corners, and that of tx_clk a data
+launch flop of lane 3. The Liberty models of section 10 carry each clock's
+insertion as its minimum and maximum clock tree path.
 
 5 Port budgets
 ==============
@@ -226,7 +210,7 @@ buffer each output close to the pin. Reset pins carry no budget (section 7).
 
 The mean register clock arrivals from which the delays count are listed
 below, in ps. Sign-off read them with the functional constraints on the
-final layout of run signoff-27 with its extracted parasitics. The
+final layout of run signoff-31 with its extracted parasitics. The
 integration constraints of section 10 list the mean arrivals of the layout
 that they are built from in their header. The figures rest on the SRAMs'
 typical-only views, so they are estimates.
@@ -234,9 +218,9 @@ typical-only views, so they are estimates.
 =========  ======  ======
 Clock      SS      FF
 =========  ======  ======
-clk_core   249.1   171.4
-hclk       64.1    42.7
-tx_clk     133.7   90.2
+clk_core   247.8   169.9
+hclk       64.7    43.2
+tx_clk     132.0   88.1
 =========  ======  ======
 
 The west port registers hang on clock taps of their own, set so that they
@@ -253,16 +237,16 @@ The tree stage sets each tap on placement's wire estimate. The ECO measures
 every group again on the routed extraction before its repair, and where a
 group lies more than 2 ps from its aim at either corner, it swaps the tap
 and its delay-chain buffers between SLVT and LVT, which keeps their
-footprint and wires (four cells in run signoff-27). The aims and the
-offsets measured on the final layout of run signoff-27 are listed below, in
+footprint and wires (three cells in run signoff-31). The aims and the
+offsets measured on the final layout of run signoff-31 are listed below, in
 ps against the mean (negative is earlier). They are estimates, as the mean
 is.
 
 ========  =========  ====  ==========  =====================  =====================
 Group     Registers  Taps  Aim SS, FF  SS min, mean, max      FF min, mean, max
 ========  =========  ====  ==========  =====================  =====================
-request   103        1     -2, -2      -5.7, -1.4, +0.6       -6.4, -1.9, +0.1
-response  520        4     -5, -3      -8.5, -6.0, +0.4       -5.0, -2.0, +1.3
+request   103        1     -2, -2      -7.2, -3.8, -1.4       -3.5, -0.4, +1.8
+response  520        4     -5, -3      -10.0, -6.6, -2.7      -3.5, -0.9, +2.4
 ========  =========  ====  ==========  =====================  =====================
 
 The project's west-port check allows each register 10 ps from its group's
@@ -296,20 +280,20 @@ lane-to-lane tx_fclk skew and the tx_fclk delay from the tx_clk pin.
 Corner  Offsets (ps)         Margin (ps)  Lane-to-lane tx_fclk  tx_clk to tx_fclk
                                           skew (ps)             pins (ps)
 ======  ===================  ===========  ====================  ==================
-SS      -13.5 to +13.0       +8.5         38.2                  186.8 to 231.7
-FF      -9.3 to +9.1         +12.7        27.9                  117.4 to 150.7
+SS      -13.4 to +12.5       +8.6         38.1                  187.4 to 232.3
+FF      -9.1 to +8.6         +12.9        26.8                  118.3 to 150.4
 ======  ===================  ===========  ====================  ==================
 
 These figures come from the project's pin-window script, which reads the
 window as sign-off does (5% OCV, common clock path pessimism removed, the
-8 ps kept apart), on the final layout of run signoff-27 with its extracted
+8 ps kept apart), on the final layout of run signoff-31 with its extracted
 parasitics. Sign-off's output setup and hold checks pass on the same
 layout. Margin is 30 ps less the 8 ps less the worse offset. The margins of
-the four lanes lie within 0.4 ps of each other at SS and 0.5 ps at FF. With
+the four lanes lie within 0.9 ps of each other at SS and 0.5 ps at FF. With
 the pessimism of the shared tree removed, the largest skew lies between
 lane 3's tx_fclk, the later, and lane 0's.
 
-The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 38.2 ps
+The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 38.1 ps
 at SS, and whatever difference the chip's routing adds between lanes, all
 within its 120 ps. That leaves about 82 ps for the chip's routing from the
 block to the PHY. Within a lane the chip must keep the 66 nets matched,
@@ -317,8 +301,13 @@ because any mismatch adds directly to the offsets above at the PHY.
 
 slot_sync comes from the PHY in the tx_clk domain. The first word of a slot
 is at the pins at most 4 tx_clk cycles after slot_sync at its pin. The
-project's slot-latency simulation measured 3 on the RTL and on the final
-netlist of run signoff-27, without delays and with its SS and FF delays.
+project's slot-latency simulation measured at most 3 on the RTL and on the
+final netlist of run signoff-31, without delays and with its SS and FF
+delays. On that netlist the check fails nevertheless, in each of the three
+configurations. Its run with a tx reset in traffic reports 607 errors from
+3873.7 ns on, where slot 1 of epoch 2 carries a frame on every lane with
+nothing staged and tx_valid is unknown. The two other runs pass, and so
+does the simulation on the RTL.
 
 7 Resets
 ========
@@ -390,25 +379,25 @@ The block is full scan with eight chains, each within one clock domain, so
 no chain needs a lockup latch. scan_en and test_mode are held low in
 operation. In the shift mode both are high, every clock gate passes its
 clock, each domain takes its reset straight from its pin, and all three
-clocks run at 5 ns (200 MHz). The chains of run signoff-27 are listed below.
+clocks run at 5 ns (200 MHz). The chains of run signoff-31 are listed below.
 
 =====  ========  ======
 Chain  Clock     Length
 =====  ========  ======
-0      clk_core  2229
-1      clk_core  2230
-2      clk_core  2229
-3      clk_core  2230
-4      clk_core  2229
-5      clk_core  2230
+0      clk_core  2231
+1      clk_core  2231
+2      clk_core  2231
+3      clk_core  2231
+4      clk_core  2231
+5      clk_core  2232
 6      hclk      98
 7      tx_clk    982
 =====  ========  ======
 
-A full load takes 2,230 shift cycles, 11.15 us at 200 MHz. Note that the scan
+A full load takes 2,232 shift cycles, 11.16 us at 200 MHz. Note that the scan
 flops have only an inverting output, so the data inverts at every stage of a
 chain. The project's shift simulation passed through all eight chains on the
-final netlist of run signoff-27 at 5 ns.
+final netlist of run signoff-31 at 5 ns.
 
 10 Hand-off views
 =================
@@ -438,21 +427,19 @@ txseg_func.sdc,     the block's constraints read on the final         the timing
 txseg_shift.sdc     database at SS and FF, written by write_sdc
 ==================  ================================================  ==============================================
 
-The views were built from the final layout of run signoff-27 and read
-back, and every read-back passed. The abstract is 144.288 x 229.500 um with
-1,201 pins and 13 M7 shapes on each rail, and the test top's grid reaches
-each rail with 156 vias. The netlists hold 60,608 function cells, and the
-physical one 85,945 fill, decap and tap cells more. Timed from the views,
-both modes have no failing endpoint at SS and FF, and the functional mode
-gives a worst setup slack of +9.0 ps and a worst hold slack of +8.5 ps at
-SS, and +12.9 ps and +4.3 ps at FF (estimates). All four equal sign-off's
-worst slacks on that layout. On the views of release 1.0 (run signoff-05),
-the setup figure at SS lay 0.5 ps below sign-off's. The read-back does not
-name its worst paths. On the views of run signoff-04, the lane pins gave
-the same worst slacks as sign-off at SS (+9.8 ps setup, +8.3 ps hold), and
-the worst setup path, from rdrsp_data[457] to its port register, read
-+6.6 ps where sign-off read +9.9 ps. The cause of that difference is not
-known.
+The final database of run signoff-31 is 144.288 x 229.500 um with 1,201
+pins and 13 M7 shapes on each rail. It holds 60,476 function cells, the
+nine SRAMs included, and 85,524 fill, decap and tap cells. Sign-off's worst
+functional slacks on it are +9.5 ps setup and +8.6 ps hold at SS, and
++13.4 ps and +4.8 ps at FF (estimates).
+
+The views were built from the final layout of run signoff-31 and read
+back, and every read-back passed. The test top's grid reaches each rail
+with 156 vias. Timed from the views, both modes have no failing endpoint at
+SS and FF, and the functional mode gives a worst setup slack of +9.5 ps and
+a worst hold slack of +8.6 ps at SS, and +13.4 ps and +4.8 ps at FF
+(estimates). All four equal sign-off's worst slacks on that layout. The
+read-back does not name its worst paths.
 
 The views have the following limits.
 
@@ -483,41 +470,38 @@ The views have the following limits.
 11 Open items
 =============
 
-Sign-off of run signoff-27 on its final layout ended in SIGNOFF PASS, with
-27 checks passed, and the project's own checks all passed on the same
-layout. The crossing check takes the 314 paths from rst_core_n into the
-registers behind the gated handshake inputs as listed with a reason, and
-does not verify them. The items below remain open, each with its figure on
-the final layout of run signoff-27. The last row gives the release.
+Sign-off of run signoff-31 on its final layout ended in SIGNOFF PASS, with
+27 checks passed. Of the project's ten own checks on the same layout, nine
+pass and the slot-latency check on the final netlist fails. The crossing
+check takes the 314 paths from rst_core_n into the registers behind the
+gated handshake inputs as listed with a reason, and does not verify them.
+The items below remain open, each with its figure on the final layout of
+run signoff-31. The last row gives the release.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run signoff-27, final layout
-   * - Static IR drop against the block's 1.0% share
-     - 1.42% on VDD (9.93 mV) and 1.40% on VSS (9.83 mV), both over the
-       share and within the specification's 3% (estimates, section 3.2)
+     - Run signoff-31, final layout
+   * - Slot latency on the final netlist
+     - The project's check fails in each of its three netlist
+       configurations, with 607 errors in the run with a tx reset in
+       traffic. Latency stays at 3 tx_clk cycles (section 6).
    * - DRC coverage
      - The deck ran on 69 of the die's 345 windows and found no violation
        in them. The rest of the die is unchecked.
    * - Release
-     - The layout of run signoff-27 is release 1.1 (commit 010c516, RTL of
-       commit e71cfce). Sign-off's release run on it passed with 28
-       checks, and the hand-off views were built and read back without a
-       fault (section 10).
+     - The layout of run signoff-31 (commit 4249979) is not released.
+       Sign-off's release run on it passed, and the hand-off views were
+       built and read back (section 10). Release 1.1 (run signoff-27)
+       remains the last release.
 
-The west-port check, which failed on run signoff-24 with 48 request
-registers more than 10 ps before their aim at SS, passes now that the ECO
-trims the taps on the routed extraction (section 5). The V1.S.2 marker of
-run signoff-04 is gone, and the deck found none in the windows of run
-signoff-27. The route stage now places V1 obstructions beside the pin cuts
-of the dual-clock clock gates, which keeps the router's access vias clear
-of those cuts. They stay in the database through the ECO stage, which
-routes the signal nets again, and the finish stage deletes them. The
-starting utilization no longer fails. The RTL of commit e71cfce keeps each
-second-look request in a bit of its tracker entry, which brings it from
-52.68% (run signoff-21) to 52.14%. The slew and hold items and the die
-area of run signoff-03 no longer fail, and the slot_sync latency
-simulation passes on the final netlist of run signoff-27.
+Static IR drop lies within the block's 1.0% share on both rails
+(section 3.2), and the west-port check passes with the ECO trimming the
+taps on the routed extraction (section 5). The route stage places V1
+obstructions beside the pin cuts of the dual-clock clock gates, which keeps
+the router's access vias clear of those cuts. They stay in the database
+through the ECO stage, which routes the signal nets again, and the finish
+stage deletes them. The deck found no V1.S.2 marker in the windows of run
+signoff-31.

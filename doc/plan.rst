@@ -744,9 +744,10 @@ files (6.9 mW each) then setting the floor, and to 4.9 mV on VDD and
 5.4 mV on VSS with M5 every 3.6 um. Fed at the 143 crossings of the
 assumed M8 grid, the same analysis read 10.8 mV on VDD for that layout.
 
-Run signoff-28, the first layout with M5 every 3.6 um, read 0.71% (4.94 mV)
-on VDD and 0.78% (5.43 mV) on VSS at sign-off (estimates). Global route's
-M5 capacity fell 3.6% and its wire length rose 0.1%, without overflow.
+The current layout (run signoff-31) reads 0.70% (4.93 mV) on VDD and 0.79%
+(5.53 mV) on VSS at sign-off (estimates). The closer pitch cost global
+route 3.6% of its M5 capacity and 0.1% of wire length, without overflow
+(run signoff-28).
 
 LVT is the main threshold flavour. SLVT is used only by timing repair and
 stays under 28% of the cells.
