@@ -182,8 +182,15 @@ module tracker
       init_length_m1   <= trk_init_length_m1;
       init_abort_now   <= trk_init_abort_now;
     end
-    if (cut_accept) begin
+    if (cut_accept)
       cut_index <= trk_cut_index;
+
+    // Count and last flag are reset because their next state reads their
+    // own value, which a four-state netlist simulation cannot resolve.
+    if (reset) begin
+      cut_count <= 3'd0;
+      cut_last  <= 1'b0;
+    end else if (cut_accept) begin
       if (cut_held & ~cut_taken) begin
         cut_count <= cut_count + 3'd1;
         cut_last  <= cut_last | trk_cut_last;
