@@ -9,8 +9,8 @@ The plan was reviewed against the statement of work by working concrete cases
 through it and recomputing its budgets. Findings L1 to O8 come from the review
 of the plan, numbered by kind (L for limits and errors, B for budgets, O for
 ordinary operation), R2-1 to R2-5 from the second review of the changed
-architecture, V1 to V13 from verification and layout runs, and S1 from a check
-of the interface specification against the RTL. Every finding is listed below
+architecture, V1 to V13 from verification and layout runs, and S1 and S2 from
+checks of the interface specification against the RTL. Every finding is listed below
 with its failing case, its severity, the fix or the reason for none, and the
 run that covers it. Bench runs are named as in the testbench.
 
@@ -329,8 +329,8 @@ run that covers it. Bench runs are named as in the testbench.
      - high
      - A frame with a read still outstanding 29 cycles after the core sees
        slot f-3 start is dropped without a move. Under the bound every frame
-       can start its move at least 2.2 cycles before that deadline. A late
-       frame that is still moved starts at most 4.2 cycles after such a frame
+       can start its move at least 0.2 cycles before that deadline. A late
+       frame that is still moved starts at most 2.2 cycles after such a frame
        could, which leaves every move behind it at least 2.0 cycles of slack
        (the interface specification, section 7.3).
      - late (late frame: the last beat from 70 cycles before to 30 cycles
@@ -414,9 +414,9 @@ run that covers it. Bench runs are named as in the testbench.
      - The cuts of one message in one frame gather into one tracker update,
        and frame outcomes take turns with cuts, links and initializations,
        so a build waits at most one cycle at each change of message. The
-       working figure is now counted step by step as 26 cycles, and T is set
-       from it at 431 ns, which keeps every slack of the derivation (the
-       interface specification, sections 6.4, 7.2 and 7.3).
+       working figure is now counted step by step, and T is set from it at
+       431 ns, which keeps every slack of the derivation (the interface
+       specification, sections 6.4, 7.2 and 7.3).
      - reset_tx (six tx resets with the first frame's reads held to T, and
        seven with four short messages a destination, the first pulse one
        tx_clk cycle later each time), calendar (65 ENABLE writes across a
@@ -452,3 +452,27 @@ run that covers it. Bench runs are named as in the testbench.
      - acks (a second ABORT write held in its data phase while the first
        waits for completion-queue room); the other points need no new run,
        since the RTL did not change for them
+   * - S2
+     - A tx reset voids built frames, and the walk reports their outcomes
+       while slot 13 is built. The outcome of the frame holding the next
+       segment of a long message stops that message in the cycle in which
+       the build reads its cursor entry, before any segment of it is cut,
+       and four single-segment messages not yet loaded fill the frame. The
+       cursor drops the working copy and reads the entry again, so the last
+       read comes 27.3 cycles after slot f-13 starts (counted cycle by cycle
+       from the RTL), beyond the working
+       figure of 26 cycles, which the specification had excepted for builds
+       with a stopped message (6 cycles more).
+     - medium
+     - The working figure is counted with the stop as 28 cycles, and the
+       latency limit of the host bound falls to 449.0 ns, above T = 431 ns.
+       The least slack of the moves falls to 3.7 cycles, and a frame within
+       the bound can start its move 0.2 cycles before the earliest read
+       deadline, so no frame within the bound is dropped (the interface
+       specification, sections 7.2 and 7.3).
+     - the build check of every run, whose limit is the working figure. A
+       probe variant of reset_tx that stopped a long message in the entry
+       read of the first build after each tx reset measured 18.3 cycles,
+       since that build began about 7 cycles before its latest. No run
+       reaches the stopped build at its latest, which needs a build that
+       waited for a free payload frame whose drop report stops the message.

@@ -559,13 +559,13 @@ The bound is derived at full load, with slot_sync every 36 tx_clk cycles. A
 slot is then P = 43.37 ns = 48.79 clk_core cycles, and t\ :sub:`f` is the start
 of slot f at the pins. Slots further apart only add time. Cycles below are
 clk_core cycles. One working figure stands for the build. The last read of a
-frame whose build begins as slot s starts is presented by t\ :sub:`s` + 26,
+frame whose build begins as slot s starts is presented by t\ :sub:`s` + 28,
 as counted at the end of this section. The move and the transmitter's decision
 are counted cycle by cycle.
 
 1. Last read. Frame f is cut while its lead is 14 to 16 slot starts, so its
    latest build begins as slot f-13 starts, and its last read is presented by
-   t\ :sub:`f-13` + 26.
+   t\ :sub:`f-13` + 28.
 2. Move. The move can start 3 cycles after the frame's last beat is on the
    port, and its first payload read issues in the next cycle. Reads issue every
    other cycle, 16 for a frame, and a fill beat in the cycle of a read delays
@@ -594,8 +594,8 @@ are counted cycle by cycle.
    than W, so it meets at most B fill beats. The frame's last beat must be on
    the port by t\ :sub:`f` - 8.1 - 93 = t\ :sub:`f` - 101.1. That is after its
    room opens, so completion, not room, sets the start of the move.
-7. Latency limit. T ≤ (t\ :sub:`f` - 101.1) - (t\ :sub:`f-13` + 26)
-   = 13 × 48.79 - 127.1 = 507.2 cycles = 450.8 ns.
+7. Latency limit. T ≤ (t\ :sub:`f` - 101.1) - (t\ :sub:`f-13` + 28)
+   = 13 × 48.79 - 129.1 = 505.2 cycles = 449.0 ns.
 8. Moves back to back. When n frames complete at their latest and their moves
    run back to back, the time from the first completion to the last deadline,
    the span, is 93 + 48.79 (n - 1) cycles at the limit of step 7. It must hold
@@ -603,10 +603,10 @@ are counted cycle by cycle.
    first read and the last, in the span less 13 cycles, and number at most 50
    in every 146 cycles. At the limit of step 7 the slack is zero for n = 1 and
    never negative.
-9. Margin. T is set at 431 ns, 22.3 cycles below the limit, so every frame
-   completes by t\ :sub:`f` - 123.3. The slack of each run of moves is then as
+9. Margin. T is set at 431 ns, 20.3 cycles below the limit, so every frame
+   completes by t\ :sub:`f` - 121.3. The slack of each run of moves is then as
    below. It repeats with a period of three moves and grows by 0.37 cycles
-   with each period, and its least value is 5.7 cycles.
+   with each period, and its least value is 3.7 cycles.
 
 The table gives the slack of runs of up to six moves at T = 431 ns, in
 clk_core cycles.
@@ -614,12 +614,12 @@ clk_core cycles.
 =======  =============  ===============  ============  =====
 Moves n  Span (cycles)  Move (11 + 32n)  Fill at most  Slack
 =======  =============  ===============  ============  =====
-1        115.1          43               50.0          22.1
-2        163.9          75               54.9          34.0
-3        212.7          107              100.0         5.7
-4        261.5          139              100.0         22.5
-5        310.3          171              105.3         34.0
-6        359.1          203              150.0         6.1
+1        113.1          43               50.0          20.1
+2        161.9          75               52.9          34.0
+3        210.7          107              100.0         3.7
+4        259.5          139              100.0         20.5
+5        308.3          171              103.3         34.0
+6        357.1          203              150.0         4.1
 =======  =============  ===============  ============  =====
 
 The working figure is counted from the timeline's decision to build. The core
@@ -627,11 +627,13 @@ sees slot s start between t\ :sub:`s` - 0.7 and t\ :sub:`s` + 1.3 (section
 7.3), and the timeline registers the count once more. It decides to build
 frame f only in a cycle in which its copy does not yet show slot f-13 started,
 so the latest decision cycle ends 2.3 cycles after t\ :sub:`f-13`. The longest
-build is a frame of four single-segment messages of which the first is not yet
-loaded. The cursor loads each message from its ring in 3 cycles and cuts its
-segment in the fourth. The tracker counts the cuts of one message in one frame
-with a single update, so the cursor waits for it only when the message
-changes, and then for at most one cycle. The previous message's update waits
+build is a frame of four single-segment messages that are not yet loaded, cut
+after a stop (section 6.3) has taken the message in the cursor's working copy
+before any segment of it was cut. The cursor drops that working copy, reads its
+entry again and finds it empty. It loads each message from its ring in 3 cycles
+and cuts its segment in the fourth. The tracker counts the cuts of one message
+in one frame with a single update, so the cursor waits for it only when the
+message changes, and then for at most one cycle. The previous message's update waits
 for no more than two write-backs and one outcome (section 6.4), so it is
 granted within 4 cycles of its cut. The table gives the steps of that build in
 clk_core cycles.
@@ -640,25 +642,31 @@ clk_core cycles.
 Step                                                            Cycles
 ==============================================================  ======
 t\ :sub:`f-13` to the end of the latest decision cycle            2.3
-Build start, cursor entry read and an empty working copy        3
+Build start and cursor entry read                               2
+Stopped working copy dropped                                    1
+Cursor entry read again and an empty working copy               2
 First message loaded and its segment cut                        4
 Three further messages loaded and cut                           12
 Tracker waits at the three changes of message                   3
 Issue queue to the read port                                    1
-Total                                                           25.3
+Total                                                           27.3
 ==============================================================  ======
 
-A frame of one message with four segments that is already loaded takes 12.3
-cycles, because the segments of one message are cut every other cycle. A
-message that is stopped (section 6.3) while the frame is cut adds up to 6
-cycles. Only a dropped or discarded frame stops a message, which within the
-bound follows only a tx reset (section 9.1).
+Without the stop the same build takes 25.3 cycles. A stop that comes after a
+segment of the stopped message is cut shortens the build instead, because a
+segment of a loaded message is cut in 2 cycles and a new message takes 4. Only
+the message at the head of a ring can be partly cut, so at most one message
+is stopped during a build, and a stop on another destination's cursor costs
+the build no cycle. Only a dropped or discarded frame stops a message, which
+within the bound follows only a tx reset (section 9.1). A frame of one message
+with four segments that is already loaded takes 12.3 cycles, because the
+segments of one message are cut every other cycle.
 
 When building starts, after a tx reset, a core reset or when ENABLE is set,
 the three slots whose leads are 14, 15 and 16 become buildable at once (slots
 13 to 15 after a tx reset). They are built one after the other in slot order,
 so each build begins no later than at its latest in step 1, and the bound above
-covers them unless a message is stopped while they are cut. Their reads leave within about 48 cycles, and the host must still
+covers them. Their reads leave within about 48 cycles, and the host must still
 return their 48 beats, together with any beats of reads issued before the
 reset, at no more than B in any W cycles. If the host returns them faster, a
 frame can be late, and it has the outcome of section 7.3.
@@ -686,16 +694,16 @@ crossing path, two synchronizer flops and a register, so the core sees slot s
 start between t\ :sub:`s` - 0.7 and t\ :sub:`s` + 1.3. With
 3P = 146.37 cycles, the read deadline of frame f falls between
 t\ :sub:`f` - 118.1 and t\ :sub:`f` - 116.1. Under the bound every frame has
-its reads by t\ :sub:`f` - 123.3 (section 7.2) and can be moved 3 cycles
-later, at t\ :sub:`f` - 120.3, which is 2.2 cycles before the earliest
+its reads by t\ :sub:`f` - 121.3 (section 7.2) and can be moved 3 cycles
+later, at t\ :sub:`f` - 118.3, which is 0.2 cycles before the earliest
 deadline, so no frame within the bound is dropped.
 
 When a late frame is dropped, the frames behind it move as if its slot were
 empty. A late frame whose reads have all returned by its deadline is moved.
-Its move begins by t\ :sub:`f` - 116.1, at most 4.2 cycles after a frame
+Its move begins by t\ :sub:`f` - 116.1, at most 2.2 cycles after a frame
 within the bound could begin, and publishes it by t\ :sub:`f` - 76.1 + F. A
 single move meets at most B fill beats, so the late frame itself is in time.
-The moves that follow it can lose up to 4.2 cycles of the slack of section
+The moves that follow it can lose up to 2.2 cycles of the slack of section
 7.2, step 8. The table gives the slack that remains, in clk_core cycles, with
 every other frame completing at T = 431 ns and fill at the limit of B in W.
 The run of n moves begins with the late frame's own.

@@ -20,7 +20,7 @@ package txseg_scoreboard;
 
   // The last read of frame f is presented within this many clk_core cycles
   // of the start of slot f-13 at the pins. +build_cycles=N overrides it.
-  localparam real BUILD_CYCLES         = 26.0;
+  localparam real BUILD_CYCLES         = 28.0;
 
   localparam real HCLK_PERIOD_NS       = 2.5;
   localparam real TX_PERIOD_NS         = 1.204703;
