@@ -383,3 +383,13 @@ rest on the SRAMs' abstract, typical-only views are estimates.
      - 0 after detailed routing and after the ECO's routing; 0 at sign-off
      - 10,546.6 (sign-off)
      - signoff-31.rst
+   * - signoff-32
+     - 98ed890 (tracker cut count reset, flow of signoff-28), clean build; release 1.2
+     - sign-off verdict (PASS, 27, recorded), release run (28, record 19 of 19) and hand-off passed; make own passed all ten checks
+     - +11.8 (sign-off, registers); +9.6 at the lane outputs
+     - 0
+     - +6.3 (FF); lane pins met
+     - 0
+     - 0 after detailed routing and after the ECO's routing; 0 at sign-off
+     - 10,483.0 (sign-off)
+     - signoff-32.rst
