@@ -433,12 +433,12 @@ run that covers it. Bench runs are named as in the testbench.
        drops frames it reaches the tracker SRAM's enable and tx_valid. The
        RTL and sign-off's gatesim from random starts pass.
      - low
-     - None yet. The design is correct for every start value (a probe run
-       that forced the D net to its exact value passed), but the check
-       stays a miss until cut_count gets a reset, which needs another
-       layout.
-     - the slot_sync latency check on the final netlist (fails on
-       signoff-31)
+     - cut_count and cut_last are reset with the tracker, so their value
+       is known from the first edge after reset. The design was correct for
+       every start value (a probe run that forced the D net to its exact
+       value passed).
+     - the slot_sync latency check on the final netlist (failed on
+       signoff-31, passes on signoff-32)
    * - S1
      - The interface specification left seven points open or inexact: the
        order of an ABORT against acknowledgments, an ABORT write held by a

@@ -9,14 +9,10 @@ JAMBU-TXSEG is one flat hard block, ``txseg``, built in ASAP7 for a core
 clock of 1.125 GHz. The NIC carries four, one per fabric port. The block
 holds nine SRAM macros and three asynchronous clocks. Its own routing and
 supply use M1 to M7, and M8 and M9 are left free over the whole outline for
-the chip. The current layout (run signoff-31) passes sign-off and all of the
-project's own checks but the slot-latency check on its final netlist. The
-open items are listed in section 11.
-
-Sign-off's release run on that layout passed, and its hand-off views were
-built and read back. The layout is not released while the slot-latency
-check fails, so release 1.1 (run signoff-27) remains the last release. It
-predates the tracker mends of the design review, rows V11 and V12.
+the chip. The current layout is release 1.2, run signoff-32, a clean build
+of commit 98ed890. It passes sign-off and all ten of the project's own
+checks, and its open items are listed in section 11. Release 1.1 was run
+signoff-27, and release 1.0 run signoff-05.
 
 The outline below was fixed at RTL freeze and is derived in the plan,
 section 7.1.
@@ -27,17 +23,17 @@ Figure                     Value
 Die                        144.288 x 229.500 um (33,114.1 um2)
 Core                       142.128 x 227.340 um, 1.08 um inside the die
 Height to width            1.591
-Starting utilization       52.09% in run signoff-31, which passes the project's
+Starting utilization       52.12% in run signoff-32, which passes the project's
                            cells-and-outline check (52%, 0.5 points either way)
 Routing and supply layers  M1 to M7
 Free for the chip          M8 and M9 over the whole outline
 =========================  =====================================================
 
 Figures marked as estimates rest on the SRAMs' abstract, typical-only views.
-Run signoff-31 was built at this outline, and sign-off ran on its final
+Run signoff-32 was built at this outline, and sign-off ran on its final
 layout after the eco_vt stage. That stage found no path with less than 5 ps
 of setup slack at SS, so it swapped no cell to an SLVT twin. The figures
-below are those of that final layout.
+below are those of that final layout unless they name another run.
 
 2 Pins
 ======
@@ -80,9 +76,9 @@ the middle of its data. slot_sync lies at 84.444, tx_clk at 85.452 and
 tx_rst_n at 86.460. scan_in[i] lies near x = 9.47 + 17.77 i, with
 scan_out[i] about 1 um east of it.
 
-The offsets above were read from the final database of run signoff-31, and
-they are the same as those of run signoff-27. Pins do not move after the
-floorplan.
+The offsets above were read from the final database of run signoff-32, and
+every pin lies where it lay in runs signoff-31 and signoff-27. Pins do not
+move after the floorplan.
 
 3 Supply
 ========
@@ -92,7 +88,7 @@ floorplan.
 
 The block's supply pins are its M7 straps. They run north-south over the
 full height of the core, as listed below from the final database of run
-signoff-31. The block contains no M8 or M9 shape and no supply ring.
+signoff-32. The block contains no M8 or M9 shape and no supply ring.
 
 =============  =====================================================
 Figure         Value
@@ -110,8 +106,8 @@ Pair pitch     10.8 um
 The chip joins the M7 pins from its own M8 and M9 grid. The block assumes an
 M8 grid of one VDD and VSS pair every 20 um, running east-west across its M7
 straps. Sign-off's static analysis feeds each rail over the whole length of
-its 13 M7 pin shapes, which stands for such a grid. A chip grid that is
-coarser over the block must be checked with the block's own drop added.
+its 13 M7 pin shapes, which is more optimistic than such a grid
+(section 11).
 
 The specification allows a static drop of 3% per rail, and the drops of the
 two levels add. The split below, from the plan (section 9.2), holds for each
@@ -120,22 +116,22 @@ rail.
 ======================================  ======  ========================================
 Path                                    Share   Figure
 ======================================  ======  ========================================
-Block, from its M7 pins to its cells    1.0%    0.70% VDD (4.93 mV), 0.79% VSS (5.53 mV)
+Block, from its M7 pins to its cells    1.0%    0.72% VDD (5.07 mV), 0.80% VSS (5.57 mV)
 Chip, from its bumps to the M7 pins     2.0%    not known to the block
 Total                                   3.0%
 ======================================  ======  ========================================
 
 The block's figures come from sign-off's static analysis of the final
-layout of run signoff-31 at the typical corner (0.70 V), and are estimates.
+layout of run signoff-32 at the typical corner (0.70 V), and are estimates.
 Both rails lie within the block's 1.0% share. The SRAM power taken for the
 analysis is listed in the plan, section 9.2. The same analysis gives
-82.1 mW for the whole block at the typical corner (estimate, 13.2 mW of it
-in the clock network), about 117 mA per rail.
+81.5 mW for the whole block at the typical corner (estimate, 12.7 mW of it
+in the clock network), about 116 mA per rail.
 
-The worst points of the two rails differ. On VDD it is the staging SRAM
-g_staging[1].staging_sram.macro (x = 113.4 um, y = 68.8 um), and on VSS the
-clock buffer of the descriptor SRAM,
-scheduler.descriptor_sram.macro_clk_buffer (x = 70.5 um, y = 226.3 um).
+The worst points of the two rails differ. On VDD it is a clock buffer of the
+clk_core port registers, clkbuf_4_11__f_clk_core_port_regs (x = 83.0 um,
+y = 196.3 um), and on VSS the hold buffer hold5666 near the north edge
+(x = 70.4 um, y = 226.3 um).
 
 4 Clocks
 ========
@@ -158,23 +154,24 @@ The insertion delays below run from each clock pin to the register and SRAM
 clock pins of its domain, as the late arrival that the project's clock-tree
 script reads. The chip must account for them when it balances its own
 interface registers against the block. They were read on the final layout of
-run signoff-31 with its extracted parasitics, and rest on the SRAMs'
+run signoff-32 with its extracted parasitics, and rest on the SRAMs'
 typical-only views, so they are estimates.
 
 =========  =====  =====================  =====================
 Clock      Sinks  SS min, mean, max      FF min, mean, max
 =========  =====  =====================  =====================
-clk_core   13396  244.1, 268.2, 291.9    163.6, 183.9, 201.9
-tx_clk     986    130.7, 144.2, 165.3    86.2, 96.0, 110.7
-hclk       98     67.8, 70.0, 72.1       44.5, 46.6, 48.5
+clk_core   13396  234.6, 260.3, 295.7    157.7, 177.7, 212.6
+tx_clk     986    130.2, 153.2, 174.5    84.8, 102.9, 121.0
+hclk       98     67.0, 69.9, 72.2       43.6, 46.5, 48.8
 =========  =====  =====================  =====================
 
 All figures are in ps. The skew of each domain, from its earliest to its
-latest sink, is 47.8 ps for clk_core, 34.6 ps for tx_clk and 4.2 ps for
-hclk at SS, and 38.3 ps, 24.5 ps and 4.0 ps at FF. The latest sink of
-clk_core is a cursor register at both corners, and that of tx_clk a data
-launch flop of lane 3. The Liberty models of section 10 carry each clock's
-insertion as its minimum and maximum clock tree path.
+latest sink, is 61.1 ps for clk_core, 44.3 ps for tx_clk and 5.2 ps for
+hclk at SS, and 54.8 ps, 36.2 ps and 5.2 ps at FF. At both corners the
+latest sink of clk_core is the clock pin of the tracker SRAM, and that of
+tx_clk the read clock of the lane 3 staging SRAM. The Liberty models of
+section 10 carry each clock's insertion as its minimum and maximum clock
+tree path.
 
 5 Port budgets
 ==============
@@ -210,7 +207,7 @@ buffer each output close to the pin. Reset pins carry no budget (section 7).
 
 The mean register clock arrivals from which the delays count are listed
 below, in ps. Sign-off read them with the functional constraints on the
-final layout of run signoff-31 with its extracted parasitics. The
+final layout of run signoff-32 with its extracted parasitics. The
 integration constraints of section 10 list the mean arrivals of the layout
 that they are built from in their header. The figures rest on the SRAMs'
 typical-only views, so they are estimates.
@@ -218,9 +215,9 @@ typical-only views, so they are estimates.
 =========  ======  ======
 Clock      SS      FF
 =========  ======  ======
-clk_core   247.8   169.9
+clk_core   240.1   164.0
 hclk       64.7    43.2
-tx_clk     132.0   88.1
+tx_clk     140.4   94.5
 =========  ======  ======
 
 The west port registers hang on clock taps of their own, set so that they
@@ -237,22 +234,23 @@ The tree stage sets each tap on placement's wire estimate. The ECO measures
 every group again on the routed extraction before its repair, and where a
 group lies more than 2 ps from its aim at either corner, it swaps the tap
 and its delay-chain buffers between SLVT and LVT, which keeps their
-footprint and wires (three cells in run signoff-31). The aims and the
-offsets measured on the final layout of run signoff-31 are listed below, in
-ps against the mean (negative is earlier). They are estimates, as the mean
-is.
+footprint and wires. In run signoff-32 it swapped three cells
+(west_response1_delay5, west_response2_delay4 and west_response3_tap). The
+aims and the offsets measured on the final layout of that run are listed
+below, in ps against the mean (negative is earlier). They are estimates, as
+the mean is.
 
 ========  =========  ====  ==========  =====================  =====================
 Group     Registers  Taps  Aim SS, FF  SS min, mean, max      FF min, mean, max
 ========  =========  ====  ==========  =====================  =====================
-request   103        1     -2, -2      -7.2, -3.8, -1.4       -3.5, -0.4, +1.8
-response  520        4     -5, -3      -10.0, -6.6, -2.7      -3.5, -0.9, +2.4
+request   103        1     -2, -2      -6.8, -5.0, -3.4       -3.2, -1.7, -0.2
+response  520        4     -5, -3      -9.2, -5.0, +0.5       -5.1, -1.5, +3.2
 ========  =========  ====  ==========  =====================  =====================
 
 The project's west-port check allows each register 10 ps from its group's
 aim and no hold buffer on a west input path. It passes on this layout at
 both corners. Every register, the eight response control registers
-included, lies within 5.4 ps of its aim, and no west input path takes a
+included, lies within 6.2 ps of its aim, and no west input path takes a
 hold buffer. Sign-off's setup, hold and port-register skew checks pass on
 every one of these registers.
 
@@ -280,34 +278,30 @@ lane-to-lane tx_fclk skew and the tx_fclk delay from the tx_clk pin.
 Corner  Offsets (ps)         Margin (ps)  Lane-to-lane tx_fclk  tx_clk to tx_fclk
                                           skew (ps)             pins (ps)
 ======  ===================  ===========  ====================  ==================
-SS      -13.4 to +12.5       +8.6         38.1                  187.4 to 232.3
-FF      -9.1 to +8.6         +12.9        26.8                  118.3 to 150.4
+SS      -14.0 to +12.4       +8.0         27.0                  192.9 to 236.3
+FF      -9.5 to +8.6         +12.5        20.8                  122.7 to 154.4
 ======  ===================  ===========  ====================  ==================
 
 These figures come from the project's pin-window script, which reads the
 window as sign-off does (5% OCV, common clock path pessimism removed, the
-8 ps kept apart), on the final layout of run signoff-31 with its extracted
+8 ps kept apart), on the final layout of run signoff-32 with its extracted
 parasitics. Sign-off's output setup and hold checks pass on the same
 layout. Margin is 30 ps less the 8 ps less the worse offset. The margins of
-the four lanes lie within 0.9 ps of each other at SS and 0.5 ps at FF. With
+the four lanes lie within 1.1 ps of each other at SS and 0.7 ps at FF. With
 the pessimism of the shared tree removed, the largest skew lies between
-lane 3's tx_fclk, the later, and lane 0's.
+lane 3's tx_fclk, the later, and lane 2's.
 
-The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 38.1 ps
+The PHY's deskew must absorb the block's lane-to-lane tx_fclk skew, 27.0 ps
 at SS, and whatever difference the chip's routing adds between lanes, all
-within its 120 ps. That leaves about 82 ps for the chip's routing from the
+within its 120 ps. That leaves about 93 ps for the chip's routing from the
 block to the PHY. Within a lane the chip must keep the 66 nets matched,
 because any mismatch adds directly to the offsets above at the PHY.
 
 slot_sync comes from the PHY in the tx_clk domain. The first word of a slot
 is at the pins at most 4 tx_clk cycles after slot_sync at its pin. The
-project's slot-latency simulation measured at most 3 on the RTL and on the
-final netlist of run signoff-31, without delays and with its SS and FF
-delays. On that netlist the check fails nevertheless, in each of the three
-configurations. Its run with a tx reset in traffic reports 607 errors from
-3873.7 ns on, where slot 1 of epoch 2 carries a frame on every lane with
-nothing staged and tx_valid is unknown. The two other runs pass, and so
-does the simulation on the RTL.
+project's slot-latency simulation measured 3 cycles in every header on the
+RTL and on the final netlist of run signoff-32, without delays and with its
+SS and FF delays.
 
 7 Resets
 ========
@@ -379,7 +373,7 @@ The block is full scan with eight chains, each within one clock domain, so
 no chain needs a lockup latch. scan_en and test_mode are held low in
 operation. In the shift mode both are high, every clock gate passes its
 clock, each domain takes its reset straight from its pin, and all three
-clocks run at 5 ns (200 MHz). The chains of run signoff-31 are listed below.
+clocks run at 5 ns (200 MHz). The chains of run signoff-32 are listed below.
 
 =====  ========  ======
 Chain  Clock     Length
@@ -397,7 +391,7 @@ Chain  Clock     Length
 A full load takes 2,232 shift cycles, 11.16 us at 200 MHz. Note that the scan
 flops have only an inverting output, so the data inverts at every stage of a
 chain. The project's shift simulation passed through all eight chains on the
-final netlist of run signoff-31 at 5 ns.
+final netlist of run signoff-32 at 5 ns.
 
 10 Hand-off views
 =================
@@ -427,19 +421,21 @@ txseg_func.sdc,     the block's constraints read on the final         the timing
 txseg_shift.sdc     database at SS and FF, written by write_sdc
 ==================  ================================================  ==============================================
 
-The final database of run signoff-31 is 144.288 x 229.500 um with 1,201
-pins and 13 M7 shapes on each rail. It holds 60,476 function cells, the
-nine SRAMs included, and 85,524 fill, decap and tap cells. Sign-off's worst
-functional slacks on it are +9.5 ps setup and +8.6 ps hold at SS, and
-+13.4 ps and +4.8 ps at FF (estimates).
+The views were built from the final database of run signoff-32, which is
+144.288 x 229.500 um with 1,201 pins and 13 M7 shapes on each rail. It
+holds 60,203 function cells, the nine SRAMs included, and 86,302 fill,
+decap and tap cells. Every read-back passed, and the test top's grid
+reaches each rail with 156 vias. Timed from the views, both modes have no
+failing endpoint at SS and FF. The worst functional slacks are listed
+below (estimates). Each equals sign-off's worst slack on that layout, and
+the read-back does not name its worst paths.
 
-The views were built from the final layout of run signoff-31 and read
-back, and every read-back passed. The test top's grid reaches each rail
-with 156 vias. Timed from the views, both modes have no failing endpoint at
-SS and FF, and the functional mode gives a worst setup slack of +9.5 ps and
-a worst hold slack of +8.6 ps at SS, and +13.4 ps and +4.8 ps at FF
-(estimates). All four equal sign-off's worst slacks on that layout. The
-read-back does not name its worst paths.
+======  ==========  =========
+Corner  Setup (ps)  Hold (ps)
+======  ==========  =========
+SS      +9.6        +8.0
+FF      +13.4       +6.3
+======  ==========  =========
 
 The views have the following limits.
 
@@ -467,41 +463,72 @@ The views have the following limits.
   those registers untimed. Sign-off reads a view without that condition and
   times them.
 
-11 Open items
-=============
+11 Sign-off and open items
+==========================
 
-Sign-off of run signoff-31 on its final layout ended in SIGNOFF PASS, with
-27 checks passed. Of the project's ten own checks on the same layout, nine
-pass and the slot-latency check on the final netlist fails. The crossing
-check takes the 314 paths from rst_core_n into the registers behind the
-gated handshake inputs as listed with a reason, and does not verify them.
-The items below remain open, each with its figure on the final layout of
-run signoff-31. The last row gives the release.
+The final layout of run signoff-32 gave the results below. Slacks are
+estimates.
+
+=========================  =====================================================
+Check                      Result
+=========================  =====================================================
+Sign-off                   SIGNOFF PASS, 27 passed, figures recorded
+Setup at SS                +11.8 ps on registers (rdrsp_data[221]), +9.6 ps at
+                           the lane outputs (tx_data0[53])
+Hold at FF                 +6.3 ps (staging write data into the lane 3 staging
+                           SRAM)
+Project's own checks       all ten pass
+Release run                SIGNOFF PASS, 28 passed, record 19 of 19 items passed
+Hand-off views             every view built and read back (section 10)
+=========================  =====================================================
+
+The items below remain open, each with its figure from run signoff-32
+where it has one.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run signoff-31, final layout
-   * - Slot latency on the final netlist
-     - The project's check fails in each of its three netlist
-       configurations, with 607 errors in the run with a tx reset in
-       traffic. Latency stays at 3 tx_clk cycles (section 6).
+     - State
+   * - Reset gate crossings
+     - The 314 paths from rst_core_n into the registers behind the four
+       gated handshake inputs are listed to sign-off's crossing check with
+       a reason (scheme "other"), and are not verified structurally.
+   * - IR drop with the chip's grid
+     - Sign-off feeds each rail over the whole of its M7 pins (section
+       3.2). Fed only at the crossings of the assumed M8 grid, an analysis
+       outside the flow read about 10.8 mV on VDD, above the block's 1.0%
+       share, for the layout of run signoff-24 with M5 straps every 3.6 um
+       (the plan, section 9.2). The chip's grid must therefore be checked
+       with the block's drop added.
    * - DRC coverage
      - The deck ran on 69 of the die's 345 windows and found no violation
        in them. The rest of the die is unchecked.
-   * - Release
-     - The layout of run signoff-31 (commit 4249979) is not released.
-       Sign-off's release run on it passed, and the hand-off views were
-       built and read back (section 10). Release 1.1 (run signoff-27)
-       remains the last release.
+   * - Response path hold
+     - Each response path takes its hold at FF from the delay cell after
+       its port buffer (section 5), not from the clock, because with the
+       derates on both clock paths the response registers would have to
+       clock about 26 ps before the mean.
+   * - Verification reach
+     - Branch coverage is 99.61%, and two tracker branches are reached by
+       no run. A frame build with a stopped message at its latest
+       (27.3 cycles, against the working figure of 28) is counted from the
+       RTL but reached by no run. With that figure a frame within the host
+       bound can start its move only 0.2 cycles before the earliest read
+       deadline (interface specification, section 7.3). The committed runs
+       offer an initialization that takes the held cut, and not-sent
+       segments ahead of a sent frame, but do not count either case.
+   * - Flow repeatability
+     - Placement can orient two registers differently from run to run
+       (optimize_mirroring), and the tree stage returns every cell to its
+       row's orientation, so the layout from that stage on repeats. The
+       ECO routes every signal net of the block again. In run signoff-32
+       it lost 5.1 ps of setup and 1.7 ps of hold, and its check stops a
+       build with less than 3 ps of setup or 1 ps of hold.
 
-Static IR drop lies within the block's 1.0% share on both rails
-(section 3.2), and the west-port check passes with the ECO trimming the
-taps on the routed extraction (section 5). The route stage places V1
-obstructions beside the pin cuts of the dual-clock clock gates, which keeps
-the router's access vias clear of those cuts. They stay in the database
-through the ECO stage, which routes the signal nets again, and the finish
-stage deletes them. The deck found no V1.S.2 marker in the windows of run
-signoff-31.
+The route stage places V1 obstructions beside the pin cuts of the
+dual-clock clock gates, which keeps the router's access vias clear of those
+cuts. They stay in the database through the ECO stage, which routes the
+signal nets again, and the finish stage deletes them. The deck found no
+V1.S.2 marker in the windows of run signoff-32.

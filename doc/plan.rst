@@ -744,8 +744,8 @@ files (6.9 mW each) then setting the floor, and to 4.9 mV on VDD and
 5.4 mV on VSS with M5 every 3.6 um. Fed at the 143 crossings of the
 assumed M8 grid, the same analysis read 10.8 mV on VDD for that layout.
 
-The current layout (run signoff-31) reads 0.70% (4.93 mV) on VDD and 0.79%
-(5.53 mV) on VSS at sign-off (estimates). The closer pitch cost global
+Release 1.2 (run signoff-32) reads 0.72% (5.07 mV) on VDD and 0.80%
+(5.57 mV) on VSS at sign-off (estimates). The closer pitch cost global
 route 3.6% of its M5 capacity and 0.1% of wire length, without overflow
 (run signoff-28).
 
